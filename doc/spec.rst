@@ -1,0 +1,555 @@
+.. ===========================================================================
+.. spec.rst : Fluela-LDPC decoder tile specification
+.. ===========================================================================
+
+=====================================
+Fluela-LDPC decoder tile specification
+=====================================
+
+1. Design
+=========
+
+The tile decodes a non-binary spatially coupled LDPC code over GF(16) with a
+window decoder. It is the soft-decision FEC decoder of a 100G coherent DSP and
+runs from the decoder clock ``clk`` at 1.125 GHz (888.8 ps). Channel bit LLRs
+enter on the north edge, decoded symbols leave on the south edge, and the
+registers are reached over AHB-Lite on the west edge. A 512-bit transmit bus
+crosses the tile from north to south through three register stages.
+
+Four engines each hold one coupled position of the window. A north-south spine
+between them holds the intake, the coupling links, the window controller, the
+decision and syndrome logic, the registers and the pass-through bus. One window
+step decodes one position of 256 symbols (1,024 coded bits) in 64 x L cycles,
+where L is the message list length. L is 8, so a step is 512 cycles and the
+tile decodes 2.0 coded bits per cycle.
+
+The hierarchy is shown in the table below.
+
+============== ================= ===================================================
+Level          Module            Contents
+============== ================= ===================================================
+top            ``ldpc_tile``     spine units, four engines ``u_engine0`` to ``u_engine3``
+partition      ``ldpc_engine``   ``vnu``, ``coef``, ``cnu``, ``mem``, ``seq``, six macros
+============== ================= ===================================================
+
+2. Code
+=======
+
+2.1 Field
+---------
+
+Symbols are elements of GF(16) in the polynomial basis over the primitive
+polynomial x^4 + x + 1. Bit b of a symbol is the coefficient of x^b. Addition
+is the bitwise XOR of the four bits.
+
+2.2 Structure
+-------------
+
+The code has column weight 2, row weight 8, coupling memory 1 and 256 symbols
+per coupled position. It is quasi-cyclic with lifting Z = 64. The 256 variable
+nodes of a position form four column groups c = 0 to 3 of 64 nodes. Node
+(c, n) of a position is symbol index i = 64c + n, and symbols enter and leave
+the tile in ascending order of i.
+
+Each position t has 64 check rows r = 0 to 63. Row r of position t joins eight
+nodes, all indices modulo 64:
+
+* node (c, r + a_c) of position t, with coefficient h0_c (edges 0 to 3)
+* node (c, r + a_c - d_c) of position t - 1, with coefficient h1_c (edges 4 to 7)
+
+Node (c, n) of position t therefore lies on row n - a_c of its own position
+(its edge 0) and on row n - a_c + d_c of position t + 1 (its edge 1). The
+check equation of a row is the GF(16) sum of coefficient times symbol over its
+eight edges, equal to zero.
+
+The code constants are listed below.
+
+======= ============ ============ ============ ============
+Column  a_c          d_c          h0_c         h1_c
+======= ============ ============ ============ ============
+0       0            1            1            5
+1       21           2            3            9
+2       42           4            7            14
+3       55           7            12           2
+======= ============ ============ ============ ============
+
+The offsets d_c are distinct, so no two rows share two nodes and the graph has
+no cycle of length 4. The offsets a_c only relabel nodes within a column group.
+The reference model prints the girth (section 10).
+
+2.3 Frames and termination
+--------------------------
+
+A frame is a sequence of P data positions 0 to P - 1, where P is the frame
+length of the CONTROL register (1 to 255, section 8). Position 0 of a frame
+has an all-zero left neighbour, so rows of position 0 use zero for the
+position -1 terms. After position P - 1 the intake inserts one terminating
+position of known-zero symbols, which consumes no input. Its rows tie the
+last data position to zero.
+
+A valid codeword satisfies every row of positions 0 to P, with position P
+all-zero. The reference model encodes with column group 3 as parity in
+positions 0 to P - 2, and with column groups 2 and 3 as parity in position
+P - 1, solved together with the terminating rows.
+
+3. Quantization and list formats
+================================
+
+3.1 Channel LLRs
+----------------
+
+A channel beat carries two symbols. Each symbol is four signed 6-bit bit LLRs
+in two's complement, where a non-negative LLR favours bit value 0. The beat
+layout is given below.
+
+============================ ==============================================
+Bits of ``llr_data``         Content
+============================ ==============================================
+[6b+5 : 6b]                  LLR of bit b of the beat's first symbol (2k)
+[24+6b+5 : 24+6b]            LLR of bit b of the beat's second symbol (2k+1)
+============================ ==============================================
+
+Beat k of a position carries symbols 2k and 2k + 1, so a position is 128
+beats.
+
+For each symbol the intake forms the magnitude m_b = min(\|LLR_b\|, 31) and
+the hard bit h_b (1 when LLR_b is negative). The channel cost of a symbol
+value x is
+
+   cost(x) = sum over b of m_b when bit b of x differs from h_b, else 0
+
+which lies in 0 to 124. The channel list holds the L values x with the
+smallest cost, sorted by ascending cost and, for equal cost, by ascending x.
+
+3.2 Channel word
+----------------
+
+One 128-bit word of a channel bank holds one symbol. Entry k of the channel
+list (k = 0 to L - 1) occupies bits [12k+11 : 12k], with the symbol in the low
+four bits and the 8-bit cost above it. Bits [12L+5b+4 : 12L+5b] hold m_b for
+b = 0 to 3. The remaining bits are zero.
+
+The cost of any symbol can be recomputed from the word as the sum of m_b over
+the bits where x differs from the symbol of entry 0. This is exact, because a
+bit with m_b = 0 adds nothing whichever hard value it has. The word therefore
+values symbols that are not in its list.
+
+The terminating position is built by the same datapath from bit LLRs of +31
+on every bit of every symbol.
+
+3.3 Message list
+----------------
+
+A message list holds L entries of a 4-bit symbol and a 4-bit reliability, 8L
+bits (64 bits at L = 8). Entry k occupies bits [8k+7 : 8k], symbol in the low
+four bits. Reliability 0 is the most likely value and 14 the least likely
+that is stored. Reliability 15 marks an absent entry, whose symbol field is 0.
+Present entries come first, in ascending order of reliability. A symbol
+appears at most once among the present entries.
+
+The value of a list for a symbol x is the reliability of the present entry
+with symbol x, or 15 if there is none. Two lists are used as constants:
+
+* the no-information list, with every entry absent, which gives every symbol
+  the same value
+* the certain list of symbol x, with entry 0 equal to (x, 0) and every other
+  entry absent
+
+On a link, a list travels with one more bit (bit 8L), the parity of a step
+(section 5.4).
+
+4. Node processing
+==================
+
+4.1 Variable node
+-----------------
+
+A variable node is read once per step. The read gives its channel word and the
+two check-to-variable lists A (edge 0) and B (edge 1). In the first step of a
+position both A and B are taken as no-information lists, whatever the memory
+holds. The candidate set S is the union of the channel list's symbols and the
+present symbols of A and B. For each x in S:
+
+* chan(x) is the cost of x recomputed from the channel word (section 3.2)
+* T0(x) = chan(x) + 2 B(x) is the total toward edge 0
+* T1(x) = chan(x) + 2 A(x) is the total toward edge 1
+* P(x) = chan(x) + 2 A(x) + 2 B(x) is the posterior total
+
+The output list for edge e holds the first L candidates in ascending order of
+(T_e(x), x). With m the smallest T_e in S, each entry's reliability is
+min((T_e(x) - m) >> 1, 15). An entry whose reliability is 15 is absent.
+
+The hard decision is the x in S with the smallest (P(x), x).
+
+4.2 Coefficients
+----------------
+
+Before the check node, every present entry of the list on an edge with
+coefficient h has its symbol multiplied by h. After the check node, every
+present entry of an output list has its symbol multiplied by the inverse of
+h. Entries keep their positions in the list and are not sorted again.
+
+The inverses are h0 = (1, 3, 7, 12) to (1, 14, 6, 10) and h1 = (5, 9, 14, 2)
+to (11, 2, 3, 9).
+
+4.3 Elementary check node
+-------------------------
+
+The elementary check node ECN(U, V) combines two lists by the min-sum rule of
+GF(16), where an output symbol is the sum of one symbol of U and one of V. It
+uses four bubbles. Bubble k starts at (k, 0), meaning entry k of U paired with
+entry 0 of V. A bubble at (i, j) is live when U[i] and V[j] are present and
+j < L, and its value is then U[i].rel + V[j].rel.
+
+The node makes exactly L selections, one a cycle in the engine. A selection:
+
+1. picks the live bubble with the smallest value, the lowest k on a tie
+2. forms the candidate (U[i].sym XOR V[j].sym, min(value, 14))
+3. advances the winning bubble from (i, j) to (i, j + 1)
+
+A selection with no live bubble forms no candidate. A candidate whose symbol
+is already present in the output list is discarded. Otherwise it becomes the
+next present entry of the output list. After L selections the remaining
+entries are absent, so an output can hold fewer than L present entries.
+
+The selection loop (compare, pick, advance) closes in one cycle. The duplicate
+test works on the candidate stream and lies outside that loop.
+
+4.4 Check node
+--------------
+
+A check row has inputs U0 to U7. U_c (c = 0 to 3) is the edge-0 output list of
+its own node (c, r + a_c), multiplied by h0_c. U_(4+c) is the list that arrives
+for node (c, r + a_c - d_c) of the previous position, multiplied by h1_c. The
+forward-backward node uses 18 elementary nodes:
+
+* forward: f1 = ECN(U0, U1), then f_k = ECN(f_(k-1), U_k) for k = 2 to 6
+* backward: b6 = ECN(U7, U6), then b_k = ECN(b_(k+1), U_k) for k = 5 to 1
+* merge: C_k = ECN(f_(k-1), b_(k+1)) for k = 1 to 6, with f0 = U0 and b7 = U7
+
+The outputs are C0 = b1, C1 to C6, and C7 = f6. C_k is multiplied by the
+inverse coefficient of edge k. C0 to C3 are the new check-to-variable lists of
+the row's own nodes. C4 to C7 go back to the previous position's nodes.
+
+5. Schedule
+===========
+
+5.1 Slots and steps
+-------------------
+
+Time is divided into slots of L cycles by a free-running slot counter that all
+engines and the window share. A step is 64 consecutive slots, the active
+slots 0 to 63, and starts only on a slot boundary. Between steps the window
+can wait any number of slots. Rows already in an engine's check-node pipeline
+keep moving during such a wait, and the transmit queues move only in active
+slots.
+
+In active slot j an engine reads the four nodes (c, j + a_c) of its position,
+one per column group, and its check node takes row j. Because the four
+engines run in lockstep, every engine processes row j in the same slot.
+
+5.2 Window and roles
+--------------------
+
+Position p is held by engine p mod 4 for four consecutive steps, one iteration
+a step. In a step the four positions have ages 0 (newest, first iteration) to
+3 (oldest, last iteration). The ring of links joins engine k to engine
+k + 1 mod 4, so every link joins a position to the next one, except the link
+from the newest to the oldest.
+
+A position in the window is one of three kinds:
+
+* a data position of a frame, marked when it is the first position of its frame
+* a terminating position (section 2.3)
+* an empty position, which holds no data and is taken only while the window
+  drains
+
+5.3 Message paths
+-----------------
+
+Each node read sends its edge-0 list to its own check node, and its edge-1
+list to the transmit queue of column group c. The list waits there for d_c
+active slots and then leaves on the link toward the next position, where row
+j + d_c uses it. A list made in one of the last d_c slots of a step is used by
+row j + d_c - 64 of the next step.
+
+The check node of row r writes C0 to C3 into its own engine's memory (edge 0 of
+the row's nodes) and sends C4 to C7 back over the link to the previous
+position, which writes them as edge 1 of its nodes.
+
+An engine writes the results of row r within 56 slots of active slot r. Since
+every d_c is at most 7, a node read then sees, independently of any wait
+between steps:
+
+* edge 0: row n - a_c of its own position from the previous step
+* edge 1: row n - a_c + d_c of the next position from the previous step when
+  n - a_c + d_c < 64, and from the current step otherwise
+
+5.4 Step parity and boundary lists
+----------------------------------
+
+Every list on a link carries a parity bit. A variable-to-check list carries the
+parity of the step whose row will use it, which is the step in which it leaves
+the transmit queue. A check-to-variable list carries the parity of the step
+whose row made it. The spine's coupling register treats each list by the roles
+and kinds of the step that its parity names.
+
+The coupling register replaces lists as given below, in this order of
+precedence.
+
+===================== ======================================== ==============================================
+List                  Condition in the list's step             Replacement
+===================== ======================================== ==============================================
+variable-to-check     receiver holds a frame's first position  certain list of symbol 0
+variable-to-check     receiver holds the oldest position       certain list of the decision of node
+                                                               (c, r + a_c - d_c) of the position that left
+                                                               before that step
+check-to-variable     receiver holds the newest position       no-information list
+check-to-variable     receiver holds a terminating position    no-information list
+===================== ======================================== ==============================================
+
+The rows of a terminating position therefore always see certain zero lists
+from their own nodes, and a frame's decisions do not depend on what the window
+held before or after it. The receiving engine checks the parity of every list
+against the row it serves. A variable-to-check list with the wrong parity is
+used as a no-information list, and a check-to-variable list with the wrong
+parity is not written.
+
+5.5 Decisions and syndrome
+--------------------------
+
+In the step in which a data position is the oldest, the hard decision of each
+node read is its final decision. The 256 decisions are buffered and leave as
+32 beats once the step ends. The spine also counts the rows of that position
+whose check equation fails, using the decisions of the position and of the
+previous data position of its frame (zero for a frame's first position).
+
+6. Window control
+=================
+
+6.1 Loading
+-----------
+
+The intake turns each symbol into its channel word, one symbol a cycle, and
+writes it to the loading bank of the engine that will hold the position. Each
+engine has two channel banks. One holds the position that the engine decodes,
+the other loads the next position for that engine. The intake loads one
+position at a time, into the engine after the newest.
+
+The intake looks for ``llr_first`` after a decoder reset and at every expected
+frame start, and discards beats until it sees it. A beat with ``llr_first``
+always starts a new frame with the frame length then in effect:
+
+* at an expected frame start it is position 0
+* in the middle of a frame the partly loaded position is dropped, the old
+  frame is terminated by inserting its terminating position into the same
+  bank, and the new frame's position 0 loads after it
+* if the old frame has no complete position, no terminating position is
+  inserted
+
+The output of a truncated frame is its complete positions only.
+
+6.2 Stepping
+------------
+
+At each slot boundary the window starts a step if either holds:
+
+* the next position (data or terminating) is fully loaded, and the decision
+  buffer that the step will write is free
+* the window must drain, and has waited 8 slots without a loaded position
+
+The window must drain when its newest position is terminating or empty and it
+still holds a data or terminating position. Empty steps come in groups of
+four, so that a partly loaded position stays in its loading bank and the ring
+returns to the same engine. An empty position changes no bank selection.
+
+A decision buffer is free when its previous contents have left on the output.
+``llr_ready`` and ``dec_valid`` therefore stall the whole window, never part of
+it. In steady traffic within a frame the window steps every 512 cycles.
+
+7. Clocks and resets
+====================
+
+7.1 Clocks
+----------
+
+The clocks are listed below.
+
+========== ============ ================ ===============================================
+Clock      Mode func    Mode shift       Domain
+========== ============ ================ ===============================================
+``clk``    888.8 ps     5,000 ps         decoder, engines, pass-through bus
+``hclk``   2,000 ps     5,000 ps         AHB-Lite slave and configuration
+========== ============ ================ ===============================================
+
+The clocks are asynchronous. Two crossings join them, each a continuous
+handshake that repeats a snapshot: the status counters from ``clk`` to
+``hclk``, and the frame length from ``hclk`` to ``clk``.
+
+7.2 Decoder reset
+-----------------
+
+``rst_n`` is active low. It is synchronized to ``clk`` on both edges by a
+two-flop synchronizer and then drives a distribution register, whose output
+resets the spine and, through one more register, the engines. ``llr_ready``
+and ``dec_valid`` are flops that this reset clears, so they fall on the same
+edge at which the logic behind them enters reset. A neighbour on ``clk`` never
+sees them change between edges. In mode ``shift`` (``test_mode`` = 1) the
+synchronizer is bypassed.
+
+A decoder reset alone:
+
+* empties the window, the intake, the decision buffers and the counters
+* leaves the channel and check-message memories as they are (the first step of
+  every position ignores their old contents)
+* sets the intake to discard beats until ``llr_first``
+* keeps the pass-through bus running
+* leaves the AHB-Lite slave working, whose status registers show the cleared
+  counters after the next snapshot
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles. That covers the two
+synchronizer stages, the two distribution registers and one cycle of reset in
+every flop.
+
+7.3 Fabric reset
+----------------
+
+``hresetn`` is active low and is deasserted by the system in step with
+``hclk``, as AHB-Lite requires. It has no synchronizer, so the slave accepts
+an address phase in the first cycle after the reset ends. While it is low
+``ahb_readyout`` is forced high without waiting for an edge. A fabric reset
+alone returns CONTROL to its reset value, which the decoder adopts at its next
+frame start, and clears the status copies until the next snapshot. It does
+not disturb decoding. ``hresetn`` must stay low for at least 2 ``hclk``
+cycles.
+
+7.4 Test
+--------
+
+``test_mode`` enables every clock gate and bypasses the decoder reset
+synchronizer. ``scan_en`` selects the scan path of every scan flop. The tile
+has 20 scan chains, four in each engine and four in the spine, each on one
+clock.
+
+8. Registers
+============
+
+The registers are 32 bits wide, at word addresses on ``ahb_addr[11:0]``. Only
+32-bit accesses are accepted. Any other size, an address that is not word
+aligned and an address outside the table get an ERROR response, and a write
+with an ERROR response changes nothing. A write to a read-only register is
+ignored with an OKAY response.
+
+========= ================= ====== ========== ==================================================
+Address   Name              Access Reset      Content
+========= ================= ====== ========== ==================================================
+0x000     ID                RO     0x4C445043 constant
+0x004     CONTROL           RW     0x00000008 [7:0] frame length in positions, 0 is taken as 1
+0x008     STATUS            RO     0x00000000 [0] busy, [1] hunting, [15:8] frame length in use
+0x00C     FRAME_COUNT       RO     0          frames completed
+0x010     POSITION_COUNT    RO     0          data positions output
+0x014     SYNDROME_LAST     RO     0          failed checks of the last completed frame
+0x018     SYNDROME_TOTAL    RO     0          failed checks of all frames, wrapping
+0x01C     DISCARD_COUNT     RO     0          channel beats discarded while hunting
+========= ================= ====== ========== ==================================================
+
+STATUS and the counters are copies in the ``hclk`` domain of values kept on
+``clk``, and all of them are refreshed together from one snapshot. Busy is set
+while the window, the intake or the output holds any data. A frame is
+completed when its terminating position leaves the window.
+
+9. Ports
+========
+
+9.1 Tile
+--------
+
+The tile's ports are listed below. Budgets are the specification's, in mode
+``func``, and apply to every port of the interface in both directions.
+
+=================== =========================================================== ======= ======= ========
+Interface           Ports                                                       Edge    Clock   Budget
+=================== =========================================================== ======= ======= ========
+channel input       ``llr_valid``, ``llr_ready``, ``llr_first``,                north   clk     355 ps
+                    ``llr_data[47:0]``
+decoded output      ``dec_valid``, ``dec_ready``, ``dec_first``,                south   clk     445 ps
+                    ``dec_data[31:0]``
+pass-through in     ``tx_in[511:0]``                                            north   clk     400 ps
+pass-through out    ``tx_out[511:0]``                                           south   clk     400 ps
+AHB-Lite            ``ahb_sel``, ``ahb_addr[11:0]``, ``ahb_trans[1:0]``,        west    hclk    1,000 ps
+                    ``ahb_write``, ``ahb_size[2:0]``, ``ahb_wdata[31:0]``,
+                    ``ahb_ready``, ``ahb_readyout``, ``ahb_resp``,
+                    ``ahb_rdata[31:0]``
+decoder clock       ``clk``, ``rst_n``                                          north
+fabric clock        ``hclk``, ``hresetn``                                       west
+test                ``scan_en``, ``test_mode``, ``scan_in[19:0]``,              south   shift
+                    ``scan_out[19:0]``
+=================== =========================================================== ======= ======= ========
+
+A beat is transferred on a rising edge of ``clk`` at which valid and ready
+are both high. ``llr_first`` marks the first beat of a frame. A decoded beat
+carries symbols 8k to 8k + 7 of a position, symbol 8k in bits [3:0], so a
+position leaves in 32 beats. ``dec_first`` is high on the first beat of a
+frame's first position. The output holds a beat stable until it is taken.
+
+``tx_out`` in any cycle equals ``tx_in`` three ``clk`` edges earlier. The bus
+has no reset and keeps running while the decoder is in reset. Bit i of
+``tx_in`` and bit i of ``tx_out`` sit at the same x, bit 0 westmost.
+
+9.2 Engine
+----------
+
+Every engine output comes straight from a flop and every input goes straight
+to one. All signal pins lie on the spine-facing edge.
+
+======================= ======================================================================
+Interface               Ports
+======================= ======================================================================
+clock and reset         ``clk``, ``rst_n`` (synchronous)
+channel load            ``feed_valid``, ``feed_bank``, ``feed_addr[7:0]``, ``feed_data[127:0]``
+to next position        ``v2c_out_valid``, ``v2c_out_data[64:0]``, ``c2v_in_valid``,
+                        ``c2v_in_data[64:0]``
+from previous position  ``v2c_in_valid``, ``v2c_in_data[64:0]``, ``c2v_out_valid``,
+                        ``c2v_out_data[64:0]``
+window control          ``ctl_step``, ``ctl_role[1:0]``, ``ctl_bank``
+decisions               ``hd_valid``, ``hd_index[7:0]``, ``hd_symbol[3:0]``
+test                    ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+======================= ======================================================================
+
+The engine port timing is given below. Cycle c means cycle c of a slot
+(0 to L - 1). A link hop from an engine's output register to the receiving
+engine's input register takes four cycles: the sender's station, the coupling
+register and the receiver's station in the spine, then the engine input
+register.
+
+=================== ===================================================================================
+Port                Timing at the engine pins
+=================== ===================================================================================
+``ctl_step``        high for one cycle, in cycle L - 1 of the slot before active slot 0 of a step
+``ctl_role``        age of the engine's position (0 newest, 3 oldest), valid from ``ctl_step`` on
+``ctl_bank``        bank that holds the decoded position (0 bank A, 1 bank B), valid from ``ctl_step`` on
+``feed_*``          one channel word a cycle, written at ``feed_addr`` = i of bank ``feed_bank``
+``v2c_out_*``       list for row r of the next position, column c, in cycle c of the slot after active
+                    slot r, with the parity of the step of row r
+``v2c_in_*``        the same list, four cycles later (cycles 3 to 6 of that slot at the pins)
+``c2v_out_*``       list C_(4+c) of row r in cycle c of slot r + K (free-running slots), with the parity
+                    of the step of row r; K is fixed by the engine and given in the interface document
+``c2v_in_*``        the same list, four cycles later
+``hd_*``            in a step with role 3, the decision of node (c, n) read in active slot r, in cycle c
+                    of the slot after active slot r, with ``hd_index`` = 64c + n
+=================== ===================================================================================
+
+10. Reference model
+===================
+
+The reference model is a Python program written from this specification. It
+is bit-exact on lists, decisions and failed-check counts. It encodes test
+frames, adds noise, quantizes the LLRs, decodes every frame through the window
+schedule of section 5 and writes the testbench's vectors. It also prints the
+girth of the code and, for every list, the step and slot in which it is made
+and used, including the lists that cross a step boundary.
+
+The model orders events within a step as the hardware guarantees them. In
+active slot j every position first reads its nodes of slot j, and then its
+check node processes row j with the lists that row receives. Because every
+write lands within 56 slots, this order gives the same reads as the hardware.
