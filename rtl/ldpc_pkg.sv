@@ -22,7 +22,7 @@ package ldpc_pkg;
   localparam int SLOTS      = LIFT;
 
   // check-node latency in slots, from row entry to outputs
-  localparam int CNU_SLOTS  = 9;
+  localparam int CNU_SLOTS  = 7;
 
   localparam logic [REL_BITS-1:0] REL_ABSENT = 4'd15;
   localparam logic [REL_BITS-1:0] REL_MAX    = 4'd14;

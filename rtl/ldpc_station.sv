@@ -1,0 +1,27 @@
+// ===========================================================================
+// ldpc_station.sv : one register stage of a link bus
+// ===========================================================================
+
+module ldpc_station
+  import ldpc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 in_valid,
+  input  logic [LINK_BITS-1:0] in_data,
+  output logic                 out_valid,
+  output logic [LINK_BITS-1:0] out_data
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= in_data;
+  end
+
+endmodule
