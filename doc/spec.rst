@@ -75,13 +75,13 @@ Column  a_c          d_c          h0_c         h1_c
 
 The offsets d_c are distinct, so no two rows share two nodes and the graph has
 no cycle of length 4. The offsets a_c only relabel nodes within a column group.
-The reference model prints the girth (section 10).
+The reference model prints the girth (section 9).
 
 2.3 Frames and termination
 --------------------------
 
 A frame is a sequence of P data positions 0 to P - 1, where P is the frame
-length of the CONTROL register (1 to 255, section 8). Position 0 of a frame
+length of the CONTROL register (1 to 255). Position 0 of a frame
 has an all-zero left neighbour, so rows of position 0 use zero for the
 position -1 terms. After position P - 1 the intake inserts one terminating
 position of known-zero symbols, which consumes no input. Its rows tie the
@@ -407,6 +407,10 @@ A decoder reset alone:
 * leaves the AHB-Lite slave working, whose status registers show the cleared
   counters after the next snapshot
 
+After the reset ends, ``llr_ready`` stays low until the frame length has
+been copied from CONTROL into the decoder's domain, which takes at most 16
+``clk`` cycles. A frame therefore never starts with a stale length.
+
 ``rst_n`` must stay low for at least 8 ``clk`` cycles. That covers the two
 synchronizer stages, the two distribution registers and one cycle of reset in
 every flop.
@@ -431,116 +435,15 @@ synchronizer. ``scan_en`` selects the scan path of every scan flop. The tile
 has 20 scan chains, four in each engine and four in the spine, each on one
 clock.
 
-8. Registers
-============
+8. Ports and registers
+======================
 
-The registers are 32 bits wide, at word addresses on ``ahb_addr[11:0]``. Only
-32-bit accesses are accepted. Any other size, an address that is not word
-aligned and an address outside the table get an ERROR response, and a write
-with an ERROR response changes nothing. A write to a read-only register is
-ignored with an OKAY response.
+The ports of both levels, their timing and the registers are specified in
+the interface description of the tile, which also gives the outcome wherever
+two requests can meet on one address or resource.
 
-========= ================= ====== ========== ==================================================
-Address   Name              Access Reset      Content
-========= ================= ====== ========== ==================================================
-0x000     ID                RO     0x4C445043 constant
-0x004     CONTROL           RW     0x00000008 [7:0] frame length in positions, 0 is taken as 1
-0x008     STATUS            RO     0x00000000 [0] busy, [1] hunting, [15:8] frame length in use
-0x00C     FRAME_COUNT       RO     0          frames completed
-0x010     POSITION_COUNT    RO     0          data positions output
-0x014     SYNDROME_LAST     RO     0          failed checks of the last completed frame
-0x018     SYNDROME_TOTAL    RO     0          failed checks of all frames, wrapping
-0x01C     DISCARD_COUNT     RO     0          channel beats discarded while hunting
-========= ================= ====== ========== ==================================================
-
-STATUS and the counters are copies in the ``hclk`` domain of values kept on
-``clk``, and all of them are refreshed together from one snapshot. Busy is set
-while the window, the intake or the output holds any data. A frame is
-completed when its terminating position leaves the window.
-
-9. Ports
-========
-
-9.1 Tile
---------
-
-The tile's ports are listed below. Budgets are the specification's, in mode
-``func``, and apply to every port of the interface in both directions.
-
-=================== =========================================================== ======= ======= ========
-Interface           Ports                                                       Edge    Clock   Budget
-=================== =========================================================== ======= ======= ========
-channel input       ``llr_valid``, ``llr_ready``, ``llr_first``,                north   clk     355 ps
-                    ``llr_data[47:0]``
-decoded output      ``dec_valid``, ``dec_ready``, ``dec_first``,                south   clk     445 ps
-                    ``dec_data[31:0]``
-pass-through in     ``tx_in[511:0]``                                            north   clk     400 ps
-pass-through out    ``tx_out[511:0]``                                           south   clk     400 ps
-AHB-Lite            ``ahb_sel``, ``ahb_addr[11:0]``, ``ahb_trans[1:0]``,        west    hclk    1,000 ps
-                    ``ahb_write``, ``ahb_size[2:0]``, ``ahb_wdata[31:0]``,
-                    ``ahb_ready``, ``ahb_readyout``, ``ahb_resp``,
-                    ``ahb_rdata[31:0]``
-decoder clock       ``clk``, ``rst_n``                                          north
-fabric clock        ``hclk``, ``hresetn``                                       west
-test                ``scan_en``, ``test_mode``, ``scan_in[19:0]``,              south   shift
-                    ``scan_out[19:0]``
-=================== =========================================================== ======= ======= ========
-
-A beat is transferred on a rising edge of ``clk`` at which valid and ready
-are both high. ``llr_first`` marks the first beat of a frame. A decoded beat
-carries symbols 8k to 8k + 7 of a position, symbol 8k in bits [3:0], so a
-position leaves in 32 beats. ``dec_first`` is high on the first beat of a
-frame's first position. The output holds a beat stable until it is taken.
-
-``tx_out`` in any cycle equals ``tx_in`` three ``clk`` edges earlier. The bus
-has no reset and keeps running while the decoder is in reset. Bit i of
-``tx_in`` and bit i of ``tx_out`` sit at the same x, bit 0 westmost.
-
-9.2 Engine
-----------
-
-Every engine output comes straight from a flop and every input goes straight
-to one. All signal pins lie on the spine-facing edge.
-
-======================= ======================================================================
-Interface               Ports
-======================= ======================================================================
-clock and reset         ``clk``, ``rst_n`` (synchronous)
-channel load            ``feed_valid``, ``feed_bank``, ``feed_addr[7:0]``, ``feed_data[127:0]``
-to next position        ``v2c_out_valid``, ``v2c_out_data[64:0]``, ``c2v_in_valid``,
-                        ``c2v_in_data[64:0]``
-from previous position  ``v2c_in_valid``, ``v2c_in_data[64:0]``, ``c2v_out_valid``,
-                        ``c2v_out_data[64:0]``
-window control          ``ctl_step``, ``ctl_role[1:0]``, ``ctl_bank``
-decisions               ``hd_valid``, ``hd_index[7:0]``, ``hd_symbol[3:0]``
-test                    ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
-======================= ======================================================================
-
-The engine port timing is given below. Cycle c means cycle c of a slot
-(0 to L - 1). A link hop from an engine's output register to the receiving
-engine's input register takes four cycles: the sender's station, the coupling
-register and the receiver's station in the spine, then the engine input
-register.
-
-=================== ===================================================================================
-Port                Timing at the engine pins
-=================== ===================================================================================
-``ctl_step``        high for one cycle, in cycle L - 1 of the slot before active slot 0 of a step
-``ctl_role``        age of the engine's position (0 newest, 3 oldest), valid from ``ctl_step`` on
-``ctl_bank``        bank that holds the decoded position (0 bank A, 1 bank B), valid from ``ctl_step`` on
-``feed_*``          one channel word a cycle, written at ``feed_addr`` = i of bank ``feed_bank``
-``v2c_out_*``       list for row r of the next position, column c, in cycle c of the slot after active
-                    slot r, with the parity of the step of row r
-``v2c_in_*``        the same list, four cycles later (cycles 3 to 6 of that slot at the pins)
-``c2v_out_*``       list C_(4+c) of row r in cycle c of slot r + K (free-running slots), with the parity
-                    of the step of row r; K is fixed by the engine and given in the interface document
-``c2v_in_*``        the same list, four cycles later
-``hd_*``            in a step with role 3, the decision of node (c, n) read in active slot r, in cycle c
-                    of the slot after active slot r, with ``hd_index`` = 64c + n
-=================== ===================================================================================
-
-10. Reference model
-===================
+9. Reference model
+==================
 
 The reference model is a Python program written from this specification. It
 is bit-exact on lists, decisions and failed-check counts. It encodes test

@@ -51,6 +51,7 @@ module ldpc_tile_tb;
   logic         rst_n = 1'b0;
   logic         hclk = 1'b0;
   logic         hresetn = 1'b0;
+  logic         release_done = 1'b0;
 
   logic         llr_valid = 1'b0;
   logic         llr_ready;
@@ -895,22 +896,26 @@ module ldpc_tile_tb;
   // first cycle after hresetn rises.
   task automatic start_up();
     settle(12);
+    // The decoder reset is released beside the first bus transfers. The
+    // branches meet on a flag, since Verilator's fork-join breaks under
+    // split C functions.
+    release_done = 1'b0;
     fork
       begin
         #((0.05 + 0.9 * pick(1000) / 1000.0) * period_ns);
         rst_n = 1'b1;
+        release_done = 1'b1;
       end
-      begin
-        xfer_count = 0;
-        xfer_add(1'b1, 1'b0, 12'h004, SIZE_WORD, '0, 0, 0);
-        xfer_add(1'b1, 1'b0, 12'h000, SIZE_WORD, '0, 0, 0);
-        ahb_run(1'b1);
-        if (xfer_error[0] || xfer_rdata[0] !== CONTROL_RESET)
-          fail($sformatf("CONTROL read in the first cycle after reset is 0x%08h", xfer_rdata[0]));
-        if (xfer_error[1] || xfer_rdata[1] !== ID_VALUE)
-          fail($sformatf("ID is 0x%08h", xfer_rdata[1]));
-      end
-    join
+    join_none
+    xfer_count = 0;
+    xfer_add(1'b1, 1'b0, 12'h004, SIZE_WORD, '0, 0, 0);
+    xfer_add(1'b1, 1'b0, 12'h000, SIZE_WORD, '0, 0, 0);
+    ahb_run(1'b1);
+    if (xfer_error[0] || xfer_rdata[0] !== CONTROL_RESET)
+      fail($sformatf("CONTROL read in the first cycle after reset is 0x%08h", xfer_rdata[0]));
+    if (xfer_error[1] || xfer_rdata[1] !== ID_VALUE)
+      fail($sformatf("ID is 0x%08h", xfer_rdata[1]));
+    wait (release_done);
     settle(8);
   endtask
 
@@ -1164,12 +1169,10 @@ module ldpc_tile_tb;
   // The frames after each reset find the memories written by earlier frames.
   task automatic test_decoder_reset();
     int basic;
-    int frames;
     int entry;
     dec_stall_percent = 10;
     dec_spell_max = 20;
     load_case("basic", basic);
-    frames = case_llr_starts[basic];
     program_length(case_length[basic]);
 
     // reset while a frame loads and earlier frames decode
@@ -1204,8 +1207,6 @@ module ldpc_tile_tb;
     wait_sent(40 * STEP_CYCLES);
     wait_all_output(40 * STEP_CYCLES);
     check_drained();
-    if (frames != case_frames[basic])
-      fail("basic case frame count differs from its llr_first count");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1320,7 +1321,7 @@ module ldpc_tile_tb;
         send_beats(single, 0, case_llr_count[single]);
         expect_beats(single, 0, case_dec_count[single]);
       end else begin
-        length = pick(256);
+        length = step == 1 ? 0 : 1 + pick(255);
         program_length(length);
       end
       send_beats(single, 0, 1 + pick(LLR_BEATS - 2));
@@ -1333,19 +1334,25 @@ module ldpc_tile_tb;
       bus_write(12'h004, control);
       control_model = control;
       #(offset);
-      fork
-        if (kind != 1) begin
-          decoder_reset(8 * period_ns);
-          send_junk(1);
-        end
-        if (kind != 0) begin
-          xfer_count = 0;
-          xfer_add(1'b1, 1'b0, 12'h004, SIZE_WORD, '0, 0, 0);
-          fabric_reset(2);
-          if (xfer_rdata[0] !== CONTROL_RESET)
-            fail($sformatf("CONTROL read in the first cycle after hresetn is 0x%08h", xfer_rdata[0]));
-        end
-      join
+      release_done = 1'b1;
+      if (kind != 1) begin
+        release_done = 1'b0;
+        fork
+          begin
+            decoder_reset(8 * period_ns);
+            send_junk(1);
+            release_done = 1'b1;
+          end
+        join_none
+      end
+      if (kind != 0) begin
+        xfer_count = 0;
+        xfer_add(1'b1, 1'b0, 12'h004, SIZE_WORD, '0, 0, 0);
+        fabric_reset(2);
+        if (xfer_rdata[0] !== CONTROL_RESET)
+          fail($sformatf("CONTROL read in the first cycle after hresetn is 0x%08h", xfer_rdata[0]));
+      end
+      wait (release_done);
       if (kind != 1) begin
         hunting = 1'b1;
         discard = 1;

@@ -1,0 +1,26 @@
+# ===========================================================================
+# ci.mk : checks run on every landing
+# ===========================================================================
+
+CI_LOGS := build/ci
+
+.PHONY: ci vectors-check
+
+# committed vectors must equal a fresh run of their generator
+vectors-check:
+	rm -rf $(CI_LOGS)/cases
+	mkdir -p $(CI_LOGS)/cases
+	python3 model/gen_vectors.py $(CI_LOGS)/cases > $(CI_LOGS)/vectors.out
+	diff -r tests/cases $(CI_LOGS)/cases
+
+ci:
+	scripts/run_checks.sh $(CI_LOGS) \
+	    model-selftest        'make --no-print-directory model-selftest' \
+	    vectors-current       'make --no-print-directory vectors-check' \
+	    engine-function       'signoff run signoff/engine.toml --only lock,design,bench' \
+	    tile-function         'signoff run signoff/tile.toml --only lock,design,bench' \
+	    engine-place          'make --no-print-directory engine-place' \
+	    engine-check-bad      'make --no-print-directory engine-check-bad' \
+	    engine-early          'make --no-print-directory engine-early' \
+	    tile-synth            'make --no-print-directory tile-synth' \
+	    tile-early            'make --no-print-directory tile-early'
