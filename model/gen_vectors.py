@@ -160,6 +160,7 @@ def build_cases():
 
 
 def main(arguments):
+    arguments = model.list_length_option(arguments)
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     directory = arguments[0] if arguments else os.path.join(root, "tests", "cases")
     os.makedirs(directory, exist_ok=True)

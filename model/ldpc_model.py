@@ -7,14 +7,29 @@
 # channel_word() feeds vnu(). cnu() takes the raw lists of a row and returns
 # the lists after the inverse coefficients.
 
+import os
 import random
+import re
 import sys
 from collections import deque
 
 # ---------------------------------------------------------------------------
 # Code constants
 # ---------------------------------------------------------------------------
-LIST_LEN = 8
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                       "rtl", "ldpc_pkg.sv")
+LIST_LEN_RANGE = (6, 7, 8)
+
+
+def package_list_length(path=PACKAGE):
+    with open(path) as handle:
+        found = re.findall(r"localparam\s+int\s+LIST_LEN\s*=\s*(\d+)\s*;", handle.read())
+    if len(found) != 1:
+        raise ValueError("no single LIST_LEN in " + path)
+    return int(found[0])
+
+
+LIST_LEN = package_list_length()
 BUBBLES = 4
 LIFT = 64
 COLUMNS = 4
@@ -80,7 +95,16 @@ def list_entries(value):
                  if reliability != REL_ABSENT)
 
 
-NO_INFO = pack_list(NO_INFO_ENTRIES)
+def set_list_length(length):
+    # NO_INFO depends on L, so it is rebuilt with it
+    global LIST_LEN, NO_INFO
+    if length not in LIST_LEN_RANGE:
+        raise ValueError("list length %d outside 6 to 8" % length)
+    LIST_LEN = length
+    NO_INFO = pack_list(NO_INFO_ENTRIES)
+
+
+set_list_length(LIST_LEN)
 
 
 def certain_list(symbol):
@@ -685,7 +709,18 @@ def selftest():
 # ---------------------------------------------------------------------------
 # Command line
 # ---------------------------------------------------------------------------
+def list_length_option(arguments):
+    # --list-length N overrides the package's L for experiments
+    arguments = list(arguments)
+    if "--list-length" in arguments:
+        index = arguments.index("--list-length")
+        set_list_length(int(arguments[index + 1]))
+        del arguments[index:index + 2]
+    return arguments
+
+
 def main(arguments):
+    arguments = list_length_option(arguments)
     command = arguments[0] if arguments else ""
     if command == "girth":
         print("girth %d on the Tanner graph of 6 coupled positions" % girth(6))
@@ -696,8 +731,8 @@ def main(arguments):
     elif command == "selftest":
         selftest()
     else:
-        print("usage: ldpc_model.py girth | schedule [--all] | channel [Eb/N0 ...] | selftest",
-              file=sys.stderr)
+        print("usage: ldpc_model.py [--list-length N] girth | schedule [--all] | channel [Eb/N0 ...]"
+              " | selftest", file=sys.stderr)
         return 2
     return 0
 

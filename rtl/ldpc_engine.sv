@@ -121,7 +121,8 @@ module ldpc_engine
   logic [CHAN_BITS-1:0] chan_word;
   logic [LIST_BITS-1:0] edge0_word;
   logic [LIST_BITS-1:0] edge1_word;
-  logic [LIST_BITS-1:0] vnu_list;
+  logic [LIST_BITS-1:0] edge0_list;
+  logic [LIST_BITS-1:0] edge1_list;
 
   ldpc_vnu u_vnu (
     .clk        (clk),
@@ -130,13 +131,18 @@ module ldpc_engine
     .edge1_word (edge1_word),
     .first_step (first_step),
     .edge1_pass (edge1_pass),
-    .list_out   (vnu_list),
+    .edge0_list (edge0_list),
+    .edge1_list (edge1_list),
     .decision   (hd_symbol)
   );
 
   // -------------------------------------------------------------------------
   // Check node
   // -------------------------------------------------------------------------
+  // The row is complete 8 cycles after the slot in which its v2c lists
+  // leave starts, so the check node's slots lag the engine's by 8 - L.
+  localparam logic [2:0] CNU_CYCLE = 3'(8 % LIST_LEN);
+
   logic [8*LIST_BITS-1:0] row_lists;
   logic                   cnu_valid;
   logic [5:0]             cnu_row;
@@ -147,7 +153,7 @@ module ldpc_engine
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .slot_start (slot_cycle == '0),
+    .slot_start (slot_cycle == CNU_CYCLE),
     .row_valid  (row_valid),
     .row_index  (row_index),
     .row_parity (row_parity),
@@ -173,6 +179,8 @@ module ldpc_engine
     .send_parity   (send_parity),
     .arrive_active (arrive_active),
     .arrive_parity (arrive_parity),
+    .row_valid     (row_valid),
+    .row_parity    (row_parity),
     .feed_valid    (feed_valid_q),
     .feed_bank     (feed_bank_q),
     .feed_addr     (feed_addr_q),
@@ -180,7 +188,8 @@ module ldpc_engine
     .chan_word     (chan_word),
     .edge0_word    (edge0_word),
     .edge1_word    (edge1_word),
-    .vnu_list      (vnu_list),
+    .edge0_list    (edge0_list),
+    .edge1_list    (edge1_list),
     .row_lists     (row_lists),
     .cnu_valid     (cnu_valid),
     .cnu_row       (cnu_row),

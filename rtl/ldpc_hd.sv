@@ -48,6 +48,10 @@ module ldpc_hd
   localparam int         BEATS      = SYMBOLS / 8;
   localparam int         WORD_BITS  = 8 * SYM_BITS;
 
+  // The engines' decisions come 8 - L cycles later in the slot than the
+  // v2c lists, so the row record and the coupling decision wait as long.
+  localparam int         LAG        = 8 - LIST_LEN;
+
   // -------------------------------------------------------------------------
   // Decision stations
   // -------------------------------------------------------------------------
@@ -70,6 +74,46 @@ module ldpc_hd
   end
 
   // -------------------------------------------------------------------------
+  // Row record of the decisions
+  // -------------------------------------------------------------------------
+  logic       decided_valid;
+  logic [5:0] decided_index;
+  logic       decided_parity;
+
+  if (LAG > 0) begin : g_lag
+    logic [LAG-1:0]      valid_q;
+    logic [LAG-1:0][5:0] index_q;
+    logic [LAG-1:0]      parity_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+      end else begin
+        valid_q[0] <= row_valid;
+        for (int k = 1; k < LAG; k++)
+          valid_q[k] <= valid_q[k-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      index_q[0]  <= row_index;
+      parity_q[0] <= row_parity;
+      for (int k = 1; k < LAG; k++) begin
+        index_q[k]  <= index_q[k-1];
+        parity_q[k] <= parity_q[k-1];
+      end
+    end
+
+    assign decided_valid  = valid_q[LAG-1];
+    assign decided_index  = index_q[LAG-1];
+    assign decided_parity = parity_q[LAG-1];
+  end else begin : g_no_lag
+    assign decided_valid  = row_valid;
+    assign decided_index  = row_index;
+    assign decided_parity = row_parity;
+  end
+
+  // -------------------------------------------------------------------------
   // Oldest engine's decision
   // -------------------------------------------------------------------------
   logic [1:0]          oldest_engine;
@@ -86,32 +130,32 @@ module ldpc_hd
   logic                decision_first_row_q;
   logic                decision_last_row_q;
 
-  assign oldest_engine = step_newest[2*row_parity +: 2] + 2'd1;
-  assign oldest_entry  = {row_parity, oldest_engine};
+  assign oldest_engine = step_newest[2*decided_parity +: 2] + 2'd1;
+  assign oldest_entry  = {decided_parity, oldest_engine};
   assign oldest_index  = station_index_q[8*oldest_engine +: 8];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       decision_valid_q <= 1'b0;
     else
-      decision_valid_q <= row_valid & station_valid_q[oldest_engine];
+      decision_valid_q <= decided_valid & station_valid_q[oldest_engine];
   end
 
   always_ff @(posedge clk) begin
     decision_column_q      <= oldest_index[7:6];
     decision_node_q        <= oldest_index[5:0];
     decision_symbol_q      <= station_symbol_q[SYM_BITS*oldest_engine +: SYM_BITS];
-    decision_parity_q      <= row_parity;
+    decision_parity_q      <= decided_parity;
     decision_data_q        <= step_data[oldest_entry];
     decision_first_q       <= step_first[oldest_entry];
     decision_terminating_q <= step_terminating[oldest_entry];
-    decision_first_row_q   <= row_index == 6'd0;
-    decision_last_row_q    <= row_index == LAST_SLOT;
+    decision_first_row_q   <= decided_index == 6'd0;
+    decision_last_row_q    <= decided_index == LAST_SLOT;
   end
 
   // the buffers are shift registers, so decisions must come in row order
   assert property (@(posedge clk)
-    !rst_n || !decision_valid_q || decision_node_q == 6'(row_index + a_offset(decision_column_q)));
+    !rst_n || !decision_valid_q || decision_node_q == 6'(decided_index + a_offset(decision_column_q)));
 
   // -------------------------------------------------------------------------
   // Decision buffers
@@ -239,7 +283,7 @@ module ldpc_hd
   // -------------------------------------------------------------------------
   // Syndrome
   // -------------------------------------------------------------------------
-  logic [SYM_BITS-1:0] previous_delayed_q;
+  logic [LAG:0][SYM_BITS-1:0] previous_delayed_q;
   logic [SYM_BITS-1:0] previous_term;
   logic [SYM_BITS-1:0] own_term;
   logic [SYM_BITS-1:0] syndrome_q;
@@ -258,11 +302,13 @@ module ldpc_hd
   logic                dec_last_q;
 
   always_ff @(posedge clk) begin
-    previous_delayed_q <= previous_decision;
+    previous_delayed_q[0] <= previous_decision;
+    for (int k = 1; k <= LAG; k++)
+      previous_delayed_q[k] <= previous_delayed_q[k-1];
   end
 
   assign own_term      = gf_mul(h0_coef(decision_column_q), decision_symbol_q);
-  assign previous_term = decision_first_q ? '0 : gf_mul(h1_coef(decision_column_q), previous_delayed_q);
+  assign previous_term = decision_first_q ? '0 : gf_mul(h1_coef(decision_column_q), previous_delayed_q[LAG]);
 
   always_ff @(posedge clk) begin
     if (decision_valid_q) begin

@@ -52,6 +52,7 @@ module ldpc_intake
   // starts from a register without a pointer mux.
   logic [1:0][47:0] beat_data_q;
   logic [1:0]       beat_first_q;
+  logic [1:0][7:0]  beat_length_q;
   logic [1:0]       beat_count_q;
   logic [1:0]       beat_count_next;
   logic             push;
@@ -84,12 +85,14 @@ module ldpc_intake
   // do not wait for llr_valid.
   always_ff @(posedge clk) begin
     if (pop || beat_count_q == 2'd0) begin
-      beat_data_q[0]  <= beat_count_q == 2'd2 ? beat_data_q[1] : llr_data;
-      beat_first_q[0] <= beat_count_q == 2'd2 ? beat_first_q[1] : llr_first;
+      beat_data_q[0]   <= beat_count_q == 2'd2 ? beat_data_q[1] : llr_data;
+      beat_first_q[0]  <= beat_count_q == 2'd2 ? beat_first_q[1] : llr_first;
+      beat_length_q[0] <= beat_count_q == 2'd2 ? beat_length_q[1] : frame_length;
     end
     if (!pop && beat_count_q == 2'd1) begin
-      beat_data_q[1]  <= llr_data;
-      beat_first_q[1] <= llr_first;
+      beat_data_q[1]   <= llr_data;
+      beat_first_q[1]  <= llr_first;
+      beat_length_q[1] <= frame_length;
     end
   end
 
@@ -153,9 +156,10 @@ module ldpc_intake
     end else begin
       beat_discarded <= discard;
 
+      // the length in effect when the frame's first beat was taken
       if (frame_start) begin
         hunting             <= 1'b0;
-        frame_length_in_use <= frame_length;
+        frame_length_in_use <= beat_length_q[0];
         position_count_q    <= '0;
       end
 

@@ -29,11 +29,13 @@ module ldpc_seq
   output logic [7:0] hd_index
 );
 
-  localparam logic [2:0] LAST_CYCLE  = 3'(LIST_LEN - 1);
-  localparam logic [2:0] SEND_CYCLE  = 3'(LIST_LEN - 2);
-  localparam logic [5:0] LAST_SLOT   = 6'(SLOTS - 1);
-  localparam logic [1:0] ROLE_NEWEST = 2'd0;
-  localparam logic [1:0] ROLE_OLDEST = 2'd3;
+  localparam logic [2:0] LAST_CYCLE     = 3'(LIST_LEN - 1);
+  localparam logic [2:0] SEND_CYCLE     = 3'(LIST_LEN - 2);
+  localparam logic [2:0] FIRST_CYCLE    = 3'd3;
+  localparam logic [2:0] DECISION_CYCLE = 3'(7 % LIST_LEN);
+  localparam logic [5:0] LAST_SLOT      = 6'(SLOTS - 1);
+  localparam logic [1:0] ROLE_NEWEST    = 2'd0;
+  localparam logic [1:0] ROLE_OLDEST    = 2'd3;
 
   logic       slot_end;
   logic       active_q;
@@ -44,12 +46,16 @@ module ldpc_seq
   logic [5:0] arrive_slot_q;
   logic       send_phase;
   logic [1:0] send_column;
+  logic [3:0] decision_count;
+  logic [3:0] decision_phase;
 
   // -------------------------------------------------------------------------
   // Slot counter
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n)
+      slot_cycle <= '0;
+    else if (slot_end)
       slot_cycle <= '0;
     else
       slot_cycle <= slot_cycle + 3'd1;
@@ -91,13 +97,21 @@ module ldpc_seq
   // -------------------------------------------------------------------------
   assign read_active = active_q;
   assign read_slot   = slot_q;
-  assign first_step  = role == ROLE_NEWEST;
   assign edge1_pass  = slot_cycle >= 3'd1 && slot_cycle <= 3'd4;
+
+  // The variable node uses the role in cycles 4 to 7 after a read starts,
+  // which run into the next step when L is below 8, so it is held here.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_step <= 1'b0;
+    else if (slot_cycle == FIRST_CYCLE)
+      first_step <= role == ROLE_NEWEST;
+  end
 
   // -------------------------------------------------------------------------
   // Slot records
   // -------------------------------------------------------------------------
-  // send record, cycle 7 of the active slot to cycle 6 of the next
+  // send record, cycle L-1 of the active slot to cycle L-2 of the next
   always_ff @(posedge clk) begin
     if (!rst_n)
       send_active <= 1'b0;
@@ -136,9 +150,12 @@ module ldpc_seq
   // -------------------------------------------------------------------------
   // Decisions
   // -------------------------------------------------------------------------
-  // node c leaves in cycle c of the next slot
-  assign send_phase  = slot_cycle == LAST_CYCLE || slot_cycle < 3'd3;
-  assign send_column = slot_cycle[1:0] + 2'd1;
+  // The decision of column c is ready 8 + c cycles after the slot starts,
+  // which is cycle c of the next slot only when L is 8.
+  assign decision_count = {1'b0, slot_cycle} + 4'(LIST_LEN - DECISION_CYCLE);
+  assign decision_phase = decision_count >= 4'(LIST_LEN) ? decision_count - 4'(LIST_LEN) : decision_count;
+  assign send_phase     = decision_phase < 4'd4;
+  assign send_column    = decision_phase[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n)

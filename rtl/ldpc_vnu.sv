@@ -11,7 +11,8 @@ module ldpc_vnu
   input  logic [LIST_BITS-1:0] edge1_word,
   input  logic                 first_step,
   input  logic                 edge1_pass,
-  output logic [LIST_BITS-1:0] list_out,
+  output logic [LIST_BITS-1:0] edge0_list,
+  output logic [LIST_BITS-1:0] edge1_list,
   output logic [SYM_BITS-1:0]  decision
 );
 
@@ -23,6 +24,10 @@ module ldpc_vnu
   localparam int TOTAL_BITS = 6;
   localparam int RANK_BITS  = SYM_BITS;
   localparam int DELAY      = 4;
+
+  // A slot of 8 cycles leaves room for all eight sorts of its four nodes
+  // in one sorter. A shorter slot needs one sorter for each edge.
+  localparam int SORTERS    = (LIST_LEN >= 8) ? 1 : 2;
 
   // The hard symbol costs 0, which bounds the smallest total by 60. A total
   // of 60 or more is then absent or loses the decision, and totals saturate
@@ -138,14 +143,13 @@ module ldpc_vnu
   // -------------------------------------------------------------------------
   // Totals
   // -------------------------------------------------------------------------
-  // T0 = chan + 2B goes to edge 0 at once. T1 = chan + 2A waits four cycles
-  // and is sorted while the sorter has no edge-0 pass.
+  // T0 = chan + 2B goes to edge 0 at once. With one sorter T1 = chan + 2A
+  // waits four cycles and is sorted while the sorter has no edge-0 pass.
   logic [COST_BITS-1:0]  sum0          [VALUES];
   logic [COST_BITS-1:0]  sum1          [VALUES];
   logic [TOTAL_BITS-1:0] toward0       [VALUES];
   logic [TOTAL_BITS-1:0] toward1       [VALUES];
   logic [TOTAL_BITS-1:0] posterior     [VALUES];
-  logic [TOTAL_BITS-1:0] toward1_delay [DELAY][VALUES];
 
   always_comb begin
     for (int x = 0; x < VALUES; x++) begin
@@ -157,96 +161,115 @@ module ldpc_vnu
     end
   end
 
-  // edge-1 delay
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < VALUES; x++) begin
-      toward1_delay[0][x] <= toward1[x];
-      for (int k = 1; k < DELAY; k++)
-        toward1_delay[k][x] <= toward1_delay[k-1][x];
-    end
-  end
-
   // -------------------------------------------------------------------------
   // Sort by ranking
   // -------------------------------------------------------------------------
   // Symbol i precedes a higher symbol j when its total is not larger,
   // which puts the lower symbol first on a tie.
-  logic [TOTAL_BITS-1:0] sort_total [VALUES];
-  logic [PAIRS-1:0]      precedes;
+  for (genvar sorter = 0; sorter < SORTERS; sorter++) begin : g_sorter
+    logic [TOTAL_BITS-1:0] sort_total [VALUES];
+    logic [PAIRS-1:0]      precedes;
 
-  always_comb begin
-    for (int x = 0; x < VALUES; x++)
-      sort_total[x] = edge1_pass ? toward1_delay[DELAY-1][x] : toward0[x];
-    for (int i = 0; i < VALUES; i++)
-      for (int j = 0; j < VALUES; j++)
-        if (j > i)
-          precedes[pair(i, j)] = sort_total[i] <= sort_total[j];
-  end
+    if (SORTERS == 1) begin : g_shared
+      logic [TOTAL_BITS-1:0] toward1_delay [DELAY][VALUES];
 
-  logic [TOTAL_BITS-1:0] sort_total_q [VALUES];
-  logic [PAIRS-1:0]      precedes_q;
+      // edge-1 delay
+      always_ff @(posedge clk) begin
+        for (int x = 0; x < VALUES; x++) begin
+          toward1_delay[0][x] <= toward1[x];
+          for (int k = 1; k < DELAY; k++)
+            toward1_delay[k][x] <= toward1_delay[k-1][x];
+        end
+      end
 
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < VALUES; x++)
-      sort_total_q[x] <= sort_total[x];
-    precedes_q <= precedes;
-  end
-
-  // rank of every symbol
-  logic [RANK_BITS-1:0] rank [VALUES];
-
-  always_comb begin
-    for (int i = 0; i < VALUES; i++) begin
-      rank[i] = '0;
-      for (int j = 0; j < VALUES; j++) begin
-        if (j < i)
-          rank[i] = rank[i] + RANK_BITS'(precedes_q[pair(j, i)]);
-        else if (j > i)
-          rank[i] = rank[i] + RANK_BITS'(!precedes_q[pair(i, j)]);
+      always_comb begin
+        for (int x = 0; x < VALUES; x++)
+          sort_total[x] = edge1_pass ? toward1_delay[DELAY-1][x] : toward0[x];
+      end
+    end else begin : g_edge
+      always_comb begin
+        for (int x = 0; x < VALUES; x++)
+          sort_total[x] = (sorter == 0) ? toward0[x] : toward1[x];
       end
     end
-  end
 
-  logic [RANK_BITS-1:0]  rank_q       [VALUES];
-  logic [TOTAL_BITS-1:0] rank_total_q [VALUES];
-
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < VALUES; x++) begin
-      rank_q[x]       <= rank[x];
-      rank_total_q[x] <= sort_total_q[x];
+    always_comb begin
+      for (int i = 0; i < VALUES; i++)
+        for (int j = 0; j < VALUES; j++)
+          if (j > i)
+            precedes[pair(i, j)] = sort_total[i] <= sort_total[j];
     end
-  end
 
-  // entry k is the symbol of rank k, its reliability counts from entry 0
-  logic [SYM_BITS-1:0]   ranked_symbol [LIST_LEN];
-  logic [TOTAL_BITS-1:0] ranked_total  [LIST_LEN];
-  logic [TOTAL_BITS-1:0] spread;
-  logic [LIST_BITS-1:0]  list_next;
+    logic [TOTAL_BITS-1:0] sort_total_q [VALUES];
+    logic [PAIRS-1:0]      precedes_q;
 
-  always_comb begin
-    for (int k = 0; k < LIST_LEN; k++) begin
-      ranked_symbol[k] = '0;
-      ranked_total[k]  = '0;
+    always_ff @(posedge clk) begin
+      for (int x = 0; x < VALUES; x++)
+        sort_total_q[x] <= sort_total[x];
+      precedes_q <= precedes;
+    end
+
+    // rank of every symbol
+    logic [RANK_BITS-1:0] rank [VALUES];
+
+    always_comb begin
       for (int i = 0; i < VALUES; i++) begin
-        if (rank_q[i] == RANK_BITS'(k)) begin
-          ranked_symbol[k] = ranked_symbol[k] | SYM_BITS'(i);
-          ranked_total[k]  = ranked_total[k] | rank_total_q[i];
+        rank[i] = '0;
+        for (int j = 0; j < VALUES; j++) begin
+          if (j < i)
+            rank[i] = rank[i] + RANK_BITS'(precedes_q[pair(j, i)]);
+          else if (j > i)
+            rank[i] = rank[i] + RANK_BITS'(!precedes_q[pair(i, j)]);
         end
       end
     end
-    for (int k = 0; k < LIST_LEN; k++) begin
-      spread = ranked_total[k] - ranked_total[0];
-      if (spread >= TOTAL_BITS'(2 * REL_ABSENT))
-        list_next[k*ENTRY_BITS +: ENTRY_BITS] = ABSENT_ENTRY;
-      else
-        list_next[k*ENTRY_BITS +: ENTRY_BITS] = {spread[REL_BITS:1], ranked_symbol[k]};
+
+    logic [RANK_BITS-1:0]  rank_q       [VALUES];
+    logic [TOTAL_BITS-1:0] rank_total_q [VALUES];
+
+    always_ff @(posedge clk) begin
+      for (int x = 0; x < VALUES; x++) begin
+        rank_q[x]       <= rank[x];
+        rank_total_q[x] <= sort_total_q[x];
+      end
+    end
+
+    // entry k is the symbol of rank k, its reliability counts from entry 0
+    logic [SYM_BITS-1:0]   ranked_symbol [LIST_LEN];
+    logic [TOTAL_BITS-1:0] ranked_total  [LIST_LEN];
+    logic [TOTAL_BITS-1:0] spread;
+    logic [LIST_BITS-1:0]  list_next;
+
+    always_comb begin
+      for (int k = 0; k < LIST_LEN; k++) begin
+        ranked_symbol[k] = '0;
+        ranked_total[k]  = '0;
+        for (int i = 0; i < VALUES; i++) begin
+          if (rank_q[i] == RANK_BITS'(k)) begin
+            ranked_symbol[k] = ranked_symbol[k] | SYM_BITS'(i);
+            ranked_total[k]  = ranked_total[k] | rank_total_q[i];
+          end
+        end
+      end
+      for (int k = 0; k < LIST_LEN; k++) begin
+        spread = ranked_total[k] - ranked_total[0];
+        if (spread >= TOTAL_BITS'(2 * REL_ABSENT))
+          list_next[k*ENTRY_BITS +: ENTRY_BITS] = ABSENT_ENTRY;
+        else
+          list_next[k*ENTRY_BITS +: ENTRY_BITS] = {spread[REL_BITS:1], ranked_symbol[k]};
+      end
+    end
+
+    // output list
+    logic [LIST_BITS-1:0] list_q;
+
+    always_ff @(posedge clk) begin
+      list_q <= list_next;
     end
   end
 
-  // output list
-  always_ff @(posedge clk) begin
-    list_out <= list_next;
-  end
+  assign edge0_list = g_sorter[0].list_q;
+  assign edge1_list = g_sorter[SORTERS-1].list_q;
 
   // -------------------------------------------------------------------------
   // Hard decision
