@@ -153,3 +153,53 @@ register, port or resource.
    * - ``llr_first`` while the intake inserts a terminating position
      - The beat waits (``llr_ready`` low) until the insertion is done, then
        starts the new frame.
+
+4. Engine ports
+===============
+
+Every engine output comes straight from a flop and every input goes straight
+to one. All signal pins lie on the spine-facing edge. A link bus carries one
+list of 8L bits and the step parity in bit 8L, 49 bits at L = 6.
+
+======================= ======================================================================
+Interface               Ports
+======================= ======================================================================
+clock and reset         ``clk``, ``rst_n`` (synchronous)
+channel load            ``feed_valid``, ``feed_bank``, ``feed_addr[7:0]``, ``feed_data[127:0]``
+to next position        ``v2c_out_valid``, ``v2c_out_data[8L:0]``, ``c2v_in_valid``,
+                        ``c2v_in_data[8L:0]``
+from previous position  ``v2c_in_valid``, ``v2c_in_data[8L:0]``, ``c2v_out_valid``,
+                        ``c2v_out_data[8L:0]``
+window control          ``ctl_step``, ``ctl_role[1:0]``, ``ctl_bank``
+decisions               ``hd_valid``, ``hd_index[7:0]``, ``hd_symbol[3:0]``
+test                    ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+======================= ======================================================================
+
+The port timing is given below. Cycle c means cycle c of a slot (0 to
+L - 1), and a cycle number of L or more falls in the following slot. A link
+hop from an engine's output register to the receiving engine's input register
+takes four cycles: the sender's station, the coupling register and the
+receiver's station in the spine, then the engine input register.
+
+=================== ===================================================================================
+Port                Timing at the engine pins
+=================== ===================================================================================
+``ctl_step``        high for one cycle, in cycle L - 1 of the slot before active slot 0 of a step
+``ctl_role``        age of the engine's position (0 newest, 3 oldest), valid from ``ctl_step`` on
+``ctl_bank``        bank that holds the decoded position (0 bank A, 1 bank B), valid from ``ctl_step`` on
+``feed_*``          one channel word a cycle, written one cycle later at ``feed_addr`` = i of bank
+                    ``feed_bank``, which is never the decoding bank
+``v2c_out_*``       list for row r of the next position, column c, in cycle c of the slot after active
+                    slot r, with the parity of the step of row r
+``v2c_in_*``        the same list, in cycle c + 3 of that slot at the pins
+``c2v_out_*``       list C_(4+c) of row r in cycle c of slot r + 10 (free-running slots), with the parity
+                    of the step of row r
+``c2v_in_*``        the same list, in cycle c + 3 of that slot at the pins
+``hd_*``            in a step with role 3, the decision of node (c, n) read in active slot r, in cycle
+                    c + 8 - L of the slot after active slot r, with ``hd_index`` = 64c + n
+=================== ===================================================================================
+
+The step parity starts at 0 after a decoder reset and toggles at every step,
+so the first step has parity 1. The engine writes the results of row r into
+its own memory in slot r + 9 and the lists that arrive on ``c2v_in`` in slot
+r + 10, well inside the 56 slots that the schedule allows.

@@ -20,8 +20,10 @@ Four engines each hold one coupled position of the window. A north-south spine
 between them holds the intake, the coupling links, the window controller, the
 decision and syndrome logic, the registers and the pass-through bus. One window
 step decodes one position of 256 symbols (1,024 coded bits) in 64 x L cycles,
-where L is the message list length. L is 8, so a step is 512 cycles and the
-tile decodes 2.0 coded bits per cycle.
+where L is the message list length. The specification accepts L from 6 to 8.
+L is 6, chosen from the placed cell count (section 10), so a step is 384
+cycles and the tile decodes 2.67 coded bits per cycle, above the 2.0 that the
+DSP needs.
 
 The hierarchy is shown in the table below.
 
@@ -141,7 +143,7 @@ on every bit of every symbol.
 ----------------
 
 A message list holds L entries of a 4-bit symbol and a 4-bit reliability, 8L
-bits (64 bits at L = 8). Entry k occupies bits [8k+7 : 8k], symbol in the low
+bits (48 bits at L = 6, 64 at L = 8). Entry k occupies bits [8k+7 : 8k], symbol in the low
 four bits. Reliability 0 is the most likely value and 14 the least likely
 that is stored. Reliability 15 marks an absent entry, whose symbol field is 0.
 Present entries come first, in ascending order of reliability. A symbol
@@ -365,7 +367,7 @@ returns to the same engine. An empty position changes no bank selection.
 
 A decision buffer is free when its previous contents have left on the output.
 ``llr_ready`` and ``dec_valid`` therefore stall the whole window, never part of
-it. In steady traffic within a frame the window steps every 512 cycles.
+it. In steady traffic within a frame the window steps every 64 x L cycles.
 
 7. Clocks and resets
 ====================

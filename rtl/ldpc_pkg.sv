@@ -7,7 +7,7 @@ package ldpc_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int LIST_LEN   = 8;
+  localparam int LIST_LEN   = 6;
   localparam int SYM_BITS   = 4;
   localparam int REL_BITS   = 4;
   localparam int ENTRY_BITS = SYM_BITS + REL_BITS;
