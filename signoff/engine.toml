@@ -36,12 +36,24 @@ sdc  = ["constraints/engine_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets of the engine, the project's own
 # ---------------------------------------------------------------------------
-# The outside gets 55% of the period on every input and output.
+# The outside gets 55% of the period on every input and output, in both
+# modes. Ports are driven by the spine's station flops through a BUFx4 and
+# load a station input, taken as 5 fF with its wire.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.4888]
 output_ns = [0.0, 0.4888]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.75]
+output_ns = [0.0, 2.75]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
 
 # ---------------------------------------------------------------------------
 # Scan

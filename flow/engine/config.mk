@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# config.mk              ORFS settings of the engine partition
+# ----------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ENGINE_FLOW  := $(PROJECT_ROOT)/flow/engine
+SHARED_FLOW  := $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME     = ldpc_engine
+export DESIGN_NICKNAME = engine
+export PLATFORM        = asap7
+
+# ============================================================ sources
+export VERILOG_FILES = $(ENGINE_RTL)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/engine_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# ============================================================ synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+
+# ============================================================ timing corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================ floorplan
+export DIE_AREA          = 0 0 133.056 172.8
+export CORE_AREA         = 1.08 1.08 131.976 171.72
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export FOOTPRINT_TCL       = $(ENGINE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(SHARED_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(ENGINE_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(SHARED_FLOW)/supply_check.tcl
+
+# ============================================================ placement
+export PLACE_DENSITY         = 0.50
+export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SHARED_FLOW)/global_connect.tcl
+
+export SCAN_IN_PORTS     = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+export SCAN_OUT_PORTS    = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+export SCAN_ENABLE       = scan_en
+export SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
+export SCAN_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
