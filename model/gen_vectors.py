@@ -121,6 +121,8 @@ class Case:
 # ---------------------------------------------------------------------------
 MODERATE_DB = 4.0
 LOW_DB = 3.0
+MIDDLE_DB = 3.3
+MARGINAL_DB = 3.5
 
 
 def build_cases():
@@ -154,6 +156,23 @@ def build_cases():
     case.hunt(HUNT_BEATS)
     for _ in range(2):
         case.frame(MODERATE_DB)
+    cases.append(case)
+
+    # Frames near the decoding threshold leave decisions that a small list
+    # error can flip, so the data path is checked where it is weakest.
+    case = Case("dense", 5, 107)
+    for ebn0_db in (LOW_DB, MIDDLE_DB, MARGINAL_DB):
+        case.frame(ebn0_db)
+    cases.append(case)
+
+    case = Case("threshold", 6, 109)
+    for ebn0_db in (LOW_DB, MARGINAL_DB):
+        case.frame(ebn0_db)
+    cases.append(case)
+
+    case = Case("margin", 4, 108)
+    for ebn0_db in (LOW_DB, MIDDLE_DB, MARGINAL_DB):
+        case.frame(ebn0_db)
     cases.append(case)
 
     return cases

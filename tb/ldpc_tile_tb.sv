@@ -323,6 +323,12 @@ module ldpc_tile_tb;
     return case_llr_count[slot] - case_llr_start[slot][frame];
   endfunction
 
+  function automatic int dec_frame_size(input int slot, input int frame);
+    if (frame + 1 < case_dec_starts[slot])
+      return case_dec_start[slot][frame + 1] - case_dec_start[slot][frame];
+    return case_dec_count[slot] - case_dec_start[slot][frame];
+  endfunction
+
   always @(negedge clk) begin : llr_drive
     int entry;
     llr_random = xorshift(llr_random);
@@ -969,6 +975,8 @@ module ldpc_tile_tb;
         play_case(slot);
         load_case("single", slot);
         play_case(slot);
+        load_case("dense", slot);
+        play_case(slot);
       end
       2: begin
         load_case("hunt", slot);
@@ -977,9 +985,13 @@ module ldpc_tile_tb;
         play_case(slot);
         load_case("noisy", slot);
         play_case(slot);
+        load_case("threshold", slot);
+        play_case(slot);
       end
       default: begin
         load_case("workload", slot);
+        play_case(slot);
+        load_case("dense", slot);
         play_case(slot);
       end
     endcase
@@ -994,6 +1006,7 @@ module ldpc_tile_tb;
   task automatic test_drain();
     int single;
     int basic;
+    int threshold;
     int frame_one;
     int base;
 
@@ -1021,6 +1034,18 @@ module ldpc_tile_tb;
     wait_sent(40 * STEP_CYCLES);
     wait_all_output(40 * STEP_CYCLES);
     check_drained();
+
+    // frames near the threshold, each drained before the next is sent
+    load_case("threshold", threshold);
+    program_length(case_length[threshold]);
+    for (int frame = 0; frame < case_llr_starts[threshold]; frame++) begin
+      base = expect_write;
+      send_beats(threshold, case_llr_start[threshold][frame], llr_frame_size(threshold, frame));
+      expect_beats(threshold, case_dec_start[threshold][frame], dec_frame_size(threshold, frame));
+      wait_output(base + dec_frame_size(threshold, frame), 40 * STEP_CYCLES, "threshold frame drained");
+    end
+    count_case(threshold);
+    check_drained();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1045,6 +1070,7 @@ module ldpc_tile_tb;
   task automatic test_ahb();
     int          basic;
     int          single;
+    int          margin;
     int          index;
     logic [31:0] previous [REG_COUNT];
     ahb_other_percent = 50;
@@ -1147,6 +1173,13 @@ module ldpc_tile_tb;
     control_model = 5;
     settle(CROSSING_CYCLES);
     check_drained();
+
+    // frames near the threshold
+    load_case("margin", margin);
+    play_case(margin);
+    wait_sent(40 * STEP_CYCLES);
+    wait_all_output(40 * STEP_CYCLES);
+    check_drained();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1158,8 +1191,10 @@ module ldpc_tile_tb;
     play_case(slot);
     load_case("hunt", slot);
     play_case(slot);
-    wait_sent(40 * STEP_CYCLES);
-    wait_all_output(40 * STEP_CYCLES);
+    load_case("dense", slot);
+    play_case(slot);
+    wait_sent(60 * STEP_CYCLES);
+    wait_all_output(60 * STEP_CYCLES);
     check_drained();
   endtask
 
@@ -1169,7 +1204,9 @@ module ldpc_tile_tb;
   // The frames after each reset find the memories written by earlier frames.
   task automatic test_decoder_reset();
     int basic;
+    int dense;
     int entry;
+    int last;
     dec_stall_percent = 10;
     dec_spell_max = 20;
     load_case("basic", basic);
@@ -1204,8 +1241,25 @@ module ldpc_tile_tb;
     send_beats(basic, 0, case_llr_count[basic]);
     expect_beats(basic, 0, case_dec_count[basic]);
     count_case(basic);
-    wait_sent(40 * STEP_CYCLES);
-    wait_all_output(40 * STEP_CYCLES);
+    load_case("dense", dense);
+    play_case(dense);
+    wait_sent(60 * STEP_CYCLES);
+    wait_all_output(60 * STEP_CYCLES);
+    check_drained();
+
+    // A frame offered from the first cycle after the reset, with CONTROL
+    // away from its reset value. It must wait for the programmed length,
+    // and being the last frame it is never cut short by a later llr_first.
+    last = case_llr_starts[dense] - 1;
+    decoder_reset_random(9 + pick(8));
+    send_beats(dense, case_llr_start[dense][last], llr_frame_size(dense, last));
+    expect_beats(dense, case_dec_start[dense][last], dec_frame_size(dense, last));
+    expect_frames = 1;
+    expect_positions = case_length[dense];
+    expect_syndrome_last = case_syndrome_last[dense];
+    expect_syndrome_total = case_syndrome_last[dense];
+    wait_sent(20 * STEP_CYCLES);
+    wait_all_output(20 * STEP_CYCLES);
     check_drained();
   endtask
 
@@ -1237,14 +1291,21 @@ module ldpc_tile_tb;
     control_model = 3;
     wait_status(32'h0000_FF03, 32'h0000_0301, 50, "status copies back after the fabric reset");
 
-    // reset in the last frame, CONTROL left at its reset value
+    // Reset in the last frame, CONTROL left at its reset value. STATUS is
+    // read in the first two cycles, before any snapshot can have crossed the
+    // two synchronizer stages, so it must show the cleared copy.
     wait_taken(last_frame_entry + 20 + pick(200), 20 * STEP_CYCLES, "last frame loading");
     xfer_count = 0;
+    xfer_add(1'b1, 1'b0, 12'h008, SIZE_WORD, '0, 0, 0);
+    xfer_add(1'b1, 1'b0, 12'h008, SIZE_WORD, '0, 0, 0);
     xfer_add(1'b1, 1'b0, 12'h004, SIZE_WORD, '0, 0, 0);
     #(pick(2000) / 1000.0);
     fabric_reset(2);
-    if (xfer_rdata[0] !== CONTROL_RESET)
-      fail($sformatf("CONTROL is 0x%08h after the fabric reset", xfer_rdata[0]));
+    if (xfer_rdata[0] !== '0 || xfer_rdata[1] !== '0)
+      fail($sformatf("STATUS reads 0x%08h and 0x%08h right after the fabric reset", xfer_rdata[0],
+                     xfer_rdata[1]));
+    if (xfer_rdata[2] !== CONTROL_RESET)
+      fail($sformatf("CONTROL is 0x%08h after the fabric reset", xfer_rdata[2]));
     wait_status(32'h0000_FF03, 32'h0000_0301, 50, "length 3 kept until the next frame");
     wait_sent(40 * STEP_CYCLES);
     wait_all_output(40 * STEP_CYCLES);
