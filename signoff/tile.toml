@@ -24,9 +24,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "ldpc_engine"
-lef  = "build/engine/views/ldpc_engine.lef"
+lef  = "build/tile/views/ldpc_engine.lef"
 gds  = "build/engine/final.gds"
-lib  = { slow = "build/engine/views/ldpc_engine_slow.lib", fast = "build/engine/views/ldpc_engine_fast.lib", typical = "build/engine/views/ldpc_engine_typical.lib" }
+lib  = { slow = "build/tile/views/ldpc_engine_slow.lib", fast = "build/tile/views/ldpc_engine_fast.lib", typical = "build/tile/views/ldpc_engine_typical.lib" }
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -38,6 +38,37 @@ sdc  = ["constraints/tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tile_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Ports the specification gives no budget
+# ---------------------------------------------------------------------------
+# hresetn is released in step with hclk and arrives 400 ps after it. Scan
+# ports sit on the south edge and take that edge's 445 ps. Every input is
+# driven through a BUFx4 and every output loads 5 fF, as at the engine.
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# tile.mk                Decoder tile flow targets
+# ----------------------------------------------------------------------------
+
+TILE_BUILD   ?= build/tile
+TILE_SCRATCH ?= build/flow_tile_scratch
+# The engine's Liberty view stands in for its top module. With the RTL
+# read as well, slang hands its localparams to the black box as parameters,
+# which the Liberty cell lacks.
+TILE_RTL     ?= $(filter-out rtl/ldpc_engine.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_CORES   ?= 4
+
+TILE_WORK    = $(abspath $(TILE_BUILD))/orfs
+TILE_RESULTS = $(TILE_WORK)/results/asap7/tile/base
+TILE_VIEWS   = $(abspath $(TILE_BUILD))/views
+
+# The platform assigns DONT_USE_CELLS outright, so only the command line can
+# change it. DFFHQx4 has no scan twin, and ICGx1 stays usable because the RTL
+# instantiates it.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_* \
+                ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
+            WORK_HOME=$(TILE_WORK) \
+            TILE_RTL="$(abspath $(TILE_RTL))" \
+            TILE_VIEWS=$(TILE_VIEWS) \
+            NUM_CORES=$(TILE_CORES) \
+            DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+# ============================================================ engine views
+# The newest engine database from placement on. The engine's own ORFS
+# settings give the Liberty files of each corner.
+ENGINE_DB  ?= $(firstword $(shell ls -t build/engine/final.odb build/engine/routed.odb \
+                  build/engine/cts.odb build/engine/placed.odb 2>/dev/null))
+ENGINE_SDC  = constraints/engine_func.sdc
+
+VIEWS_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
+             WORK_HOME=$(abspath $(TILE_SCRATCH))/views \
+             NUM_CORES=$(TILE_CORES) \
+             run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
+             ENGINE_DB=$(abspath $(ENGINE_DB)) \
+             ENGINE_SDC=$(CURDIR)/$(ENGINE_SDC) \
+             VIEW_DIR=$(TILE_VIEWS)
+
+# ============================================================ stage inputs
+TILE_COMMON_INPUTS    = flow/tile.mk flow/tile/config.mk constraints/tile_func.sdc
+# The engine's ORFS settings only lend the corner Liberty lists to the
+# views, so their edits alone do not rebuild the tile.
+TILE_VIEWS_INPUTS     = flow/tile.mk flow/tile/views.tcl $(ENGINE_SDC) $(ENGINE_DB)
+TILE_SYNTH_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/views.sha256 $(TILE_RTL)
+TILE_FLOORPLAN_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/synth.sha256 \
+                        flow/tile/outline.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/pdn.tcl \
+                        flow/scripts/scan_swap.tcl flow/scripts/supply_check.tcl
+TILE_PLACE_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/floorplan.sha256 \
+                        flow/tile/preplace.tcl flow/tile/release.tcl flow/scripts/scan_stitch.tcl
+
+.PHONY: tile-views tile-synth tile-floorplan tile-place tile-report tile-image tile-check tile-check-bad
+.PHONY: tile-views-run tile-synth-run tile-floorplan-run tile-place-run
+
+# ============================================================ stages
+tile-views:
+	@test -n "$(ENGINE_DB)" || { echo "tile-views: no engine database under build/engine"; exit 1; }
+	@flow/scripts/stage.sh $(TILE_BUILD)/views $(TILE_VIEWS_INPUTS) -- \
+	    $(MAKE) --no-print-directory -f flow/tile.mk tile-views-run
+
+tile-synth: tile-views
+	@flow/scripts/stage.sh $(TILE_BUILD)/synth $(TILE_SYNTH_INPUTS) -- \
+	    $(MAKE) --no-print-directory -f flow/tile.mk tile-synth-run
+
+tile-floorplan: tile-synth
+	@flow/scripts/stage.sh $(TILE_BUILD)/floorplan $(TILE_FLOORPLAN_INPUTS) -- \
+	    $(MAKE) --no-print-directory -f flow/tile.mk tile-floorplan-run
+
+tile-place: tile-floorplan
+	@flow/scripts/stage.sh $(TILE_BUILD)/placed $(TILE_PLACE_INPUTS) -- \
+	    $(MAKE) --no-print-directory -f flow/tile.mk tile-place-run
+	@$(MAKE) --no-print-directory -f flow/tile.mk tile-report tile-check
+
+tile-views-run:
+	rm -rf $(TILE_VIEWS)
+	$(VIEWS_ORFS) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(VIEWS_ORFS) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(VIEWS_ORFS) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+
+tile-synth-run:
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/synth.v
+	cp $(TILE_RESULTS)/1_synth.odb $(TILE_BUILD)/synth.odb
+	cp $(TILE_RESULTS)/1_synth.sdc $(TILE_BUILD)/synth.sdc
+
+tile-floorplan-run:
+	$(TILE_ORFS) clean_floorplan
+	$(TILE_ORFS) do-floorplan
+	cp $(TILE_RESULTS)/2_floorplan.odb $(TILE_BUILD)/floorplan.odb
+	cp $(TILE_RESULTS)/2_floorplan.sdc $(TILE_BUILD)/floorplan.sdc
+
+tile-place-run:
+	$(TILE_ORFS) clean_place
+	$(TILE_ORFS) do-place
+	cp $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/placed.odb
+	cp $(TILE_RESULTS)/3_place.sdc $(TILE_BUILD)/placed.sdc
+
+# ============================================================ reports and checks
+# Timing at the slow corner alone, with the engine's slow view.
+tile-report:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/report.tcl RUN_LOG_NAME_STEM=report_placed \
+	    REPORT_DB=$(abspath $(TILE_BUILD))/placed.odb \
+	    REPORT_SDC=$(CURDIR)/constraints/tile_func.sdc \
+	    REPORT_DIR=$(abspath $(TILE_BUILD))/reports
+
+tile-image:
+	IMAGE_DB=$(abspath $(TILE_BUILD))/placed.odb IMAGE_PNG=$(abspath $(TILE_BUILD))/placed.png \
+	    openroad -no_init -exit flow/tile/image.tcl
+
+tile-check:
+	timeout 600 openroad -python -exit scripts/check_tile_floorplan.py $(TILE_BUILD)/placed.odb
+
+# The floorplan check must reject a database that breaks the plan. The
+# spoiled copy turns u_engine2 to R0 and moves tx_out[5] off its bit's x.
+tile-check-bad:
+	mkdir -p $(TILE_SCRATCH)
+	SPOIL_IN=$(abspath $(TILE_BUILD))/placed.odb SPOIL_OUT=$(abspath $(TILE_SCRATCH))/spoiled.odb \
+	    openroad -no_init -exit flow/tile/spoil.tcl > $(TILE_SCRATCH)/spoil.log 2>&1
+	@if timeout 600 openroad -python -exit scripts/check_tile_floorplan.py $(TILE_SCRATCH)/spoiled.odb \
+	        > $(TILE_SCRATCH)/check_bad.log 2>&1; then \
+	    echo "tile-check-bad: check_tile_floorplan passed a spoiled database"; exit 1; \
+	fi
+	@grep -q "^FAIL  engine u_engine2 orientation" $(TILE_SCRATCH)/check_bad.log
+	@grep -q "^FAIL  tx_in/tx_out bit alignment" $(TILE_SCRATCH)/check_bad.log
+	@grep "^FAIL" $(TILE_SCRATCH)/check_bad.log
+	@echo "tile-check-bad: check_tile_floorplan failed as expected"

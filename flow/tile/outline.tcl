@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# outline.tcl            Tile die and core from the engine outline
+# ----------------------------------------------------------------------------
+# tclsh outline.tcl die|core|spine ENGINE_LEF
+
+lassign $argv what lef
+
+# ------------------------------------------------------------------ engine size
+if {[catch {open $lef} file]} {
+    puts stderr "outline.tcl: cannot read $lef"
+    exit 1
+}
+set width  {}
+set height {}
+set inside 0
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*MACRO\s+ldpc_engine\s*$} $line]} {
+        set inside 1
+    } elseif {$inside && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+        break
+    }
+}
+close $file
+if {$width eq {}} {
+    puts stderr "outline.tcl: no SIZE of ldpc_engine in $lef"
+    exit 1
+}
+
+# ------------------------------------------------------------------ tile
+# Two engines and a channel of 28 rows make the core height. A square core
+# leaves the rest of its width to the spine. Engines sit flush with the
+# core, 8 rows inside the die.
+set channel 7.56
+set edge    2.16
+set side    [expr {2 * $height + $channel}]
+set spine   [expr {$side - 2 * $width}]
+set die     [expr {$side + 2 * $edge}]
+
+switch -- $what {
+    die   { puts [format "0 0 %.3f %.3f" $die $die] }
+    core  { puts [format "%.3f %.3f %.3f %.3f" $edge $edge [expr {$edge + $side}] [expr {$edge + $side}]] }
+    spine { puts [format "%.3f" $spine] }
+    default {
+        puts stderr "outline.tcl: die, core or spine"
+        exit 1
+    }
+}

@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# release.tcl            Free the preplaced flops after global placement
+# ----------------------------------------------------------------------------
+
+# The resizer sizes fixed cells in place, and the detailed placer cannot
+# move a fixed cell out of the overlap that follows. The preplaced flops
+# become movable, so legalization shifts them by a few sites at most.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+utl::info FLW 1137 "released $released preplaced flops"

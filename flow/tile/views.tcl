@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# views.tcl              Engine abstract and timing view, one corner
+# ----------------------------------------------------------------------------
+
+# Each corner runs in a session of its own. With several corners loaded,
+# write_timing_model gives every view the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+set views  $::env(VIEW_DIR)
+set stem   [file rootname $::env(ENGINE_DB)]
+
+switch -- $corner {
+    slow    { set libs $::env(SLOW_LIB_FILES) }
+    fast    { set libs $::env(FAST_LIB_FILES) }
+    typical { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+    default { utl::error FLW 1121 "unknown view corner $corner" }
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $::env(ENGINE_DB)
+
+# ------------------------------------------------------------------ constraints
+# write_timing_model counts the clock port's driving cell into every arc,
+# which makes hold at the tile look 25 ps better than flat timing. The
+# engine SDC is read from a copy without set_driving_cell.
+file mkdir $views
+set original [open $::env(ENGINE_SDC)]
+set copy     [open $views/engine_views_$corner.sdc w]
+set dropped  0
+while {[gets $original line] >= 0} {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        if {[string index [string trimright $line] end] eq "\\"} {
+            utl::error FLW 1122 "set_driving_cell continues on the next line in $::env(ENGINE_SDC)"
+        }
+        incr dropped
+        continue
+    }
+    puts $copy $line
+}
+close $original
+close $copy
+if {!$dropped} {
+    utl::error FLW 1123 "no set_driving_cell found in $::env(ENGINE_SDC)"
+}
+read_sdc $views/engine_views_$corner.sdc
+
+# ------------------------------------------------------------------ parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $stem.spef]} {
+    read_spef $stem.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# A database with a clock tree is timed with it. Source latency stays out
+# of the model, since the tile adds its own.
+if {[file tail $stem] ne "placed"} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# ------------------------------------------------------------------ views
+write_timing_model -library_name ldpc_engine_$corner -cell_name ldpc_engine $views/ldpc_engine_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/ldpc_engine.lef
+}
+utl::info FLW 1124 "wrote $corner view of [file tail $::env(ENGINE_DB)], $dropped set_driving_cell dropped"
