@@ -2,9 +2,9 @@
 .. design_review.rst : review findings against the plan and their cover
 .. ===========================================================================
 
-==========================
+=========================
 Design review of the plan
-==========================
+=========================
 
 1. Findings
 ===========
@@ -32,8 +32,8 @@ was found while the schedule was being written.
      - serious
      - Superseded for ``clk`` by R18. ``ahb_readyout`` is forced high while
        ``hresetn`` is low.
-     - bench runs ``test=reset_decoder`` and ``test=reset_fabric``, four-state
-       reset simulation
+     - bench runs ``test=decoder_reset`` and ``test=fabric_reset``; the
+       four-state reset simulation is not yet run
    * - R2
      - ``hresetn`` released just after an edge and a NONSEQ write in the next
        cycle. A synchronizer holds the slave in reset, and the write is lost
@@ -49,7 +49,7 @@ was found while the schedule was being written.
      - serious
      - ``llr_first`` and ``dec_first`` mark frames, and the intake hunts for
        ``llr_first`` after a reset.
-     - bench run ``test=reset_decoder``
+     - bench run ``test=decoder_reset``
    * - R4
      - One frame followed by silence. The window steps only on a loaded
        position, so the last positions never leave.
@@ -62,14 +62,14 @@ was found while the schedule was being written.
        power-up value.
      - moderate
      - The clock-gate wrapper opens while its domain is in reset.
-     - four-state reset simulation
+     - four-state reset simulation (not yet run)
    * - R6
      - The platform's 256x128 model ORs each write into the old word, so a
        bank reloaded with a new position reads back both.
      - serious
      - The project's own plain-write models of both macros. The platform's
        model is never compiled.
-     - bench run ``test=workload`` (15 positions per engine bank pair)
+     - bench run ``test=workload`` (about ten positions through each engine's banks)
    * - R7
      - Row 63's check-to-variable lists reach the coupling register after the
        roles rotate, and a link that carried no-information lists passes
@@ -160,7 +160,7 @@ was found while the schedule was being written.
      - ``rst_n`` is synchronized on both edges, and ``llr_ready`` and
        ``dec_valid`` fall on the edge at which the logic enters reset.
      - bench assertion that both change only after rising edges, run
-       ``test=reset_decoder``
+       ``test=decoder_reset``
    * - R19
      - One beat of the next frame arrives after a frame ends and the source
        then waits for output. Neither step condition holds, so the window

@@ -2,9 +2,9 @@
 .. interface.rst : ports, timing and registers of the tile and engine
 .. ===========================================================================
 
-==============================
+==========================
 Fluela-LDPC tile interface
-==============================
+==========================
 
 1. Tile ports
 =============

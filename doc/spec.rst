@@ -2,9 +2,9 @@
 .. spec.rst : Fluela-LDPC decoder tile specification
 .. ===========================================================================
 
-=====================================
+======================================
 Fluela-LDPC decoder tile specification
-=====================================
+======================================
 
 1. Design
 =========
@@ -458,3 +458,48 @@ The model orders events within a step as the hardware guarantees them. In
 active slot j every position first reads its nodes of slot j, and then its
 check node processes row j with the lists that row receives. Because every
 write lands within 56 slots, this order gives the same reads as the hardware.
+
+10. Size and list length
+========================
+
+L is set once, after the first synthesis and placement, to bring the placed
+tile nearest the planned 120,000 cells. The counts are given below, where the tile at L = 8 adds the placed top
+of L = 6 to four engines. Both
+lengths are far above the plan, because every once-per-slot register of the
+check node and the variable node's one-node-a-cycle pipeline cost flops that
+ASAP7 maps without an enable, so L is 6, the accepted length nearest the
+plan.
+
+====== =================== ================= ==========================
+L      Engine synthesized  Engine placed     Tile (four engines + top)
+====== =================== ================= ==========================
+8      42,619              44,272            about 199,700 (estimate)
+6      40,168              42,327            191,930 (placed)
+====== =================== ================= ==========================
+
+11. Floorplan and clocking
+==========================
+
+The floorplan, power grid, clock plan and scan chains of both levels are
+given in the floorplan description. The main sizes follow.
+
+================================ ============================================
+Item                             Value
+================================ ============================================
+engine outline                   133.056 x 172.8 um (1.30:1)
+engine core sizing               (1.13 x placed cell area + 4,254 um2) / 0.52
+engine macros                    two columns at MY on the west edge
+engine signal pins               east edge, M4, 0.288 um pitch
+tile                             engines in the corners at R0, MX, R180, MY
+channels between engines         7.56 um, wires only
+pass-through bus                 even bits M5, odd bits M7, 0.192 um pitch
+IR-drop budget                   1.0% in the engine, 2.0% from the tile feed
+================================ ============================================
+
+The decoder clock enters on the north edge at the spine centre. A trunk
+carries it to the centre of the tile and out to the four engine clock pins
+at the middle of each engine's spine-facing edge. The spine's tree is
+balanced at each corner to the routed engine's insertion delay, read from
+the engine's timing views, because every link hop launches on one tree and
+captures on the other. ``hclk`` has its own small tree in the register
+region. The clock trees are not built yet.

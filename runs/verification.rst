@@ -1,0 +1,96 @@
+.. ===========================================================================
+.. verification.rst : testbench, mutant and reference-model runs
+.. ===========================================================================
+
+=================
+Verification runs
+=================
+
+1. Reference model
+==================
+
+The reference model decodes each frame through the window schedule of the
+specification and is bit-exact on lists, decisions and failed-check counts.
+``python3 model/ldpc_model.py girth`` reports a girth of 8 on six coupled
+positions, and the termination system of the last data position has full
+rank (128 pivots). Decoding at L = 6 over the generated cases is summarized
+below, as printed by ``make vectors``.
+
+============ ======= ========= ============================ ======================
+Case         Frames  Eb/N0     Symbol errors before, after  Failed checks per frame
+============ ======= ========= ============================ ======================
+workload     3 x 12  4.0 dB    302, 28 / 323, 12 / 272, 18  40 / 19 / 23
+basic        3 x 3   4.0 dB    79, 2 / 81, 3 / 74, 7        2 / 4 / 12
+noisy        2 x 3   3.0 dB    110, 14 / 128, 43            16 / 43
+============ ======= ========= ============================ ======================
+
+The near-threshold cases (``dense``, ``threshold``, ``margin``, 3.0 to 3.5
+dB) leave more errors on purpose, so that small list errors change
+decisions that the bench compares.
+
+2. Testbench
+============
+
+The tile testbench has twelve runs. ``signoff run signoff/tile.toml --only
+lock,design,bench`` passed all of them, with the engine tested where it
+stands in the tile (``u_engine0`` to ``u_engine3``):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 56 s
+    figures: bench_coded_bits_per_kcycle=2667 bench_cycles=17666
+
+The throughput figure is measured between the first beats of data
+positions eight steps apart in the middle of a 12-position frame, where the
+window steps every 384 cycles.
+
+3. Mutants
+==========
+
+The first mutant run after the bench passed caught 18 of 30 mutants over all
+modules. Frames at 5.0 dB decode without error, so most list errors never
+reached a decision. The fixes, in order, were lower SNR in every case, three
+cases near the decoding threshold, a frame offered in the first cycle after
+a decoder reset with CONTROL at 5 (mutant 18, the frame-length valid flag),
+and a STATUS read in the first cycles after a fabric reset (mutant 17).
+
+==================== ============ ============ ==============
+Tile draw            First run    Lower SNR    Directed tests
+==================== ============ ============ ==============
+all (bar 26 of 30)   18           24           27
+control (bar 14)     14           14           15
+==================== ============ ============ ==============
+
+The engine's draw (tested through the tile bench) caught enough in both
+groups on its first run, with survivors 12 and 16 (variable node) and 93 and
+101 (memory control).
+
+The tile's remaining survivors and the reason each is hard to observe are
+listed below.
+
+======== ========================================= ==================================================
+Mutant   Change                                    Reason
+======== ========================================= ==================================================
+1        elementary node takes reliability 11 as   affects low-reliability entries only, which rarely
+         absent (engine 0)                         change a decision; not caught by three sets of
+                                                   near-threshold frames
+7        variable node loses one candidate symbol  as above
+         bit (engine 1)
+23       one pair order of the intake ranking      needs at least two bit LLRs of exactly 0 in a
+                                                   symbol; needs an erasure case
+91       bank chip enable stuck on                 adds reads whose data is never sampled (power only)
+101      extra message-macro write in a read cycle likely rewrites a word before it is read again;
+                                                   not proved
+103      output beat ring bit inverted             the synchronous reset reloads the ring
+105      status synchronizer stage without reset   the copy would refresh one hclk edge early; the
+                                                   specification states no cycle-exact latency
+110      check-node tag reset stuck off            eight reset edges flush the tag pipeline anyway
+======== ========================================= ==================================================
+
+4. Not yet run
+==============
+
+Coverage, gate-level simulation, the scan flush simulation and the
+four-state reset simulation of the project have not been run.
