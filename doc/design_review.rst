@@ -32,8 +32,8 @@ was found while the schedule was being written.
      - serious
      - Superseded for ``clk`` by R18. ``ahb_readyout`` is forced high while
        ``hresetn`` is low.
-     - bench runs ``test=decoder_reset`` and ``test=fabric_reset``; the
-       four-state reset simulation is not yet run
+     - bench runs ``test=decoder_reset`` and ``test=fabric_reset``, and the
+       four-state reset simulation (``make reset-sim``)
    * - R2
      - ``hresetn`` released just after an edge and a NONSEQ write in the next
        cycle. A synchronizer holds the slave in reset, and the write is lost
@@ -62,7 +62,7 @@ was found while the schedule was being written.
        power-up value.
      - moderate
      - The clock-gate wrapper opens while its domain is in reset.
-     - four-state reset simulation (not yet run)
+     - four-state reset simulation (``make reset-sim``)
    * - R6
      - The platform's 256x128 model ORs each write into the old word, so a
        bank reloaded with a new position reads back both.

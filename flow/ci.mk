@@ -27,5 +27,9 @@ ci:
 	    engine-place          'make --no-print-directory engine-place' \
 	    engine-check-bad      'make --no-print-directory engine-check-bad' \
 	    engine-early          'make --no-print-directory engine-early' \
+	    scan-flush            'make --no-print-directory scan-flush' \
+	    scan-flush-bad        'make --no-print-directory scan-flush-bad' \
+	    reset-sim             'make --no-print-directory reset-sim' \
+	    reset-sim-bad         'make --no-print-directory reset-sim-bad' \
 	    tile-synth            'make --no-print-directory tile-synth' \
 	    tile-early            'make --no-print-directory tile-early'

@@ -89,8 +89,29 @@ Mutant   Change                                    Reason
 110      check-node tag reset stuck off            eight reset edges flush the tag pipeline anyway
 ======== ========================================= ==================================================
 
-4. Not yet run
+4. Reset and scan simulations
+=============================
+
+The four-state reset simulation (``make reset-sim``) runs the tile RTL in
+Icarus with every flop unknown, holds ``rst_n`` for 8 ``clk`` cycles and
+``hresetn`` for 2 ``hclk`` cycles, and then drives random traffic::
+
+    decoder checks 604, fabric checks 269, readyout checks in reset 4
+    beats taken 258, AHB-Lite transfers 82, ERROR responses 20
+    RESET-SIM PASS
+
+``make reset-sim-bad`` removes the reset of ``dec_valid`` in a scratch copy
+and fails with ``dec_valid is x``.
+
+The scan flush (``make scan-flush``) traces the four engine chains in the
+placed netlist and shifts a random pattern through them with ``test_mode``
+and ``scan_en`` at 1. Chains 0 to 2 hold 2,178 flops and come out true,
+chain 3 holds 2,179 and comes out inverted, and all 8,713 scan flops are on
+a chain. ``make scan-flush-bad`` ties one scan enable low, which fails the
+simulation, and skips one flop in the stitch, which fails the trace.
+
+5. Not yet run
 ==============
 
-Coverage, gate-level simulation, the scan flush simulation and the
-four-state reset simulation of the project have not been run.
+Coverage, gate-level simulation and the flush of the spine's chains 16 to
+19 have not been run.
