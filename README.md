@@ -34,12 +34,13 @@ estimates of the final design, since no level is routed yet.
 | Tile outline | near square, channels at most 10 um | 357.48 um square, channels 7.56 um | T1 |
 | SLVT share | at most 25% | 0% in the placed engine | E4 |
 | Testbench | all runs pass on RTL | 12 of 12 at both levels | `runs/verification.rst` |
+| Reset and scan | no unknown control output after reset; chains flush | pass (`make reset-sim`, `make scan-flush`, engine chains only) | `runs/verification.rst` |
 | Mutants | 85% all, 70% control | tile 27 of 30 and 15 of 20; engine passes | `runs/verification.rst` |
 | Setup and hold, both corners, flat | no violation | not run yet | |
 | Static IR drop | 3% per rail (1% engine, 2% tile) | not run yet | |
 | DRC, LVS, antenna | clean | not run yet | |
 
-The figures come from commit `4fe3593` and the runs named in the table.
+The figures come from commit `2be53e1` and the runs named in the table.
 
 ## Layout of the repository
 
@@ -73,7 +74,10 @@ The test command of the project, which `.ci/run` calls on every landing, is
 It runs the model self-test, checks that the committed vectors equal a fresh
 run of their generator, runs `signoff run --only lock,design,bench,mutants`
 on both levels, takes the engine through global placement with its checks,
-runs `signoff run --early` on both levels and synthesizes the tile. The
+flushes the engine's scan chains, runs the four-state reset simulation of
+the tile, runs `signoff run --early` on both levels and synthesizes the
+tile. Each of the project's own checks is also run once on a broken input,
+where it must fail. The
 closing line reads `N passed, N failed`.
 
 Other targets:
@@ -84,6 +88,7 @@ Other targets:
 | `make bench` | build and run the tile testbench with Verilator |
 | `make engine-place` | engine synthesis, floorplan and placement with checks |
 | `make tile-place` | tile views, synthesis, floorplan and placement with checks |
+| `make reset-sim`, `make scan-flush` | the project's own reset and scan simulations |
 
 There is no `make signoff` yet, because the clock-tree, routing and GDS
 stages of both levels are still to be written.
