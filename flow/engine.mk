@@ -29,6 +29,11 @@ ENGINE_ORFS_BASE = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ENGINE_ORFS       = $(ENGINE_ORFS_BASE) DONT_USE_CELLS="$(ENGINE_DONT_USE)"
 ENGINE_ORFS_SYNTH = $(ENGINE_ORFS_BASE) DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)"
 
+# Clock tree, routing and the final stage run on more threads, one run at
+# a time.
+ENGINE_LATE_CORES ?= 6
+ENGINE_ORFS_LATE   = $(ENGINE_ORFS) NUM_CORES=$(ENGINE_LATE_CORES)
+
 # ============================================================ stage inputs
 ENGINE_COMMON_INPUTS    = flow/engine.mk flow/engine/config.mk constraints/engine_func.sdc
 ENGINE_SYNTH_INPUTS     = $(ENGINE_COMMON_INPUTS) designs/engine.json $(ENGINE_RTL)
@@ -37,9 +42,15 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/synth.sha256 \
                           flow/scripts/scan_swap.tcl flow/scripts/supply_check.tcl
 ENGINE_PLACE_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/floorplan.sha256 \
                           flow/scripts/scan_stitch.tcl flow/scripts/global_connect.tcl
+ENGINE_CTS_INPUTS       = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/placed.sha256 \
+                          flow/engine/cts_pre.tcl flow/engine/cts_post.tcl
+ENGINE_ROUTE_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/cts.sha256
+ENGINE_FINAL_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/routed.sha256 \
+                          flow/engine/final_report.tcl
 
 .PHONY: engine-synth engine-floorplan engine-place engine-checks engine-check-bad engine-early engine-image
 .PHONY: engine-synth-run engine-floorplan-run engine-place-run
+.PHONY: engine-cts engine-route engine-final engine-cts-run engine-route-run engine-final-run
 
 # ============================================================ stages
 engine-synth:
@@ -73,6 +84,48 @@ engine-place-run:
 	$(ENGINE_ORFS) do-place
 	cp $(ENGINE_RESULTS)/3_place.odb $(ENGINE_BUILD)/placed.odb
 	cp $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_BUILD)/placed.sdc
+
+engine-cts: engine-place
+	@flow/scripts/stage.sh $(ENGINE_BUILD)/cts $(ENGINE_CTS_INPUTS) -- \
+	    $(MAKE) --no-print-directory engine-cts-run
+
+engine-route: engine-cts
+	@flow/scripts/stage.sh $(ENGINE_BUILD)/routed $(ENGINE_ROUTE_INPUTS) -- \
+	    $(MAKE) --no-print-directory engine-route-run
+
+engine-final: engine-route
+	@flow/scripts/stage.sh $(ENGINE_BUILD)/final $(ENGINE_FINAL_INPUTS) -- \
+	    $(MAKE) --no-print-directory engine-final-run
+
+# Each late stage starts from the saved database of the stage before, not
+# from whatever the ORFS work folder holds.
+engine-cts-run:
+	cp $(ENGINE_BUILD)/placed.odb $(ENGINE_RESULTS)/3_place.odb
+	cp $(ENGINE_BUILD)/placed.sdc $(ENGINE_RESULTS)/3_place.sdc
+	$(ENGINE_ORFS_LATE) clean_cts
+	$(ENGINE_ORFS_LATE) do-cts
+	cp $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_BUILD)/cts.odb
+	cp $(ENGINE_RESULTS)/4_cts.sdc $(ENGINE_BUILD)/cts.sdc
+
+engine-route-run:
+	cp $(ENGINE_BUILD)/cts.odb $(ENGINE_RESULTS)/4_cts.odb
+	cp $(ENGINE_BUILD)/cts.sdc $(ENGINE_RESULTS)/4_cts.sdc
+	$(ENGINE_ORFS_LATE) clean_route
+	$(ENGINE_ORFS_LATE) do-5_1_grt
+	$(ENGINE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_BUILD)/routed.odb
+	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_BUILD)/routed.sdc
+
+engine-final-run:
+	cp $(ENGINE_BUILD)/routed.odb $(ENGINE_RESULTS)/5_route.odb
+	cp $(ENGINE_BUILD)/routed.sdc $(ENGINE_RESULTS)/5_route.sdc
+	$(ENGINE_ORFS_LATE) clean_finish
+	$(ENGINE_ORFS_LATE) do-finish
+	$(ENGINE_ORFS_LATE) do-gds
+	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_BUILD)/final.odb
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_BUILD)/final.gds
+	cp $(ENGINE_RESULTS)/6_final.v   $(ENGINE_BUILD)/final.v
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_BUILD)/final.sdc
 
 # ============================================================ checks
 engine-checks:

@@ -11,7 +11,10 @@ Implementation runs
 
 Every run that reached a stage is listed below. Slack is at the SS corner
 with 5% OCV, 25 ps setup and 10 ps hold uncertainty and ideal clocks, as the
-flow reports it after detailed placement. Hold is at FF. Area counts
+flow reports it after detailed placement, except run E5, whose figures
+come from extracted parasitics after detailed routing with propagated
+clocks (0 global-route overflow, 0 routing violations, cell area not
+reported). Hold is at FF. Area counts
 standard cells only, and the tile's cells are its top level alone (its
 utilization counts the engines as macros). Overflow, DRC and IR drop need routing and are not
 measured yet.
@@ -24,9 +27,11 @@ E2     engine  8     136.512 x 177.12   placed    -30.8     -833      -16.6    4
 E3     engine  6     133.056 x 172.8    placed    -48.6     -19,219   -11.6    47.4% 42,023   6,338
 E4     engine  6     133.056 x 172.8    placed    -3.7      -51       -11.7    47.6% 42,327   6,382
 T1     tile    6     357.48 x 357.48    placed    +56.7     0         +13.1    76.8% 22,622   3,787
+E5     engine  6     133.056 x 172.8    routed    -2.8      -2.8      -2.8     50.9% 47,021
 ====== ======= ===== ================== ========= ========= ========= ======== ===== ======== ================
 
 Run records:
 
 * placement.rst covers runs E1 to E4, T1 and the choice of L
+* engine_route.rst covers run E5
 * verification.rst covers the testbench and mutant runs

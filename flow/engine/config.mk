@@ -55,3 +55,18 @@ export SCAN_OUT_PORTS    = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 export SCAN_ENABLE       = scan_en
 export SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export SCAN_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# ============================================================ clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(ENGINE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(ENGINE_FLOW)/cts_post.tcl
+export ENGINE_CTS_SDC         = $(PROJECT_ROOT)/constraints/engine_func.sdc
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# ============================================================ timing repair
+# Hold inside the engine reads a few ps worse in flat tile timing than in
+# the engine alone, so repair keeps that much in hand.
+export HOLD_SLACK_MARGIN = 8
+
+# ============================================================ final
+export POST_FINAL_REPORT_TCL = $(ENGINE_FLOW)/final_report.tcl

@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# cts_post.tcl           Timing repair on the built engine tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival once the tree exists,
+# so the constraints are read again before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_CTS_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------ reports
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+report_tns
