@@ -13,8 +13,9 @@ the project's own Tcl hooks.
 ![Placed tile](runs/tile_placed.png)
 
 **Status: not signed off.** Both levels are placed at full size at the
-specification's clock. Clock trees, routing, GDS, flat timing and the whole
-sign-off run are the next work, and the RTL is not frozen. Open items are
+specification's clock, and the engine has a first routed layout and GDS.
+The tile's clock tree and routing, flat timing and the whole sign-off run
+are the next work, and the RTL is not frozen. Open items are
 listed in `signoff/pending`; the placed cell count is well above the plan
 even at the shortest accepted list length.
 
@@ -30,9 +31,10 @@ estimates of the final design, since no level is routed yet.
 | Placed timing target | WNS no worse than -44 ps | met at both levels | E4, T1 |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | `runs/verification.rst` |
 | Size | about 120,000 cells, L from 6 to 8 | L = 6; 191,930 placed (4 x 42,327 engine + 22,622 top) | `runs/placement.rst` |
-| Engine outline | about 1.3:1 at 52% | 133.056 x 172.8 um (1.30:1), 47.6% placed | E4 |
+| Engine outline | about 1.3:1 at 52% | 133.056 x 172.8 um (1.30:1), 50.9% routed | E5 |
+| Engine routed | no violation | 0 routing violations; setup -2.8 ps at SS, hold -2.8 ps at FF (flow report) | E5, `runs/engine_route.rst` |
 | Tile outline | near square, channels at most 10 um | 357.48 um square, channels 7.56 um | T1 |
-| SLVT share | at most 25% | 0% in the placed engine | E4 |
+| SLVT share | at most 25% | 0.9% in the routed engine | E5 |
 | Testbench | all runs pass on RTL | 12 of 12 at both levels | `runs/verification.rst` |
 | Reset and scan | no unknown control output after reset; chains flush | pass (`make reset-sim`, `make scan-flush`, engine chains only) | `runs/verification.rst` |
 | Mutants | 85% all, 70% control | tile 27 of 30 and 15 of 20; engine passes | `runs/verification.rst` |
@@ -40,7 +42,7 @@ estimates of the final design, since no level is routed yet.
 | Static IR drop | 3% per rail (1% engine, 2% tile) | not run yet | |
 | DRC, LVS, antenna | clean | not run yet | |
 
-The figures come from commit `2be53e1` and the runs named in the table.
+The figures come from commit `3a8cda1` and the runs named in the table.
 
 ## Layout of the repository
 
@@ -87,11 +89,12 @@ Other targets:
 | `make vectors` | regenerate `tests/cases` from the reference model |
 | `make bench` | build and run the tile testbench with Verilator |
 | `make engine-place` | engine synthesis, floorplan and placement with checks |
+| `make engine-final` | engine clock tree, routing, fill and GDS |
 | `make tile-place` | tile views, synthesis, floorplan and placement with checks |
 | `make reset-sim`, `make scan-flush` | the project's own reset and scan simulations |
 
-There is no `make signoff` yet, because the clock-tree, routing and GDS
-stages of both levels are still to be written.
+There is no `make signoff` yet, because the tile's clock-tree, routing and
+GDS stages are still to be written.
 
 Long results live under `build/`, which is best made a link to a folder
 outside the checkout. Every stage is redone only when the content of its
