@@ -393,7 +393,8 @@ handshake that repeats a snapshot: the status counters from ``clk`` to
 
 ``rst_n`` is active low. It is synchronized to ``clk`` on both edges by a
 two-flop synchronizer and then drives a distribution register, whose output
-resets the spine and, through one more register, the engines. ``llr_ready``
+resets the spine. A second register beside it feeds the engines, which
+register the reset once more at their input. ``llr_ready``
 and ``dec_valid`` are flops that this reset clears, so they fall on the same
 edge at which the logic behind them enters reset. A neighbour on ``clk`` never
 sees them change between edges. In mode ``shift`` (``test_mode`` = 1) the
@@ -414,8 +415,8 @@ been copied from CONTROL into the decoder's domain, which takes at most 16
 ``clk`` cycles. A frame therefore never starts with a stale length.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles. That covers the two
-synchronizer stages, the two distribution registers and one cycle of reset in
-every flop.
+synchronizer stages, the two registers on the way to an engine's logic and
+one cycle of reset in every flop.
 
 7.3 Fabric reset
 ----------------

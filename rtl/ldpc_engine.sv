@@ -38,6 +38,17 @@ module ldpc_engine
 );
 
   // -------------------------------------------------------------------------
+  // Reset register
+  // -------------------------------------------------------------------------
+  // The port reset feeds one flop, like every other input. It reaches the
+  // clock-gate enables through it, because those gates see an early clock.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // -------------------------------------------------------------------------
   // Input registers
   // -------------------------------------------------------------------------
   logic                 feed_valid_q;
@@ -53,7 +64,7 @@ module ldpc_engine
   logic                 ctl_bank_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       feed_valid_q   <= 1'b0;
       v2c_in_valid_q <= 1'b0;
       c2v_in_valid_q <= 1'b0;
@@ -96,7 +107,7 @@ module ldpc_engine
 
   ldpc_seq u_seq (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .step          (ctl_step_q),
     .role          (ctl_role_q),
     .slot_cycle    (slot_cycle),
@@ -151,7 +162,7 @@ module ldpc_engine
 
   ldpc_cnu u_cnu (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .test_mode  (test_mode),
     .slot_start (slot_cycle == CNU_CYCLE),
     .row_valid  (row_valid),
@@ -169,7 +180,7 @@ module ldpc_engine
   // -------------------------------------------------------------------------
   ldpc_mem u_mem (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .test_mode     (test_mode),
     .slot_cycle    (slot_cycle),
     .read_active   (read_active),

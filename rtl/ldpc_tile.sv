@@ -110,10 +110,12 @@ module ldpc_tile
     .rst_n_out (synchronized_rst_n)
   );
 
-  // These two registers carry the reset itself, so they have none of their own
+  // These two registers carry the reset itself, so they have none of their own.
+  // Each engine registers its reset once more at its input, which keeps its
+  // slot counter one cycle behind the window's, as ctl_step is.
   always_ff @(posedge clk) begin
     spine_rst_n  <= synchronized_rst_n;
-    engine_rst_n <= spine_rst_n;
+    engine_rst_n <= synchronized_rst_n;
   end
 
   // -------------------------------------------------------------------------

@@ -66,7 +66,7 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASA
 # ============================================================ timing repair
 # Hold inside the engine reads a few ps worse in flat tile timing than in
 # the engine alone, so repair keeps that much in hand.
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 15
 
 # ============================================================ final
 export POST_FINAL_REPORT_TCL = $(ENGINE_FLOW)/final_report.tcl

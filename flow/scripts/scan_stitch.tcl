@@ -230,7 +230,8 @@ proc drive {block master name insts pin} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation {*}[centre $insts]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # A Verilog netlist cannot hold a net and an instance of one name
+    set net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $net
     foreach inst $insts {
         set iterm [$inst findITerm $pin]
