@@ -31,5 +31,5 @@ ci:
 	    scan-flush-bad        'make --no-print-directory scan-flush-bad' \
 	    reset-sim             'make --no-print-directory reset-sim' \
 	    reset-sim-bad         'make --no-print-directory reset-sim-bad' \
-	    tile-synth            'make --no-print-directory tile-synth' \
+	    tile-synth            'make --no-print-directory tile-synth ENGINE_DB=build/engine/placed.odb' \
 	    tile-early            'make --no-print-directory tile-early'

@@ -29,10 +29,9 @@ TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 # ============================================================ engine views
-# The newest engine database from placement on. The engine's own ORFS
-# settings give the Liberty files of each corner.
-ENGINE_DB  ?= $(firstword $(shell ls -t build/engine/final.odb build/engine/routed.odb \
-                  build/engine/cts.odb build/engine/placed.odb 2>/dev/null))
+# The routed engine by default. The engine's own ORFS settings give the
+# Liberty files of each corner.
+ENGINE_DB  ?= build/engine/final.odb
 ENGINE_SDC  = constraints/engine_func.sdc
 
 VIEWS_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -61,7 +60,7 @@ TILE_PLACE_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/floorplan.sha256 \
 
 # ============================================================ stages
 tile-views:
-	@test -n "$(ENGINE_DB)" || { echo "tile-views: no engine database under build/engine"; exit 1; }
+	@test -f "$(ENGINE_DB)" || { echo "tile-views: no engine database $(ENGINE_DB)"; exit 1; }
 	@flow/scripts/stage.sh $(TILE_BUILD)/views $(TILE_VIEWS_INPUTS) -- \
 	    $(MAKE) --no-print-directory -f flow/tile.mk tile-views-run
 

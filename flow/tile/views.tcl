@@ -6,7 +6,6 @@
 # write_timing_model gives every view the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
-set stem   [file rootname $::env(ENGINE_DB)]
 
 switch -- $corner {
     slow    { set libs $::env(SLOW_LIB_FILES) }
@@ -45,16 +44,45 @@ if {!$dropped} {
 read_sdc $views/engine_views_$corner.sdc
 
 # ------------------------------------------------------------------ parasitics
+# A routed engine is extracted here, in this corner's session. A database
+# without signal wires falls back to placement estimates.
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $stem.spef]} {
-    read_spef $stem.spef
+set block  [ord::get_db_block]
+set routed 0
+set tree   0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+    }
+    if {[string match clknet_* [$net getName]]} {
+        set tree 1
+    }
+    if {$routed && $tree} {
+        break
+    }
+}
+
+if {$routed} {
+    if {![info exists ::env(RCX_RULES)] || ![file exists $::env(RCX_RULES)]} {
+        utl::error FLW 1125 "routed engine database, but no extraction rules (RCX_RULES)"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/engine_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted parasitics"
 } else {
     estimate_parasitics -placement
+    set parasitics "placement estimates"
 }
 
 # A database with a clock tree is timed with it. Source latency stays out
 # of the model, since the tile adds its own.
-if {[file tail $stem] ne "placed"} {
+if {$routed || $tree} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
@@ -64,4 +92,4 @@ write_timing_model -library_name ldpc_engine_$corner -cell_name ldpc_engine $vie
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/ldpc_engine.lef
 }
-utl::info FLW 1124 "wrote $corner view of [file tail $::env(ENGINE_DB)], $dropped set_driving_cell dropped"
+utl::info FLW 1124 "wrote $corner view of [file tail $::env(ENGINE_DB)] with $parasitics, $dropped set_driving_cell dropped"
