@@ -45,12 +45,14 @@ ENGINE_PLACE_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/floorplan.sha2
 ENGINE_CTS_INPUTS       = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/placed.sha256 \
                           flow/engine/cts_pre.tcl flow/engine/cts_post.tcl
 ENGINE_ROUTE_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/cts.sha256
-ENGINE_FINAL_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/routed.sha256 \
+ENGINE_ECO_INPUTS       = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/routed.sha256 \
+                          flow/engine/eco.tcl
+ENGINE_FINAL_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/eco.sha256 \
                           flow/engine/final_report.tcl
 
 .PHONY: engine-synth engine-floorplan engine-place engine-checks engine-check-bad engine-early engine-image
 .PHONY: engine-synth-run engine-floorplan-run engine-place-run
-.PHONY: engine-cts engine-route engine-final engine-cts-run engine-route-run engine-final-run
+.PHONY: engine-cts engine-route engine-eco engine-final engine-cts-run engine-route-run engine-eco-run engine-final-run
 
 # ============================================================ stages
 engine-synth:
@@ -93,7 +95,11 @@ engine-route: engine-cts
 	@flow/scripts/stage.sh $(ENGINE_BUILD)/routed $(ENGINE_ROUTE_INPUTS) -- \
 	    $(MAKE) --no-print-directory engine-route-run
 
-engine-final: engine-route
+engine-eco: engine-route
+	@flow/scripts/stage.sh $(ENGINE_BUILD)/eco $(ENGINE_ECO_INPUTS) -- \
+	    $(MAKE) --no-print-directory engine-eco-run
+
+engine-final: engine-eco
 	@flow/scripts/stage.sh $(ENGINE_BUILD)/final $(ENGINE_FINAL_INPUTS) -- \
 	    $(MAKE) --no-print-directory engine-final-run
 
@@ -116,9 +122,18 @@ engine-route-run:
 	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_BUILD)/routed.odb
 	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_BUILD)/routed.sdc
 
-engine-final-run:
+# The last misses are repaired on the routed database with its extracted
+# parasitics, and only the touched nets are routed again.
+engine-eco-run:
 	cp $(ENGINE_BUILD)/routed.odb $(ENGINE_RESULTS)/5_route.odb
 	cp $(ENGINE_BUILD)/routed.sdc $(ENGINE_RESULTS)/5_route.sdc
+	$(ENGINE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/engine/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	cp $(ENGINE_RESULTS)/5_eco.odb $(ENGINE_BUILD)/eco.odb
+	cp $(ENGINE_RESULTS)/5_eco.sdc $(ENGINE_BUILD)/eco.sdc
+
+engine-final-run:
+	cp $(ENGINE_BUILD)/eco.odb $(ENGINE_RESULTS)/5_route.odb
+	cp $(ENGINE_BUILD)/eco.sdc $(ENGINE_RESULTS)/5_route.sdc
 	$(ENGINE_ORFS_LATE) clean_finish
 	$(ENGINE_ORFS_LATE) do-finish
 	$(ENGINE_ORFS_LATE) do-gds

@@ -67,6 +67,9 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASA
 # Hold inside the engine reads a few ps worse in flat tile timing than in
 # the engine alone, so repair keeps that much in hand.
 export HOLD_SLACK_MARGIN = 15
+# The routed-database repair keeps a little setup in hand for sign-off's
+# own extraction.
+export ECO_SETUP_MARGIN  = 3
 
 # ============================================================ final
 export POST_FINAL_REPORT_TCL = $(ENGINE_FLOW)/final_report.tcl

@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. engine_signoff.rst : whole sign-off runs of the engine
+.. ===========================================================================
+
+===========================
+Sign-off runs of the engine
+===========================
+
+1. First whole run, on run E5
+=============================
+
+The first whole ``signoff run`` of the engine was made on the routed
+database of run E5. The command stopped at once in every check that reads
+the final netlist, because the scan stitch had given 621 scan-enable
+buffers the same name as the nets they drive::
+
+    ERROR rtl    yosys exited with 1: final.v:167754: ERROR: Cannot add cell
+                 `\scan_enable_0_0' because a signal with the same name was
+                 already created
+
+A copy of the database with those nets renamed (the GDS was unchanged) was
+then signed off under a trial configuration that differed only in its file
+paths. Of 28 checks, 23 passed, among them DRC, LVS, IR drop (0.92% of a
+1.0% share), power (51.6 mW, of which 31.1 mW are the SRAMs' stated
+figures), electrical, clocks, constraints and coverage (100% of lines and
+branches). The failures are listed below.
+
+=========== ==================================================================
+Check       Failure and cause
+=========== ==================================================================
+slack       setup -5.4 ps at SS, from ``rst_n`` straight into the enable of
+            ``u_cnu.u_wait_gate``, whose clock arrives 150 ps before the
+            registers' because the gate drives its own subtree
+slack       hold -2.8 ps at FF on nine bank SRAM write-data pins, lost to
+            extraction after the flow had met them with 8 ps in hand
+gatesim     every run from the all-ones start stops on the intake's
+            assertion before reset has reached the spine, since the spine's
+            reset register itself starts at 1
+rtl         170 registers of the vector sorter differ, and 54 registers of
+            the netlist have no partner; the RTL read by the run had changed
+            after run E5 was built, so the cause is judged again on the next
+            engine
+mutants     the unmutated RTL failed, because the RTL read by the run was
+            caught between two edits of the reset path
+record      no row in runs/signoff.csv yet
+=========== ==================================================================
+
+2. Fixes
+========
+
+The scan stitch now names each enable buffer's net apart from the buffer.
+The engine's ``rst_n`` feeds one input register, as every other engine
+input does, and the tile feeds the engines from a register beside the
+spine's own, so the engines still leave reset one cycle after the spine and
+their slot counters keep their phase with the window controller. Hold
+repair keeps 15 ps in hand instead of 8 ps.
+
+Run E6 also took the SRAM clock pins off the tree before it was built and
+hung each on the nearest ungated leaf net of the register tree afterwards.
+That made hold worse, not better: repair stopped at the buffer limit with
+the message SRAMs' write data still short::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 8711 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+with -17.7 ps left on ``u_mem.g_message[2]`` ``wd_in[32]``. On the engine's
+own macro tree the SRAMs are clocked at about the registers' mean arrival
+(289 to 342 ps against 261 to 339 ps at SS in run E5), so there was no
+early SRAM clock to correct. The leaf arrivals of run E6 were not analysed
+further. Run E7 keeps the stock macro tree. A scripted repair stage on the routed database with its
+extracted parasitics (``make engine-eco``) takes any last misses before
+the GDS is written.
