@@ -7,10 +7,7 @@ import argparse
 import re
 import sys
 
-from trace_chains import fail, read_netlist, read_output_pins, trace
-
-CHAIN = 2
-POSITION = 1000
+from trace_chains import Design, fail, read_functions, read_output_pins, trace
 
 
 def repin(text, instance, pin, net):
@@ -26,29 +23,47 @@ def repin(text, instance, pin, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["enable", "stitch"])
-    parser.add_argument("netlist")
-    parser.add_argument("output")
-    parser.add_argument("models", nargs="+")
+    parser.add_argument("case", choices=["enable", "stitch", "last"])
+    parser.add_argument("--chain", type=int, required=True)
+    parser.add_argument("--flop", required=True,
+                        help="position on the chain, or for 'last' the name of the flop to move to its end")
+    parser.add_argument("--netlists", nargs="+", required=True)
+    parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
-    outputs = read_output_pins(arguments.models)
-    _, ports, cells, aliases, drivers = read_netlist(arguments.netlist, outputs)
-    flops, _ = trace(CHAIN, ports, cells, aliases, drivers)
-    target = flops[POSITION]
-    text = open(arguments.netlist).read()
+    sys.setrecursionlimit(100000)
+    design = Design(arguments.netlists, read_output_pins(arguments.models),
+                    read_functions(arguments.models))
+    flops, _, tail = trace(arguments.chain, design)
+    if any("/" in name for name in flops):
+        fail(f"chain {arguments.chain} runs through a module netlist, not the top")
+    text = open(arguments.netlists[0]).read()
+
+    def pin(name, pin_name):
+        return design.cells[name][1][pin_name]
 
     # A scan enable held low, so the flop captures its D input while shifting
     if arguments.case == "enable":
-        ties = [pins["L"] for master, pins in cells.values() if master.startswith("TIELO")]
-        if not ties:
-            fail("no tie-low cell in the netlist")
-        text = repin(text, target, "SE", ties[0])
+        target = flops[int(arguments.flop)]
+        text = repin(text, target, "SE", "1'b0")
 
     # A stitch that skips the flop ahead of the target
+    elif arguments.case == "stitch":
+        target = flops[int(arguments.flop)]
+        text = repin(text, target, "SI", pin(flops[int(arguments.flop) - 2], "QN"))
+
+    # The named flop taken out of its place and put at the end of the chain
     else:
-        skipped_from = cells[flops[POSITION - 2]][1]["QN"]
-        text = repin(text, target, "SI", skipped_from)
+        moved = arguments.flop
+        if moved not in flops[1:-1]:
+            fail(f"{moved} is not inside chain {arguments.chain}")
+        position = flops.index(moved)
+        if tail is None:
+            fail(f"chain {arguments.chain} ends on a port without a cell to rewire")
+        text = repin(text, flops[position + 1], "SI", pin(flops[position - 1], "QN"))
+        text = repin(text, moved, "SI", pin(flops[-1], "QN"))
+        text = repin(text, tail[0], tail[1], pin(moved, "QN"))
 
     with open(arguments.output, "w") as handle:
         handle.write(text)

@@ -1,75 +1,23 @@
 // ===========================================================================
-// tb_scan.sv : scan flush of the placed engine netlist
+// tb_scan.sv : scan flush of a placed netlist
 // ===========================================================================
 
 `timescale 1ns/1ps
 
 module tb_scan;
 
-  import ldpc_pkg::*;
-
-  localparam int  CHAINS      = 4;
   localparam int  EXTRA       = 20;
   localparam int  LENGTH_MAX  = 16384;
   localparam int  ERROR_MAX   = 20;
   localparam real SHIFT_HALF  = 2.5;
 
   // ---------------------------------------------------------------------------
-  // Engine ports
+  // Design under test
   // ---------------------------------------------------------------------------
-  logic                 clk = 1'b0;
-  logic                 rst_n = 1'b1;
-  logic                 feed_valid = 1'b0;
-  logic                 feed_bank = 1'b0;
-  logic [7:0]           feed_addr = '0;
-  logic [CHAN_BITS-1:0] feed_data = '0;
-  logic                 v2c_out_valid;
-  logic [LINK_BITS-1:0] v2c_out_data;
-  logic                 c2v_in_valid = 1'b0;
-  logic [LINK_BITS-1:0] c2v_in_data = '0;
-  logic                 v2c_in_valid = 1'b0;
-  logic [LINK_BITS-1:0] v2c_in_data = '0;
-  logic                 c2v_out_valid;
-  logic [LINK_BITS-1:0] c2v_out_data;
-  logic                 ctl_step = 1'b0;
-  logic [1:0]           ctl_role = '0;
-  logic                 ctl_bank = 1'b0;
-  logic                 hd_valid;
-  logic [7:0]           hd_index;
-  logic [SYM_BITS-1:0]  hd_symbol;
-  logic                 scan_en = 1'b1;
-  logic                 test_mode = 1'b1;
-  logic [CHAINS-1:0]    scan_in = '0;
-  logic [CHAINS-1:0]    scan_out;
-
-  ldpc_engine dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .feed_valid    (feed_valid),
-    .feed_bank     (feed_bank),
-    .feed_addr     (feed_addr),
-    .feed_data     (feed_data),
-    .v2c_out_valid (v2c_out_valid),
-    .v2c_out_data  (v2c_out_data),
-    .c2v_in_valid  (c2v_in_valid),
-    .c2v_in_data   (c2v_in_data),
-    .v2c_in_valid  (v2c_in_valid),
-    .v2c_in_data   (v2c_in_data),
-    .c2v_out_valid (c2v_out_valid),
-    .c2v_out_data  (c2v_out_data),
-    .ctl_step      (ctl_step),
-    .ctl_role      (ctl_role),
-    .ctl_bank      (ctl_bank),
-    .hd_valid      (hd_valid),
-    .hd_index      (hd_index),
-    .hd_symbol     (hd_symbol),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
-
-  always #(SHIFT_HALF) clk = ~clk;
+  // Ports, clocks and the instance come from the traced netlist. Every clock
+  // runs at the shift period in phase, and inputs other than the scan ports
+  // are held.
+  `include "harness.svh"
 
   // ---------------------------------------------------------------------------
   // Chains as traced from the netlist
@@ -121,7 +69,7 @@ module tb_scan;
     int unsigned state;
     string       polarity;
 
-    #0.1;
+    #(SHIFT_HALF / 2);
     state = seed;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int k = 0; k < CHAINS; k++) begin
@@ -139,6 +87,10 @@ module tb_scan;
         end
       end
 
+      // The verdict is settled by then, and a broken tile takes minutes a run
+      if (errors >= ERROR_MAX)
+        break;
+
       for (int k = 0; k < CHAINS; k++) begin
         state ^= state << 13;
         state ^= state >> 17;
@@ -147,8 +99,7 @@ module tb_scan;
         scan_in[k] = pattern[k][cycle];
       end
 
-      @(posedge clk);
-      #(SHIFT_HALF / 2);
+      #(2 * SHIFT_HALF);
     end
 
     for (int k = 0; k < CHAINS; k++) begin
