@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# flat.mk                Flat timing of both levels and final layout checks
+# ----------------------------------------------------------------------------
+
+FLAT_BUILD    ?= build/flat
+FLAT_THREADS  ?= 2
+FLAT_SESSIONS ?= func:SS func:FF shift:SS shift:FF
+
+# ============================================================ inputs
+# The sign-off's own output of each level
+FLAT_TILE_NETLIST      ?= build/signoff/tile/layout/final.v
+FLAT_ENGINE_NETLIST    ?= build/signoff/engine/layout/final.v
+FLAT_TILE_PARASITICS   ?= build/signoff/tile/parasitics
+FLAT_ENGINE_PARASITICS ?= build/signoff/engine/parasitics
+FLAT_ENGINE_REPORT     ?= build/signoff/engine/report.json
+
+FLAT_RUN = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+           FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) FLAT_ENGINE_PARASITICS=$(FLAT_ENGINE_PARASITICS) \
+           FLAT_ENGINE_REPORT=$(FLAT_ENGINE_REPORT) FLAT_THREADS=$(FLAT_THREADS) \
+           scripts/flat_timing/run.sh
+
+.PHONY: flat-timing flat-timing-bad flat-timing-dev flat-netlist-dev flat-estimate-dev
+
+# ============================================================ flat timing
+flat-timing:
+	$(FLAT_RUN) $(FLAT_BUILD)/timing $(FLAT_SESSIONS)
+
+# The check must fail on a missing engine SPEF, and on an engine SPEF in
+# which one link net (v2c_out_data[3]) has 50 kohm resistors, where the v2c
+# hop from u_engine0 to its station must miss setup on that bit.
+FLAT_BAD       = $(FLAT_BUILD)/bad
+FLAT_BAD_CASES ?= missing resistance
+
+flat-timing-bad:
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)/none $(FLAT_BAD)/spoiled
+	@if [[ " $(FLAT_BAD_CASES) " == *" missing "* ]]; then \
+	    if $(MAKE) --no-print-directory flat-timing FLAT_SESSIONS=func:SS FLAT_BUILD=$(FLAT_BAD)/missing \
+	            FLAT_ENGINE_PARASITICS=$(FLAT_BAD)/none > $(FLAT_BAD)/missing.log 2>&1; then \
+	        echo "flat-timing-bad: the check passed without the engine SPEF"; exit 1; \
+	    fi; \
+	    grep "^FAIL  func/SS session .*engine_spef missing" $(FLAT_BAD)/missing.log || \
+	        { echo "flat-timing-bad: the check failed, but not on the missing engine SPEF"; exit 1; }; \
+	fi
+	@if [[ " $(FLAT_BAD_CASES) " == *" resistance "* ]]; then \
+	    python3 scripts/flat_timing/spoil_spef.py $(FLAT_ENGINE_PARASITICS)/SS.spef \
+	        $(FLAT_BAD)/spoiled/SS.spef 'v2c_out_data[3]' 50000 || exit 1; \
+	    if $(MAKE) --no-print-directory flat-timing FLAT_SESSIONS=func:SS FLAT_BUILD=$(FLAT_BAD)/resistance \
+	            FLAT_ENGINE_PARASITICS=$(FLAT_BAD)/spoiled > $(FLAT_BAD)/resistance.log 2>&1; then \
+	        echo "flat-timing-bad: the check passed a link net of 100 kohm"; exit 1; \
+	    fi; \
+	    grep -E '^FAIL  func/SS v2c 0-1 hop 1 .*setup -[0-9.]+ ps [^;]*-> u_coupling\.g_link\[0\]\.u_v2c_send\.out_data\[3\]' \
+	        $(FLAT_BAD)/resistance.log | cut -c 1-200 || \
+	        { echo "flat-timing-bad: the check failed, but not on the spoiled link net"; exit 1; }; \
+	fi
+	@echo "flat-timing-bad: the check failed as expected"
+
+# ============================================================ development inputs
+# The first routed engine and the placed tile, which has no clock tree and
+# no extracted parasitics. The run must end in FAIL on the missing top SPEF.
+FLAT_DEV_ENGINE = build/signoff/engine_trial
+FLAT_DEV_NETLIST = $(FLAT_BUILD)/tile_placed.v
+
+flat-netlist-dev:
+	mkdir -p $(FLAT_BUILD)
+	NETLIST_DB=build/tile/placed.odb NETLIST_OUT=$(FLAT_DEV_NETLIST) \
+	    openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing/write_netlist.tcl \
+	    > $(FLAT_BUILD)/write_netlist.log 2>&1
+	@tail -n 1 $(FLAT_BUILD)/write_netlist.log
+
+flat-timing-dev: flat-netlist-dev
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_BUILD)/dev \
+	    FLAT_TILE_NETLIST=$(FLAT_DEV_NETLIST) FLAT_TILE_PARASITICS= \
+	    FLAT_ENGINE_NETLIST=$(FLAT_DEV_ENGINE)/layout/final.v \
+	    FLAT_ENGINE_PARASITICS=$(FLAT_DEV_ENGINE)/parasitics \
+	    FLAT_ENGINE_REPORT=$(FLAT_DEV_ENGINE)/report.json
+
+# Placement-estimated top parasitics, to exercise the stitching of the two
+# levels before the tile is extracted. Never an input of the real check.
+flat-estimate-dev:
+	mkdir -p $(FLAT_BUILD)/estimate
+	ESTIMATE_DB=build/tile/placed.odb ESTIMATE_SPEF=$(FLAT_BUILD)/estimate/SS.spef \
+	ESTIMATE_LIBS="$$(make -s --no-print-directory -f scripts/flat_timing/libs.mk SS) $(abspath build/tile/views/ldpc_engine_slow.lib)" \
+	    openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing/estimate_spef.tcl \
+	    > $(FLAT_BUILD)/estimate/estimate.log 2>&1
+	cp $(FLAT_BUILD)/estimate/SS.spef $(FLAT_BUILD)/estimate/FF.spef
