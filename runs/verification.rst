@@ -115,3 +115,64 @@ simulation, and skips one flop in the stitch, which fails the trace.
 
 Coverage, gate-level simulation and the flush of the spine's chains 16 to
 19 have not been run.
+
+6. Scan flush
+=============
+
+The tile flush (``make scan-flush-tile``) writes the Verilog netlists of the
+placed tile and the placed engine, links the engine netlist under
+``u_engine0`` to ``u_engine3`` and traces the 20 chains through the
+flattened design. The trace requires every scan flop to be on exactly one
+chain, chains 0 to 18 to run on ``clk`` and chain 19 on ``hclk``, and the
+last flop of a chain not to be a synchronizer's first stage (a flop that
+samples another clock's register or ``rst_n``, ``hresetn`` or the AHB-Lite
+inputs from the other domain, judged with ``scan_en`` and ``test_mode`` at
+0 and without a clock gate or hold path that qualifies the data). Icarus
+then runs mode ``shift`` from an unknown state, with ``test_mode`` and
+``scan_en`` at 1, ``clk`` and ``hclk`` in phase at the 5,000 ps shift
+period, ``rst_n`` and ``hresetn`` high and the other inputs low. Every
+``scan_out`` must stay unknown for exactly the traced number of cycles and
+then repeat a random ``scan_in`` pattern with the traced polarity, for 20
+cycles past the longest chain.
+
+Two runs were made, both on the tile's placed database of run T1. The first
+links the engine's placed database of run E4, and the second that of the
+engine run after E5 (content hash ``301823cd``), which is not yet in the
+table of runs. Both passed. The chains are listed below.
+
+=========================== ======= ============== ============== ==========================
+Chains                      Clock   Flops, E4      Flops, new     scan_out
+=========================== ======= ============== ============== ==========================
+4k (k = 0 to 3)             clk     2,178          2,178          true
+4k + 1                      clk     2,178          2,179          true in E4, inverted in new
+4k + 2                      clk     2,178          2,178          true
+4k + 3                      clk     2,179          2,179          inverted
+16, 17, 18                  clk     2,094          2,094          true
+19                          hclk    184            184            true
+total scan flops                    41,318         41,322
+=========================== ======= ============== ============== ==========================
+
+Each chain ends on an ordinary data flop, and chain 19 ends on a bit of the
+status copy, which its clock gate qualifies. No chain passes an inverter
+other than the scan flops. The times of the runs are given in the next
+table (one Icarus thread each, on a shared machine).
+
+=================== ============ ============ ================ ================
+Run                 Cells        Shift cycles Compilation      Simulation
+=================== ============ ============ ================ ================
+T1 with E4          179,694      2,199        296 s            716 s
+T1 with new engine  179,766      2,199        74 s             682 s
+=================== ============ ============ ================ ================
+
+``make scan-flush-tile-bad`` breaks the spine netlist three ways and each
+break fails: a scan enable tied low in chain 17 fails the simulation
+(``scan_out[17] is 0 before the pattern can arrive`` at cycle 1,327), a
+stitch that skips a flop of chain 18 fails the trace (``1 scan flops are on
+no chain``), and chain 19 reordered to end on the first stage of the status
+request synchronizer fails the trace (``chain 19 ends on ...
+u_request_sync.first_q..., a synchronizer's first stage``).
+
+The simulation has zero delay, so it shows connectivity and polarity but
+not shift timing, which is left to the sign-off timing in mode ``shift``.
+Capture mode, the routed databases and the engine's final database have not
+been flushed.
