@@ -84,3 +84,59 @@ flat-estimate-dev:
 	    openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing/estimate_spef.tcl \
 	    > $(FLAT_BUILD)/estimate/estimate.log 2>&1
 	cp $(FLAT_BUILD)/estimate/SS.spef $(FLAT_BUILD)/estimate/FF.spef
+
+# ============================================================ final layouts
+# The specification's targets that the sign-off does not measure, on the
+# routed databases of both levels
+FINAL_ENGINE_DB ?= build/engine/final.odb
+FINAL_TILE_DB   ?= build/tile/final.odb
+FINAL_BUILD      = $(FLAT_BUILD)/final
+
+FINAL_ENGINE_CHECK = $(ENGINE_ORFS) NUM_CORES=$(FLAT_THREADS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+FINAL_TILE_CHECK   = timeout 600 openroad -python -exit -threads $(FLAT_THREADS) scripts/check_tile_floorplan.py
+
+.PHONY: final-checks final-checks-bad
+
+final-checks:
+	mkdir -p $(FINAL_BUILD)
+	@status=0; \
+	$(FINAL_ENGINE_CHECK) RUN_LOG_NAME_STEM=check_final CHECK_STAGE=final \
+	    CHECK_DB=$(abspath $(FINAL_ENGINE_DB)) > $(FINAL_BUILD)/engine.log 2>&1 || status=1; \
+	grep -E "^(FAIL|  |[a-z ]{13} )|^check_floorplan" $(FINAL_BUILD)/engine.log; \
+	$(FINAL_TILE_CHECK) $(FINAL_TILE_DB) final > $(FINAL_BUILD)/tile.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|N/A) |passed, " $(FINAL_BUILD)/tile.log; \
+	if [ $$status -ne 0 ]; then echo "final-checks: FAIL"; exit 1; fi; \
+	echo "final-checks: PASS"
+
+# Each new item must fail on a bad input. The engine's placed database
+# stands in as a final one (unrouted, below the utilization band), the tile
+# gets a copy with half its cells made SLVT, and both levels read an SDC
+# that limits clock slew, which these checks do not measure.
+FINAL_BAD = $(FLAT_BUILD)/final_bad
+
+final-checks-bad:
+	rm -rf $(FINAL_BAD)
+	mkdir -p $(FINAL_BAD)
+	cp constraints/engine_func.sdc $(FINAL_BAD)/engine_slew.sdc
+	cp constraints/tile_func.sdc $(FINAL_BAD)/tile_slew.sdc
+	echo 'set_max_transition 60 -clock_path [all_clocks]' | tee -a $(FINAL_BAD)/engine_slew.sdc >> $(FINAL_BAD)/tile_slew.sdc
+	@if $(FINAL_ENGINE_CHECK) RUN_LOG_NAME_STEM=check_final_bad CHECK_STAGE=final \
+	        CHECK_DB=$(abspath build/engine/placed.odb) CHECK_SDC_FILES=$(abspath $(FINAL_BAD))/engine_slew.sdc \
+	        > $(FINAL_BAD)/engine.log 2>&1; then \
+	    echo "final-checks-bad: check_floorplan passed a placed engine as final"; exit 1; \
+	fi
+	@for reason in "routed utilization .* is outside" "signal nets are not routed" "clock slew limit at engine_slew.sdc"; do \
+	    grep -E "^FAIL: (.* )?$$reason" $(FINAL_BAD)/engine.log || \
+	        { echo "final-checks-bad: engine check did not fail on: $$reason"; exit 1; }; \
+	done
+	SPOIL_IN=$(abspath build/tile/placed.odb) SPOIL_OUT=$(abspath $(FINAL_BAD))/tile_slvt.odb \
+	    openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing/spoil_layout.tcl > $(FINAL_BAD)/spoil.log 2>&1
+	@tail -n 1 $(FINAL_BAD)/spoil.log
+	@if $(FINAL_TILE_CHECK) $(FINAL_BAD)/tile_slvt.odb final $(FINAL_BAD)/tile_slew.sdc > $(FINAL_BAD)/tile.log 2>&1; then \
+	    echo "final-checks-bad: check_tile_floorplan passed a spoiled tile"; exit 1; \
+	fi
+	@for reason in "SLVT share of top cells" "signal nets routed" "clock-pin slew .*tile_slew.sdc"; do \
+	    grep -E "^FAIL  $$reason" $(FINAL_BAD)/tile.log || \
+	        { echo "final-checks-bad: tile check did not fail on: $$reason"; exit 1; }; \
+	done
+	@echo "final-checks-bad: every new item failed as expected"

@@ -3,9 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # ------------------------------------------------------------------ targets
-set aspect_min        1.2
-set aspect_max        1.4
+# The specification's 52% holds for the routed engine, within 2 points.
+# Placement stays below 50%, leaving room for the tree and repair.
+set aspect_min        1.25
+set aspect_max        1.35
 set util_max_pct      50.0
+set util_final_pct    52.0
+set util_band_pct     2.0
 set keepout_um        1.0
 set pin_layers        {M4}
 set macro_orient      MY
@@ -29,6 +33,24 @@ foreach name {CHECK_DB MAX_ROUTING_LAYER SCAN_IN_PORTS SCAN_OUT_PORTS} {
         exit 1
     }
 }
+set stage placed
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placed final}} {
+    puts "FAIL: CHECK_STAGE is $stage, not placed or final"
+    exit 1
+}
+set root [file normalize [file join [file dirname [info script]] ..]]
+set sdc_files [glob -nocomplain [file join $root constraints engine_*.sdc]]
+if {[info exists ::env(CHECK_SDC_FILES)] && $::env(CHECK_SDC_FILES) ne ""} {
+    set sdc_files $::env(CHECK_SDC_FILES)
+}
+if {![file isfile $::env(CHECK_DB)]} {
+    puts "FAIL: no database $::env(CHECK_DB)"
+    exit 1
+}
+puts "stage         $stage, $::env(CHECK_DB)"
 source [file join [file dirname [info script]] .. flow engine pin_runs.tcl]
 
 read_db $::env(CHECK_DB)
@@ -79,10 +101,40 @@ set core_area [expr {[$core dx] * double([$core dy])}]
 set util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization   %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     $util [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
-if {$util > $util_max_pct} {
+if {$stage eq "placed" && $util > $util_max_pct} {
     fail [format "utilization %.1f%% is above %.1f%%" $util $util_max_pct]
 }
+if {$stage eq "final"} {
+    if {abs($util - $util_final_pct) > $util_band_pct} {
+        fail [format "routed utilization %.1f%% is outside %.1f%% +- %.1f points" $util $util_final_pct $util_band_pct]
+    } else {
+        note [format "routed utilization within %.1f%% +- %.1f points" $util_final_pct $util_band_pct]
+    }
+}
 set placed [expr {$unplaced == 0}]
+
+# ============================================================ routing
+# Every signal net with two or more pins must carry wires in a final database
+if {$stage eq "final"} {
+    set open 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        incr nets
+        if {[$net getWire] eq "NULL"} {
+            incr open
+        }
+    }
+    puts "routing       $open of $nets signal nets without wires"
+    if {$open} {
+        fail "$open signal nets are not routed"
+    }
+}
 
 # ============================================================ macros
 set keepout [expr {round($keepout_um * $dbu)}]
@@ -252,6 +304,30 @@ puts [format "threshold     LVT %d, RVT %d, SLVT %d of %d cells (SLVT %.1f%%)" \
     [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] $logic $slvt]
 if {$slvt > $slvt_max_pct} {
     fail [format "SLVT share %.1f%% is above %.1f%%" $slvt $slvt_max_pct]
+}
+
+# ============================================================ clock slew
+# Clock-pin slew is held to a limit only where an SDC sets one
+set limits {}
+foreach file $sdc_files {
+    if {![file isfile $file]} {
+        fail "constraint file $file is missing"
+        continue
+    }
+    set handle [open $file]
+    set number 0
+    foreach line [split [read $handle] \n] {
+        incr number
+        if {[regexp {^\s*set_max_transition\M} $line] && [regexp -- {-clock_path|get_clocks|all_clocks} $line]} {
+            lappend limits "[file tail $file]:$number"
+        }
+    }
+    close $handle
+}
+if {![llength $limits]} {
+    puts "clock slew    N/A: no SDC of [join [lmap file $sdc_files { file tail $file }] {, }] sets a clock-path max transition"
+} else {
+    fail "clock slew limit at [join $limits {, }] is not measured by this check"
 }
 
 # ============================================================ scan chains

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # check_tile_floorplan.py   Tile floorplan against its plan
 # ----------------------------------------------------------------------------
-# openroad -python -exit scripts/check_tile_floorplan.py DATABASE
+# openroad -python -exit scripts/check_tile_floorplan.py DATABASE [final] [SDC...]
 
+import glob
 import os
 import re
 import sys
@@ -36,6 +37,8 @@ STATION_RUNS = {
     "outgoing": ("v2c_out_", "c2v_in_"),
 }
 
+SLVT_MAX_PCT = 25.0
+
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 SUPPLY_PIN_LAYER = "M9"
@@ -58,10 +61,16 @@ def um(value):
 
 
 # ============================================================ database
-if len(sys.argv) != 2:
-    print("usage: openroad -python -exit scripts/check_tile_floorplan.py DATABASE")
+if len(sys.argv) < 2:
+    print("usage: openroad -python -exit scripts/check_tile_floorplan.py DATABASE [final] [SDC...]")
     sys.exit(2)
 path = sys.argv[1]
+arguments = sys.argv[2:]
+layout_stage = "placed"
+if arguments and arguments[0] in ("placed", "final"):
+    layout_stage = arguments.pop(0)
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sdc_files = arguments or sorted(glob.glob(os.path.join(ROOT, "constraints", "tile_*.sdc")))
 if not os.path.isfile(path):
     print(f"FAIL  database                           {path} does not exist")
     print("0 passed, 1 failed")
@@ -395,6 +404,54 @@ for supply in ("VDD", "VSS"):
     record(all(layer in layers for layer in SUPPLY_LAYERS) and pin_layers == {SUPPLY_PIN_LAYER},
            f"{supply} grid layers",
            f"straps on {' '.join(sorted(layers))}, pins on {' '.join(sorted(pin_layers)) or 'none'}")
+
+# ============================================================ threshold voltage
+flavours = {"L": 0, "R": 0, "SL": 0}
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.getType() != "CORE":
+        continue
+    match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
+    if match:
+        flavours[match.group(1)] += 1
+logic = sum(flavours.values())
+slvt = 100.0 * flavours["SL"] / logic if logic else 0.0
+record(logic > 0 and slvt <= SLVT_MAX_PCT, "SLVT share of top cells",
+       f"LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']} of {logic} "
+       f"({slvt:.1f}%), at most {SLVT_MAX_PCT:.0f}%")
+
+# ============================================================ clock slew
+# Clock-pin slew is held to a limit only where an SDC sets one
+limits = []
+missing = [name for name in sdc_files if not os.path.isfile(name)]
+for name in sdc_files:
+    if name in missing:
+        continue
+    for number, line in enumerate(open(name), 1):
+        if re.match(r"\s*set_max_transition\b", line) and re.search(r"-clock_path|get_clocks|all_clocks", line):
+            limits.append(f"{os.path.basename(name)}:{number}")
+if missing or not sdc_files:
+    record(False, "clock-pin slew", f"constraint files missing: {' '.join(missing) or 'none given'}")
+elif limits:
+    record(False, "clock-pin slew", f"limit at {', '.join(limits)} is not measured by this check")
+else:
+    print(f"N/A   {'clock-pin slew':<34} no SDC of "
+          f"{', '.join(os.path.basename(name) for name in sdc_files)} sets a clock-path max transition")
+
+# ============================================================ routing
+if layout_stage == "final":
+    open_nets = []
+    nets = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if len(net.getITerms()) + len(net.getBTerms()) < 2:
+            continue
+        nets += 1
+        if net.getWire() is None:
+            open_nets.append(net.getName())
+    record(not open_nets, "signal nets routed",
+           f"{nets - len(open_nets)} of {nets}" + (f", open: {' '.join(open_nets[:4])}" if open_nets else ""))
 
 # ============================================================ verdict
 print(f"{results.count(True)} passed, {results.count(False)} failed")

@@ -82,6 +82,9 @@ if {[llength $unlinked]} {
 }
 
 # ============================================================ parasitics
+# The top's SPEF must come first. A net that crosses an engine pin is then
+# joined to the engine's part of it, while an engine SPEF read alone, or
+# before the top's, leaves that net's wires out of the delay calculation.
 set top_spef $::env(FLAT_TILE_SPEF)
 if {[need tile_spef $top_spef]} {
     read_spef $top_spef
