@@ -46,8 +46,22 @@ set dec_in   [tile_ports dec_*   input]
 set dec_out  [tile_ports dec_*   output]
 set ahb_in   [tile_ports ahb_*   input]
 set ahb_out  [tile_ports ahb_*   output]
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# Chain 19 shifts on hclk, and every other chain, the engines' included,
+# on clk.
+set hclk_scan_inputs  [get_ports {scan_in[19]}]
+set hclk_scan_outputs [get_ports {scan_out[19]}]
+set clk_scan_inputs   {}
+set clk_scan_outputs  {}
+foreach port [get_ports scan_in*] {
+    if {[get_full_name $port] ne {scan_in[19]}} {
+        lappend clk_scan_inputs $port
+    }
+}
+foreach port [get_ports scan_out*] {
+    if {[get_full_name $port] ne {scan_out[19]}} {
+        lappend clk_scan_outputs $port
+    }
+}
 
 # ------------------------------------------------------------------ decoder clock ports
 source /opt/signoff/sdc.tcl
@@ -70,18 +84,20 @@ set_output_delay {*}$on_clk -max 400 [get_ports tx_out*]
 set_output_delay {*}$on_clk -min 0   [get_ports tx_out*]
 
 # The scan ports share the south edge with the decoded output and take its
-# budget. Chains run on both clocks, so every scan port is timed against
-# both, and each keeps a hold check in its own domain.
-set_input_delay  {*}$on_clk  -max 445 $scan_inputs
-set_input_delay  {*}$on_clk  -min 0   $scan_inputs
-set_output_delay {*}$on_clk  -max 445 $scan_outputs
-set_output_delay {*}$on_clk  -min 0   $scan_outputs
-set_input_delay  {*}$on_hclk -max 445 -add_delay $scan_inputs
-set_input_delay  {*}$on_hclk -min 0   -add_delay $scan_inputs
-set_output_delay {*}$on_hclk -max 445 -add_delay $scan_outputs
-set_output_delay {*}$on_hclk -min 0   -add_delay $scan_outputs
+# budget, each against the clock of its own chain. Timed against the other
+# clock as well, a port's path falls under the crossing bound, which counts
+# the reference register's whole clock latency into the input delay.
+set_input_delay  {*}$on_clk  -max 445 $clk_scan_inputs
+set_input_delay  {*}$on_clk  -min 0   $clk_scan_inputs
+set_output_delay {*}$on_clk  -max 445 $clk_scan_outputs
+set_output_delay {*}$on_clk  -min 0   $clk_scan_outputs
 
 # ------------------------------------------------------------------ fabric clock ports
+set_input_delay  {*}$on_hclk -max 445  $hclk_scan_inputs
+set_input_delay  {*}$on_hclk -min 0    $hclk_scan_inputs
+set_output_delay {*}$on_hclk -max 445  $hclk_scan_outputs
+set_output_delay {*}$on_hclk -min 0    $hclk_scan_outputs
+
 set_input_delay  {*}$on_hclk -max 1000 $ahb_in
 set_input_delay  {*}$on_hclk -min 0    $ahb_in
 set_output_delay {*}$on_hclk -max 1000 $ahb_out

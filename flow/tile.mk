@@ -26,7 +26,8 @@ TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             TILE_RTL="$(abspath $(TILE_RTL))" \
             TILE_VIEWS=$(TILE_VIEWS) \
             NUM_CORES=$(TILE_CORES) \
-            DONT_USE_CELLS="$(TILE_DONT_USE)"
+            DONT_USE_CELLS="$(TILE_DONT_USE)" \
+            ENGINE_GDS=$(abspath $(ENGINE_GDS))
 
 # ============================================================ engine views
 # The routed engine by default. The engine's own ORFS settings give the
@@ -43,6 +44,9 @@ VIEWS_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              ENGINE_SDC=$(CURDIR)/$(ENGINE_SDC) \
              VIEW_DIR=$(TILE_VIEWS)
 
+# The engine layout merged into the tile's GDS sits beside its database.
+ENGINE_GDS ?= $(ENGINE_DB:.odb=.gds)
+
 # ============================================================ stage inputs
 TILE_COMMON_INPUTS    = flow/tile.mk flow/tile/config.mk constraints/tile_func.sdc
 # The engine's ORFS settings only lend the corner Liberty lists to the
@@ -54,9 +58,16 @@ TILE_FLOORPLAN_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/synth.sha256 \
                         flow/scripts/scan_swap.tcl flow/scripts/supply_check.tcl
 TILE_PLACE_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/floorplan.sha256 \
                         flow/tile/preplace.tcl flow/tile/release.tcl flow/scripts/scan_stitch.tcl
+TILE_LATE_INPUTS      = $(TILE_COMMON_INPUTS) flow/tile/late.mk
+TILE_CTS_INPUTS       = $(TILE_LATE_INPUTS) $(TILE_BUILD)/placed.sha256 \
+                        flow/tile/cts_pre.tcl flow/tile/cts_post.tcl flow/tile/clock_procs.tcl
+TILE_ROUTE_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/cts.sha256
+TILE_FINAL_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/routed.sha256 $(ENGINE_GDS) \
+                        flow/tile/final_pre.tcl flow/tile/final_report.tcl flow/tile/clock_procs.tcl
 
 .PHONY: tile-views tile-synth tile-floorplan tile-place tile-report tile-image tile-check tile-check-bad
 .PHONY: tile-views-run tile-synth-run tile-floorplan-run tile-place-run
+.PHONY: tile-cts tile-route tile-final tile-cts-run tile-route-run tile-final-run
 
 # ============================================================ stages
 tile-views:
@@ -101,6 +112,48 @@ tile-place-run:
 	$(TILE_ORFS) do-place
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/placed.odb
 	cp $(TILE_RESULTS)/3_place.sdc $(TILE_BUILD)/placed.sdc
+
+tile-cts: tile-place
+	@flow/scripts/stage.sh $(TILE_BUILD)/cts $(TILE_CTS_INPUTS) -- \
+	    $(MAKE) --no-print-directory -f flow/tile.mk tile-cts-run
+
+tile-route: tile-cts
+	@flow/scripts/stage.sh $(TILE_BUILD)/routed $(TILE_ROUTE_INPUTS) -- \
+	    $(MAKE) --no-print-directory -f flow/tile.mk tile-route-run
+
+tile-final: tile-route
+	@flow/scripts/stage.sh $(TILE_BUILD)/final $(TILE_FINAL_INPUTS) -- \
+	    $(MAKE) --no-print-directory -f flow/tile.mk tile-final-run
+
+# Each late stage starts from the saved database of the stage before, not
+# from whatever the ORFS work folder holds.
+tile-cts-run:
+	cp $(TILE_BUILD)/placed.odb $(TILE_RESULTS)/3_place.odb
+	cp $(TILE_BUILD)/placed.sdc $(TILE_RESULTS)/3_place.sdc
+	$(TILE_ORFS) clean_cts
+	$(TILE_ORFS) do-cts
+	cp $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/cts.odb
+	cp $(TILE_RESULTS)/4_cts.sdc $(TILE_BUILD)/cts.sdc
+
+tile-route-run:
+	cp $(TILE_BUILD)/cts.odb $(TILE_RESULTS)/4_cts.odb
+	cp $(TILE_BUILD)/cts.sdc $(TILE_RESULTS)/4_cts.sdc
+	$(TILE_ORFS) clean_route
+	$(TILE_ORFS) do-5_1_grt
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_BUILD)/routed.odb
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE_BUILD)/routed.sdc
+
+tile-final-run:
+	cp $(TILE_BUILD)/routed.odb $(TILE_RESULTS)/5_route.odb
+	cp $(TILE_BUILD)/routed.sdc $(TILE_RESULTS)/5_route.sdc
+	$(TILE_ORFS) clean_finish
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/final.odb
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
+	cp $(TILE_RESULTS)/6_final.v   $(TILE_BUILD)/final.v
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_BUILD)/final.sdc
 
 # ============================================================ reports and checks
 # Timing at the slow corner alone, with the engine's slow view.

@@ -69,3 +69,5 @@ export SCAN_OUT_PORTS    = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
 export SCAN_CHAIN_CLOCKS = clk clk clk hclk
 export SCAN_ENABLE       = scan_en
 export SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
+
+include $(TILE_FLOW)/late.mk
