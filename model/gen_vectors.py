@@ -59,11 +59,24 @@ class Case:
         self.llr += [(False, self.rng.getrandbits(48)) for _ in range(beats)]
         self.discarded += beats
 
-    def frame(self, ebn0_db, positions=None, cut_beats=None):
+    def frame(self, ebn0_db, positions=None, cut_beats=None, erased_permille=0):
         # cut_beats sends only the leading beats of the frame, as the
         # channel does when the next llr_first arrives mid-frame
         codeword = model.encode_frame(self.length, self.rng)
         received = model.transmit(codeword, ebn0_db, self.rng)
+
+        # Erased bits get an LLR of exactly 0, as a punctured or lost bit
+        # does. Whole symbols are erased as well as single bits, so that
+        # cost ties between values are ranked by symbol value.
+        if erased_permille:
+            for position in received:
+                for llrs in position:
+                    draw = self.rng.randrange(1000)
+                    if draw < erased_permille:
+                        llrs[:] = [0, 0, 0, 0]
+                    elif draw < 3 * erased_permille:
+                        for bit in self.rng.sample(range(4), 2):
+                            llrs[bit] = 0
         beats = []
         for index, position in enumerate(received):
             beats += llr_beats(position, index == 0)
@@ -123,6 +136,7 @@ MODERATE_DB = 4.0
 LOW_DB = 3.0
 MIDDLE_DB = 3.3
 MARGINAL_DB = 3.5
+ERASED_PERMILLE = 20
 
 
 def build_cases():
@@ -173,6 +187,11 @@ def build_cases():
     case = Case("margin", 4, 108)
     for ebn0_db in (LOW_DB, MIDDLE_DB, MARGINAL_DB):
         case.frame(ebn0_db)
+    cases.append(case)
+
+    case = Case("erasure", 3, 110)
+    for ebn0_db in (MODERATE_DB, MARGINAL_DB):
+        case.frame(ebn0_db, erased_permille=ERASED_PERMILLE)
     cases.append(case)
 
     return cases

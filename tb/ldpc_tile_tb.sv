@@ -419,6 +419,7 @@ module ldpc_tile_tb;
   // Decoder clock monitor
   // ---------------------------------------------------------------------------
   logic         judged = 1'b0;
+  logic         reset_applied = 1'b0;
   int           fall_edges = 0;
   int           rise_edges = 0;
   logic         ready_after_edge = 1'b0;
@@ -435,17 +436,25 @@ module ldpc_tile_tb;
     last_rise_time = $realtime;
 
     // Two synchronizer stages and the distribution register put the flops in
-    // reset by the fourth rising edge after rst_n falls. They can leave it
-    // three edges after rst_n rises; only two are checked, in case a
-    // synchronizer stage runs on the falling edge.
+    // reset by the fourth rising edge after rst_n falls, and by the second
+    // with test_mode bypassing the synchronizer. They can leave it three edges
+    // after rst_n rises; only two are checked, in case a synchronizer stage
+    // runs on the falling edge.
     if (!rst_n) begin
-      if (fall_edges >= 4) begin
+      if (fall_edges >= (test_mode ? 2 : 4)) begin
         judged = 1'b1;
         if (llr_ready || dec_valid)
           fail($sformatf("llr_ready %b dec_valid %b while the decoder is in reset", llr_ready, dec_valid));
       end
       fall_edges++;
       rise_edges = 0;
+
+      // Design assertions are off from time zero until the reset has reached
+      // every flop, because a random power-up state can trip their guards.
+      if (fall_edges >= 8 && !reset_applied) begin
+        reset_applied = 1'b1;
+        $asserton;
+      end
     end else begin
       if (judged && rise_edges <= 2 && (llr_ready || dec_valid))
         fail($sformatf("llr_ready %b dec_valid %b %0d edges after rst_n rose", llr_ready, dec_valid,
@@ -1183,7 +1192,7 @@ module ldpc_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test: truncated frame and hunting
+  // Test: truncated frame, hunting and erased bits
   // ---------------------------------------------------------------------------
   task automatic test_truncate();
     int slot;
@@ -1192,6 +1201,8 @@ module ldpc_tile_tb;
     load_case("hunt", slot);
     play_case(slot);
     load_case("dense", slot);
+    play_case(slot);
+    load_case("erasure", slot);
     play_case(slot);
     wait_sent(60 * STEP_CYCLES);
     wait_all_output(60 * STEP_CYCLES);
@@ -1205,6 +1216,7 @@ module ldpc_tile_tb;
   task automatic test_decoder_reset();
     int basic;
     int dense;
+    int single;
     int entry;
     int last;
     dec_stall_percent = 10;
@@ -1261,6 +1273,36 @@ module ldpc_tile_tb;
     wait_sent(20 * STEP_CYCLES);
     wait_all_output(20 * STEP_CYCLES);
     check_drained();
+
+    // A decoded beat is held when rst_n falls with test_mode high, which
+    // bypasses the reset synchronizer, so dec_valid must drop by the second
+    // edge. test_mode falls again while rst_n is still low, because it also
+    // opens every clock gate, with which the decoder does not decode.
+    load_case("single", single);
+    program_length(case_length[single]);
+    send_beats(single, 0, case_llr_count[single]);
+    expect_beats(single, 0, case_dec_count[single]);
+    wait_output(expect_write - DEC_BEATS + 1 + pick(DEC_BEATS - 2), 20 * STEP_CYCLES, "output before the hold");
+    dec_hold_low = 1'b1;
+    for (int waited = 0; waited < 8 * STEP_CYCLES && !dec_valid; waited++)
+      @(posedge clk);
+    if (!dec_valid)
+      fail("no decoded beat held before the reset in test mode");
+    settle(pick(8));
+    @(posedge clk);
+    #(0.3 * period_ns);
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #(0.3 * period_ns);
+        test_mode = 1'b0;
+      end
+    join_none
+    test_mode = 1'b1;
+    decoder_reset((8 + pick(4)) * period_ns);
+    dec_hold_low = 1'b0;
+    settle(CROSSING_CYCLES);
+    check_counters(0, 0, '0, '0, 0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1438,6 +1480,7 @@ module ldpc_tile_tb;
   // Main
   // ---------------------------------------------------------------------------
   initial begin : main
+    $assertoff;
     for (int entry = 0; entry < LLR_DEPTH; entry++)
       llr_mem[entry] = '1;
     for (int entry = 0; entry < DEC_DEPTH; entry++)
