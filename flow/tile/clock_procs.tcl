@@ -6,34 +6,28 @@
 # block themselves.
 
 # ------------------------------------------------------------------ buffers
-# Centres an instance on (x, y) um, in the nearest row and on the site
-# grid. The detailed placer settles overlaps after the tree is built.
+# Centres an instance on (x, y) um, or as near as a row allows, on the
+# site grid. The detailed placer settles overlaps later.
 proc place_near {inst x y} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set width [[$inst getMaster] getWidth]
     set x [expr {round($x * $dbu) - $width / 2}]
     set y [expr {round($y * $dbu)}]
-    set best NULL
+    set best {}
     foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {$x < [$box xMin] || $x > [$box xMax]} {
-            continue
-        }
-        set distance [expr {abs([$box yMin] - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $row
-            set best_distance $distance
+        set box  [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set column [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set column [expr {[$box xMin] + round(double($column - [$box xMin]) / $site) * $site}]
+        set distance [expr {abs($column - $x) + abs([$box yMin] - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $row $column]
         }
     }
-    if {$best eq "NULL"} {
-        utl::error FLW 1151 "no row under [$inst getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
-    }
-    set box  [$best getBBox]
-    set site [[$best getSite] getWidth]
-    set x [expr {min([$box xMin] + round(double($x - [$box xMin]) / $site) * $site, [$box xMax] - $width)}]
-    $inst setOrient [$best getOrient]
-    $inst setLocation $x [$box yMin]
+    lassign $best distance row column
+    $inst setOrient [$row getOrient]
+    $inst setLocation $column [[$row getBBox] yMin]
     $inst setPlacementStatus PLACED
 }
 

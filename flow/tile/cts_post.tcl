@@ -34,6 +34,16 @@ proc tap_miss {pins targets} {
     return $miss
 }
 
+# A tap's arrival against its target at each scene, for the log.
+proc tap_state {net_name targets} {
+    set pins [registers_below [[ord::get_db_block] findNet $net_name]]
+    set words {}
+    dict for {scene target} $targets {
+        lappend words [format "%s %.1f for %.1f" $scene [mean_arrival $pins $scene] $target]
+    }
+    return [join $words ", "]
+}
+
 # ------------------------------------------------------------------ tap delays
 proc tap_driver {net_name} {
     foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
@@ -124,7 +134,7 @@ proc delay_taps {net_names targets} {
 
     set longest [lindex $ordered 0]
     lassign [lengthen $longest $targets] added miss
-    utl::info FLW 1171 [format "%s: %d delay buffers, %.1f ps from its targets" $longest $added $miss]
+    utl::info FLW 1171 [format "%s: %d delay buffers, %s ps" $longest $added [tap_state $longest $targets]]
 
     set chain [chain_nets $longest]
     foreach net_name [lrange $ordered 1 end] {
@@ -147,13 +157,13 @@ proc delay_taps {net_names targets} {
         $input connect $net
         estimate_parasitics -placement
         lassign [lengthen $net_name $targets] added miss
-        utl::info FLW 1171 [format "%s: joins after %d of them, %d delay buffers of its own, %.1f ps from its targets" \
-            $net_name $position $added $miss]
+        utl::info FLW 1171 [format "%s: joins after %d of them, %d delay buffers of its own, %s ps" \
+            $net_name $position $added [tap_state $net_name $targets]]
     }
 
     # The joins load the chain, so its own tap is topped up last.
     lassign [lengthen $longest $targets] added miss
-    utl::info FLW 1171 [format "%s: %d more delay buffers, %.1f ps from its targets" $longest $added $miss]
+    utl::info FLW 1171 [format "%s: %d more delay buffers, %s ps" $longest $added [tap_state $longest $targets]]
 }
 
 set clk_targets {}

@@ -4,11 +4,12 @@
 
 # The GUI of this OpenROAD build writes no images, so the picture is drawn
 # here: engines grey, pass-through stages orange, link stations blue, other
-# flops dark green, other cells light green, signal pins red.
+# flops dark green, other cells light green, signal pins red, and on request
+# signal wires pale blue and clock wires magenta.
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
-set pixels 800
+set pixels [expr {[info exists ::env(IMAGE_SIZE)] ? $::env(IMAGE_SIZE) : 800}]
 set scale  [expr {double($pixels) / max([$die dx], [$die dy])}]
 set width  [expr {int(ceil([$die dx] * $scale))}]
 set height [expr {int(ceil([$die dy] * $scale))}]
@@ -23,19 +24,25 @@ set palette {
      20 110  40
     220   0   0
       0   0   0
+    120 160 220
+    230  30 160
 }
 set canvas [lrepeat $height [lrepeat $width 0]]
 
-proc paint {box colour} {
+proc paint_area {xmin ymin xmax ymax colour} {
     global canvas scale width height die
-    set x0 [expr {max(0, int(([$box xMin] - [$die xMin]) * $scale))}]
-    set x1 [expr {min($width - 1, max($x0, int(([$box xMax] - [$die xMin]) * $scale) - 1))}]
-    set y0 [expr {max(0, int(([$die yMax] - [$box yMax]) * $scale))}]
-    set y1 [expr {min($height - 1, max($y0, int(([$die yMax] - [$box yMin]) * $scale) - 1))}]
+    set x0 [expr {max(0, int(($xmin - [$die xMin]) * $scale))}]
+    set x1 [expr {min($width - 1, max($x0, int(($xmax - [$die xMin]) * $scale) - 1))}]
+    set y0 [expr {max(0, int(([$die yMax] - $ymax) * $scale))}]
+    set y1 [expr {min($height - 1, max($y0, int(([$die yMax] - $ymin) * $scale) - 1))}]
     set span [lrepeat [expr {$x1 - $x0 + 1}] $colour]
     for {set y $y0} {$y <= $y1} {incr y} {
         lset canvas $y [lreplace [lindex $canvas $y] $x0 $x1 {*}$span]
     }
+}
+
+proc paint {box colour} {
+    paint_area [$box xMin] [$box yMin] [$box xMax] [$box yMax] $colour
 }
 
 # ------------------------------------------------------------------ cells
@@ -67,6 +74,53 @@ foreach bterm [$block getBTerms] {
         foreach box [$bpin getBoxes] {
             paint $box 7
         }
+    }
+}
+
+# ------------------------------------------------------------------ wiring
+# With IMAGE_WIRES set, routed signal wires are drawn over the cells and
+# clock wires over those.
+proc paint_wires {net colour} {
+    global decoder
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return
+    }
+    $decoder begin $wire
+    set last {}
+    while 1 {
+        set step [$decoder next]
+        if {$step == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$step in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne {}} {
+                lassign $last x0 y0
+                lassign $point x1 y1
+                paint_area [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] \
+                    [expr {max($y0, $y1)}] $colour
+            }
+            set last $point
+        }
+    }
+}
+
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+    set decoder [odb::dbWireDecoder]
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $net
+        } elseif {[$net getSigType] ni {POWER GROUND}} {
+            paint_wires $net 9
+        }
+    }
+    foreach net $clock_nets {
+        paint_wires $net 10
     }
 }
 

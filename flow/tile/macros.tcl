@@ -34,6 +34,29 @@ foreach {name row column orient} $engines {
         [expr {$y / double($dbu)}]]
 }
 
+# ------------------------------------------------------------------ track alignment
+# The engine's pins, clk among them, lie on its own M4 tracks, but neither a copy mirrored
+# about x nor one above a 7.56 um channel keeps them on the tile's M4
+# tracks, and the router then finds no access to some of them. Each engine
+# moves toward the channel by the remainder, less than one track pitch.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+foreach {name row column orient} $engines {
+    set inst [$block findInst $name]
+    set box  [[$inst findITerm clk] getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set remainder [expr {($centre - $track_origin) % $track_pitch}]
+    if {!$remainder} {
+        continue
+    }
+    set shift [expr {$row eq "north" ? -$remainder : $track_pitch - $remainder}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
+    utl::info FLW 1105 [format "%-10s moved %+.3f um onto the M4 tracks" $name [expr {$shift / double($dbu)}]]
+}
+
 # ------------------------------------------------------------------ channels
 # The channels have no rows, so a hard blockage keeps the global placer
 # from parking cells there that legalization cannot move out.
