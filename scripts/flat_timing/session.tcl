@@ -113,16 +113,67 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # ============================================================ annotation
-set annotation [captured report_parasitic_annotation]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    emit error annotation "report_parasitic_annotation unparsed: [string map {\n { }} $annotation]"
-} else {
-    emit annotation $unannotated $partial
+# Extraction skips nets without a load (clock-tree dummy loads, unread SRAM
+# outputs, unused port bits), so their drivers are counted apart.
+proc loaded {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        return 1
+    }
+    if {$net eq "" || $net eq "NULL"} {
+        return 0
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] in {input bidirect} && ![get_property $pin is_hierarchical]} {
+            return 1
+        }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] in {output bidirect}} {
+            return 1
+        }
+    }
+    return 0
 }
+
+set annotation [captured {report_parasitic_annotation -report_unannotated}]
 set unannotated_report [open [file join $out_dir annotation.rpt] w]
-puts $unannotated_report [captured {report_parasitic_annotation -report_unannotated}]
+puts $unannotated_report $annotation
 close $unannotated_report
+
+set missing 0
+set partial 0
+set dangling 0
+set section {}
+set counted {}
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count part]} {
+        set section [expr {$part eq "" ? "missing" : "partial"}]
+        dict set counted $section $count
+        continue
+    }
+    # Drivers stand one space in, and a partly annotated one's loads two
+    set name [string trim $line]
+    if {$name eq "" || $section eq "" || [string match "  *" $line]} {
+        continue
+    }
+    if {![loaded $name]} {
+        incr dangling
+    } elseif {$section eq "missing"} {
+        incr missing
+    } else {
+        incr partial
+    }
+}
+if {![dict exists $counted missing] || ![dict exists $counted partial]} {
+    emit error annotation "report_parasitic_annotation unparsed"
+} else {
+    emit annotation $missing $partial $dangling
+}
 
 # ============================================================ helpers
 proc top_cells {pattern} {

@@ -86,7 +86,7 @@ for mode, corner in sessions:
             elif kind == "error":
                 errors.append(" ".join(fields[1:]))
             elif kind == "annotation":
-                annotation = (int(fields[1]), int(fields[2]))
+                annotation = (int(fields[1]), int(fields[2]), int(fields[3]))
             elif kind in ("link_bits", "pass_bits"):
                 bits[kind] = int(fields[1])
             elif kind == "done":
@@ -109,8 +109,9 @@ for mode, corner in sessions:
     if annotation is None:
         verdict(False, f"{tag} parasitics annotated", "no annotation report")
     else:
-        verdict(annotation == (0, 0), f"{tag} parasitics annotated",
-                f"{annotation[0]} unannotated and {annotation[1]} partially annotated drivers")
+        verdict(annotation[:2] == (0, 0), f"{tag} parasitics annotated",
+                f"{annotation[0]} unannotated and {annotation[1]} partially annotated drivers with loads, "
+                f"{annotation[2]} drivers without a load left out")
 
     checks = ("setup", "hold") if corner == "SS" else ("hold",)
 
