@@ -1,0 +1,173 @@
+.. ===========================================================================
+.. flat_timing.rst : flat timing of both levels and final layout checks
+.. ===========================================================================
+
+=====================================
+Flat timing and final layout checks
+=====================================
+
+1. Flat timing
+==============
+
+1.1 Method
+----------
+
+The sign-off times each level on its own, with the engine as a Liberty
+view at the top, so no run of it sees a path that crosses an engine pin.
+``make flat-timing`` times both levels as one netlist in OpenSTA. Each
+session reads the tile's and the engine's final netlists as the sign-off
+writes them, links ``ldpc_tile``, reads the tile's SPEF and then the
+engine's SPEF once for each of ``u_engine0`` to ``u_engine3`` (``read_spef
+-path``), and reads the tile's SDC of its mode with propagated clocks.
+The SDC carries the 5% OCV. The SRAM delays get 10%, as in the engine's
+own constraints, because their views exist only at the typical corner,
+and every path that touches an SRAM is marked as an estimate.
+
+The top's SPEF must be read first. Read after the engines', or not at
+all, it leaves the engine's part of every net that crosses an engine pin
+out of the delay calculation. With a one-net top SPEF, 200 kohm on the
+engine's part of a link net changed nothing in that order, and moved the
+hop's slack by 461 ps once the top's SPEF came first. Every driver with a load must then be fully annotated, and drivers
+without a load (clock-tree dummy loads, unread SRAM outputs, unused port
+bits) are counted apart.
+
+The sessions are listed below. Each runs in its own sta process on two
+threads.
+
+======= ======== ========================= ============================
+Mode    Corner   Liberty                   Checks
+======= ======== ========================= ============================
+func    SS       WC NLDM, LVT, RVT, SLVT   setup and hold
+func    FF       BC NLDM, LVT, RVT, SLVT   hold
+shift   SS       WC NLDM, LVT, RVT, SLVT   setup and hold
+shift   FF       BC NLDM, LVT, RVT, SLVT   hold
+======= ======== ========================= ============================
+
+The Liberty lists are those of the engine's ORFS settings on the asap7
+platform, with the typical-only ``fakeram_256x128`` and ``fakeram7_128x64``
+views.
+
+1.2 Items
+---------
+
+A link list crosses four register hops of one cycle each. The hops are
+timed to the data inputs of the capturing flops, so scan inputs of the
+same flops do not count, and each hop must reach all 50 bits (49 data bits
+and valid). Link k joins engine k and engine k + 1 mod 4 through
+``u_coupling.g_link[k]``. The hops are listed below for the v2c direction
+and the c2v direction.
+
+====== ======================================= ======================================
+Hop    v2c (engine k to engine k + 1)          c2v (engine k + 1 to engine k)
+====== ======================================= ======================================
+1      ``u_mem.v2c_out_*`` to ``u_v2c_send``   ``u_mem.c2v_out_*`` to ``u_c2v_send``
+2      ``u_v2c_send`` to ``u_v2c_couple``      ``u_c2v_send`` to ``u_c2v_couple``
+3      ``u_v2c_couple`` to ``u_v2c_receive``   ``u_c2v_couple`` to ``u_c2v_receive``
+4      ``u_v2c_receive`` to ``v2c_in_*_q``     ``u_c2v_receive`` to ``c2v_in_*_q``
+====== ======================================= ======================================
+
+The pass-through bus is timed in four segments of 512 bits: ``tx_in`` to
+``stage1_q`` against the 400 ps input budget, ``stage1_q`` to ``stage2_q``,
+``stage2_q`` to the third stage (named after ``tx_out`` by synthesis) and
+the third stage to ``tx_out`` against the 400 ps output budget. Links and
+bus are timed in mode func only, since in shift mode every flop takes its
+scan input. Every session also reports the worst path of the whole design
+and the worst path that starts and ends inside each engine. The engine's
+figure is printed beside the engine's own sign-off hold of the same mode
+and corner, which also counts its port paths.
+
+One PASS or FAIL line is printed for each item, and the run fails on a
+missing input, an unlinked cell, a driver with loads that is not fully
+annotated, a session that does not finish, or a result line that is not
+understood.
+
+2. Development run
+==================
+
+``make flat-timing-dev`` ran the check on the first routed engine (the
+sign-off output of run E5) and on the placed tile, whose netlist was
+written from its placed database. The tile has no clock tree and no
+extracted parasitics, so no top SPEF was read and the run ends in FAIL
+(1 passed, 116 failed). The worst slacks of each group are listed below
+in ps::
+
+    item                       func SS setup  func SS hold  func FF hold  shift SS hold  shift FF hold
+    whole design               -1,792.1       -2,127.9      -795.7        -1,516.1       -516.4
+    inside each engine         -1,046.6       -1,118.5      -414.0        -1,076.8       -412.2
+    link hop 1                 -993.3         -1,352.9      -371.9
+    link hop 2                 -1,225.2       -1,449.3      -516.0
+    link hop 3                 -1,220.0       -953.3        -423.5
+    link hop 4                 -379.3         -1,224.6      -515.2
+    pass-through tx_in         -1,172.5       -852.1        -336.3
+    pass-through stage 1-2     -699.3         -938.1        -417.1
+    pass-through stage 2-3     -699.3         -937.7        -417.4
+    pass-through tx_out        +484.2         -61.1         -75.1
+
+These figures show that the check runs, not how the tile times. The top's
+clock net is still one unbuffered net of 3,955 sinks, whose slew at the
+engine clock pins is 4.9 to 6.6 ns at SS, so the skew between the branches
+of each engine's tree dominates every path, those inside the engines
+included. In the engine's own sign-off, hold at FF is -2.8 ps. In shift
+mode the engines' worst paths end at SRAM inputs and are estimates. Every
+hop and segment reached all of its endpoints (50 bits, 512 bits).
+
+3. Checks of the check
+======================
+
+``make flat-timing-bad`` runs mode func at SS twice on broken inputs and
+passes only if each run fails for its own reason. It was run on the
+development inputs with a placement-estimated top SPEF (``make
+flat-estimate-dev``), which serves only to join the two levels before the
+tile is extracted. The results are listed below.
+
+=============================================== =================================================
+Broken input                                    Failure seen
+=============================================== =================================================
+no engine SPEF                                  session FAIL, engine_spef missing
+v2c_out_data[3] of the engine SPEF at 100 kohm  v2c 0-1 hop 1 setup -1,678.5 ps at bit 3
+=============================================== =================================================
+
+With the estimated top SPEF read first, the run counted 0 unannotated and
+0 partly annotated drivers with loads, and 2,905 drivers without a load.
+
+4. Final layout checks
+======================
+
+``make final-checks`` runs the engine's floorplan check and the tile's
+floorplan check on the routed databases (``CHECK_STAGE=final`` and the
+argument ``final``). At that stage the engine's utilization must lie
+within 2 points of the specification's 52%, every signal net of either
+level must carry wires, the engine's aspect must lie between 1.25 and
+1.35, and the share of SLVT cells must stay at 25% or below at each level.
+Clock-pin slew is judged only where an SDC sets a clock-path max
+transition. None does, so both checks report it as N/A, and a limit that
+appears fails until the check measures it. ``make final-checks-bad`` sees
+each new item fail: the placed engine taken as final (47.6%, 39,810 nets
+unrouted), a tile copy with half its cells made SLVT (51.7%), and an SDC
+with ``set_max_transition 60 -clock_path``.
+
+The results on the routed engine of run E5 and, in place of the missing
+routed tile, on the placed tile are listed below.
+
+======================== ==================================== ==========================================
+Item                     Engine (run E5, routed)              Tile (placed, stand-in)
+======================== ==================================== ==========================================
+outline                  133.056 x 172.8 um, 1.299:1, PASS    357.48 um square, PASS
+utilization              50.9%, within 52% +- 2, PASS
+channels                                                      7.56 um, PASS
+SLVT share               0.9%, PASS                           3.4% of the top's cells, PASS
+pass-through                                                  3 stages, bits aligned, PASS
+station order                                                 every pin pair in order, PASS
+signal nets routed       all 47,063, PASS                     none of 23,325, FAIL
+clock-pin slew           N/A, no SDC limit                    N/A, no SDC limit
+======================== ==================================== ==========================================
+
+5. Not run yet
+==============
+
+The check has not run on the tile's final netlist and SPEF, so no link,
+pass-through or in-engine figure of the finished tile exists. The typical
+corner and setup at FF are not timed. ``final-checks`` has not run on a
+routed tile. The port budgets count from the mean clock arrival over every
+register, those of the engines and the SRAM clock pins included, while
+the tile's own sign-off counts the top's registers only.
