@@ -13,8 +13,8 @@ estimate_parasitics -placement
 
 # ------------------------------------------------------------------ targets
 # Spine registers on clk aim at the engines' register arrival, the clock
-# pin's arrival plus the view's insertion, at every scene. hclk has no
-# engine, so its earlier tap aims at the later one.
+# pin's arrival plus the view's insertion. hclk has no engine, so its
+# earlier tap aims at the later one.
 proc engine_target {scene} {
     update_arrivals
     set sum 0.0
@@ -25,13 +25,12 @@ proc engine_target {scene} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# The larger of a tap's misses over the scenes, in ps.
+# A tap's miss in ps at the first corner, the slow one, where setup binds.
+# The spine's tree scales from SS to FF a little less than the engine's,
+# so the taps come out some ps early at FF, which hold repair covers.
 proc tap_miss {pins targets} {
-    set miss 0.0
-    dict for {scene target} $targets {
-        set miss [expr {max($miss, abs($target - [mean_arrival $pins $scene]))}]
-    }
-    return $miss
+    set scene [lindex $::env(CORNERS) 0]
+    return [expr {abs([dict get $targets $scene] - [mean_arrival $pins $scene])}]
 }
 
 # A tap's arrival against its target at each scene, for the log.
@@ -55,7 +54,7 @@ proc tap_driver {net_name} {
 }
 
 # Delay buffers go in front of a tap's driver one at a time, for as long as
-# each one brings the tap closer to its targets. Each is legalized before
+# each one brings the tap closer to its target. Each is legalized before
 # it is measured, since stacked buffers read short wires. The last one
 # comes out again if it overshoots.
 proc lengthen {net_name targets} {
@@ -208,6 +207,8 @@ estimate_parasitics -placement
 
 # ------------------------------------------------------------------ reports
 report_clock_arrival
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
 report_worst_slack -max
 report_worst_slack -min
 report_tns
