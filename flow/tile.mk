@@ -65,7 +65,7 @@ TILE_ROUTE_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/cts.sha256
 TILE_FINAL_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/routed.sha256 $(ENGINE_GDS) \
                         flow/tile/final_pre.tcl flow/tile/final_report.tcl flow/tile/clock_procs.tcl
 
-.PHONY: tile-views tile-synth tile-floorplan tile-place tile-report tile-image tile-check tile-check-bad
+.PHONY: tile-views tile-synth tile-floorplan tile-place tile-report tile-image tile-routed-image tile-check tile-check-bad
 .PHONY: tile-views-run tile-synth-run tile-floorplan-run tile-place-run
 .PHONY: tile-cts tile-route tile-final tile-cts-run tile-route-run tile-final-run
 
@@ -166,6 +166,10 @@ tile-report:
 tile-image:
 	IMAGE_DB=$(abspath $(TILE_BUILD))/placed.odb IMAGE_PNG=$(abspath $(TILE_BUILD))/placed.png \
 	    openroad -no_init -exit flow/tile/image.tcl
+
+tile-routed-image:
+	IMAGE_DB=$(abspath $(TILE_BUILD))/final.odb IMAGE_PNG=$(CURDIR)/runs/tile_routed.png \
+	    IMAGE_SIZE=400 IMAGE_WIRES=1 openroad -no_init -exit flow/tile/image.tcl
 
 tile-check:
 	timeout 600 openroad -python -exit scripts/check_tile_floorplan.py $(TILE_BUILD)/placed.odb
