@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. verification.rst : testbench, mutant and reference-model runs
+.. verification.rst : testbench, coverage, mutant and reference-model runs
 .. ===========================================================================
 
 =================
@@ -22,31 +22,96 @@ Case         Frames  Eb/N0     Symbol errors before, after  Failed checks per fr
 workload     3 x 12  4.0 dB    302, 28 / 323, 12 / 272, 18  40 / 19 / 23
 basic        3 x 3   4.0 dB    79, 2 / 81, 3 / 74, 7        2 / 4 / 12
 noisy        2 x 3   3.0 dB    110, 14 / 128, 43            16 / 43
+erasure      2 x 3   4.0, 3.5  102, 36 / 135, 58            34 / 44
 ============ ======= ========= ============================ ======================
 
 The near-threshold cases (``dense``, ``threshold``, ``margin``, 3.0 to 3.5
 dB) leave more errors on purpose, so that small list errors change
-decisions that the bench compares.
+decisions that the bench compares. In the ``erasure`` case 2% of the
+symbols have all four bit LLRs set to exactly 0 and another 4% have two of
+them set to 0, so that the intake ranks values of equal cost by symbol
+value.
 
 2. Testbench
 ============
 
-The tile testbench has twelve runs. ``signoff run signoff/tile.toml --only
-lock,design,bench`` passed all of them, with the engine tested where it
-stands in the tile (``u_engine0`` to ``u_engine3``):
+The tile testbench has twelve runs, and the engine is tested where it
+stands in the tile (``u_engine0`` to ``u_engine3``). Both levels passed
+``signoff run signoff/tile.toml --only design,bench,coverage`` and the same
+on ``signoff/engine.toml`` at commit ``02b46aa``, each with ``-j 2``. The
+tile's lines follow.
 
 ::
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 12 s
-    PASS  bench        16 of 16 items passed, 56 s
+    PASS  design       14 of 14 items passed, 14 s
+    PASS  bench        16 of 16 items passed, 163 s
+    PASS  coverage     3 of 3 items passed, 173 s
     figures: bench_coded_bits_per_kcycle=2667 bench_cycles=17666
+
+The twelve runs take 18.5 s of simulation together (``rtl_simulation_s``
+in the report, tile level), and the bench check takes 163 s with its
+Verilator build. The runs last from 7,423 to 57,287 ``clk`` cycles.
 
 The throughput figure is measured between the first beats of data
 positions eight steps apart in the middle of a 12-position frame, where the
 window steps every 384 cycles.
 
-3. Mutants
+The run ``test=truncate`` plays the ``erasure`` case after its other cases.
+Both ``test=decoder_reset`` runs end with a decoder reset asserted while
+``test_mode`` is high and a decoded beat is held by ``dec_ready``. The
+synchronizer is then bypassed, and ``dec_valid`` must be low by the second
+rising edge instead of the fourth. ``test_mode`` falls again while
+``rst_n`` is still low, because it also opens every clock gate, and the
+decoder does not decode with the gates open. A trial that decoded the
+``single`` case with ``test_mode`` high gave wrong decisions from the first
+beat. The specification does not ask for decoding in that mode.
+
+3. Coverage
+===========
+
+Line and branch coverage is measured by ``signoff run signoff/NAME.toml
+--only coverage`` over all twelve runs, with no exclusion. The figures are
+given below.
+
+============ =============== ================= ==================================
+Level        Lines           Branches          Run
+============ =============== ================= ==================================
+tile         935 of 935      327 of 327        ``02b46aa``, ``--out cov_tile``
+engine       440 of 440      134 of 134        ``02b46aa``, ``--out cov_engine``
+============ =============== ================= ==================================
+
+Before the test-mode reset was added, the tile missed one branch, the
+``test_mode`` arm of the reset synchronizer's bypass (326 of 327). The
+engine was at 440 of 440 and 134 of 134 on the same RTL. Constant functions
+and code that the parameters switch off are not counted (9 points in the
+tile, 5 in the engine).
+
+4. Random power-up state
+========================
+
+The gate-level runs of the engine from all ones failed in every run at time
+zero, on the intake's assertion in the spine RTL::
+
+    [0] %Error: ldpc_intake.sv:131: Assertion failed in ldpc_tile_tb.dut.u_intake
+
+The runs from three random starts passed. The RTL's assertions are guarded
+by the internal resets, which hold random values until the decoder reset
+has passed the synchronizer and distribution registers. The RTL bench built
+as the sign-off builds it and started with ``+verilator+rand+reset+2`` fails
+at time zero in the same way, on ``step_in_phase``, ``v2c_in_timing`` or
+``c2v_in_parity`` of an engine, depending on the seed.
+
+The bench now switches every assertion off at time zero and on again at the
+eighth rising edge of ``clk`` in the first decoder reset, the
+specification's minimum reset length. Its own checks of ``llr_ready``,
+``dec_valid`` and the decoded beats were already held until the reset had
+reached the spine's flops. All twelve runs then passed on the RTL from all
+ones (``+verilator+rand+reset+1``) and from random values
+(``+verilator+rand+reset+2 +verilator+seed+7``), with the bench compiled
+as the sign-off compiles it. The ``gatesim`` check itself has not been
+rerun on the changed bench.
+
+5. Mutants
 ==========
 
 The first mutant run after the bench passed caught 18 of 30 mutants over all
@@ -63,9 +128,23 @@ all (bar 26 of 30)   18           24           27
 control (bar 14)     14           14           15
 ==================== ============ ============ ==============
 
-The engine's draw (tested through the tile bench) caught enough in both
-groups on its first run, with survivors 12 and 16 (variable node) and 93 and
-101 (memory control).
+The latest runs, ``signoff run signoff/NAME.toml --only mutants -j 2`` at
+commit ``02b46aa``, gave the figures below.
+
+============ ================ ================ ============ ==================
+Level        All (bar 26)     Control (bar 14) Time         Survivors
+============ ================ ================ ============ ==================
+tile         27 of 30         15 of 20         1,699 s      1, 7, 23; 91, 101,
+                                                            103, 105, 110
+engine       29 of 30         18 of 20         299 s        16; 93, 101
+============ ================ ================ ============ ==================
+
+The tile's result equals that of the same run before the bench change. In
+the engine's draw, mutant 12 (the first-step test of the variable node) is
+now caught by ``test=reset_sweep,seed=2,hclk_ps=1987``. The engine's
+survivors are a sort comparison bit of the variable node (16), the bank
+select stuck in bank 0's read enable (93) and the own-list shift enabled
+outside the arrival slots (101).
 
 The tile's remaining survivors and the reason each is hard to observe are
 listed below.
@@ -78,8 +157,9 @@ Mutant   Change                                    Reason
                                                    near-threshold frames
 7        variable node loses one candidate symbol  as above
          bit (engine 1)
-23       one pair order of the intake ranking      needs at least two bit LLRs of exactly 0 in a
-                                                   symbol; needs an erasure case
+23       one pair order of the intake ranking      not caught by the ``erasure`` case either, so
+                                                   equal costs are not the missing condition; not
+                                                   analysed further
 91       bank chip enable stuck on                 adds reads whose data is never sampled (power only)
 101      extra message-macro write in a read cycle likely rewrites a word before it is read again;
                                                    not proved
@@ -89,7 +169,12 @@ Mutant   Change                                    Reason
 110      check-node tag reset stuck off            eight reset edges flush the tag pipeline anyway
 ======== ========================================= ==================================================
 
-4. Reset and scan simulations
+The tile's mutant run is the longest of the CI's sign-off checks. With the
+bench and coverage checks of both levels (about 160 s each) and the
+engine's mutant run, they take about 45 minutes at ``-j 2`` on this
+machine, more than twice the CI's aim of 20 minutes.
+
+6. Reset and scan simulations
 =============================
 
 The four-state reset simulation (``make reset-sim``) runs the tile RTL in
@@ -110,13 +195,7 @@ chain 3 holds 2,179 and comes out inverted, and all 8,713 scan flops are on
 a chain. ``make scan-flush-bad`` ties one scan enable low, which fails the
 simulation, and skips one flop in the stitch, which fails the trace.
 
-5. Not yet run
-==============
-
-Coverage, gate-level simulation and the flush of the spine's chains 16 to
-19 have not been run.
-
-6. Scan flush
+7. Scan flush
 =============
 
 The tile flush (``make scan-flush-tile``) writes the Verilog netlists of the
@@ -176,3 +255,10 @@ The simulation has zero delay, so it shows connectivity and polarity but
 not shift timing, which is left to the sign-off timing in mode ``shift``.
 Capture mode, the routed databases and the engine's final database have not
 been flushed.
+
+8. Not yet run
+==============
+
+The ``gatesim`` check has not been run on the changed bench, and no
+tile-level gate simulation has been run. Toggle coverage is not measured,
+since both levels are judged on lines and branches.

@@ -35,9 +35,10 @@ estimates of the final design, since no level is routed yet.
 | Engine routed | no violation | 0 routing violations; setup -2.8 ps at SS, hold -2.8 ps at FF (flow report) | E5, `runs/engine_route.rst` |
 | Tile outline | near square, channels at most 10 um | 357.48 um square, channels 7.56 um | T1 |
 | SLVT share | at most 25% | 0.9% in the routed engine | E5 |
-| Testbench | all runs pass on RTL | 12 of 12 at both levels | `runs/verification.rst` |
+| Testbench | all runs pass on RTL | 12 of 12 at both levels, 18.5 s of simulation; also from all-ones and random starts on RTL | `runs/verification.rst` |
 | Reset and scan | no unknown control output after reset; chains flush | pass (`make reset-sim`, `make scan-flush`, engine chains only) | `runs/verification.rst` |
-| Mutants | 85% all, 70% control | tile 27 of 30 and 15 of 20; engine passes | `runs/verification.rst` |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `runs/verification.rst` |
+| Mutants | 85% all, 70% control | tile 27 of 30 and 15 of 20; engine 29 of 30 and 18 of 20 | `runs/verification.rst` |
 | Setup and hold, both corners, flat | no violation | not run yet | |
 | Static IR drop | 3% per rail (1% engine, 2% tile) | not run yet | |
 | DRC, LVS, antenna | clean | not run yet | |
