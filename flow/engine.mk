@@ -30,9 +30,15 @@ ENGINE_ORFS       = $(ENGINE_ORFS_BASE) DONT_USE_CELLS="$(ENGINE_DONT_USE)"
 ENGINE_ORFS_SYNTH = $(ENGINE_ORFS_BASE) DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)"
 
 # Clock tree, routing and the final stage run on more threads, one run at
-# a time.
+# a time. Hold repair may use the HB delay cells there, which the platform's
+# *xp* pattern bars, so one delay cell can stand in for several buffers.
 ENGINE_LATE_CORES ?= 6
-ENGINE_ORFS_LATE   = $(ENGINE_ORFS) NUM_CORES=$(ENGINE_LATE_CORES)
+ENGINE_LATE_DONT_USE = *x1p*_ASAP7* SDFL* DFFHQx4_* \
+                       ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+                       A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* \
+                       O2A1O1*xp* OAI*xp* XNOR2xp* XOR2xp*
+ENGINE_ORFS_LATE   = $(ENGINE_ORFS_BASE) DONT_USE_CELLS="$(ENGINE_LATE_DONT_USE)" \
+                     NUM_CORES=$(ENGINE_LATE_CORES)
 
 # ============================================================ stage inputs
 ENGINE_COMMON_INPUTS    = flow/engine.mk flow/engine/config.mk constraints/engine_func.sdc

@@ -35,9 +35,7 @@ slack_summary before
 set block [ord::get_db_block]
 set ::before {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -47,8 +45,18 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+# Setup is repaired by sizing and threshold swaps alone. Rebuffering a
+# routed net stops on guides that miss one of its pins (RSZ-0074).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+    -max_buffer_percent 40
+
+# A threshold swap keeps the cell's layout, so its wires stay
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+    return $base
+}
 
 proc unchanged {inst} {
     set name [$inst getName]
@@ -56,7 +64,8 @@ proc unchanged {inst} {
         return 0
     }
     lassign [dict get $::before $name] master location
-    return [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+    set now [[$inst getMaster] getName]
+    return [expr {[footprint $master] eq [footprint $now] && $location eq [$inst getLocation]}]
 }
 set held {}
 foreach inst [$block getInsts] {
