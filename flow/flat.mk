@@ -58,12 +58,13 @@ flat-timing-bad:
 # ============================================================ development inputs
 # The first routed engine and the placed tile, which has no clock tree and
 # no extracted parasitics. The run must end in FAIL on the missing top SPEF.
-FLAT_DEV_ENGINE = build/signoff/engine_trial
-FLAT_DEV_NETLIST = $(FLAT_BUILD)/tile_placed.v
+FLAT_DEV_ENGINE  = build/signoff/engine_trial
+FLAT_DEV_DB     ?= build/tile/placed.odb
+FLAT_DEV_NETLIST = $(FLAT_BUILD)/tile.v
 
 flat-netlist-dev:
 	mkdir -p $(FLAT_BUILD)
-	NETLIST_DB=build/tile/placed.odb NETLIST_OUT=$(FLAT_DEV_NETLIST) \
+	NETLIST_DB=$(FLAT_DEV_DB) NETLIST_OUT=$(FLAT_DEV_NETLIST) \
 	    openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing/write_netlist.tcl \
 	    > $(FLAT_BUILD)/write_netlist.log 2>&1
 	@tail -n 1 $(FLAT_BUILD)/write_netlist.log
@@ -79,7 +80,7 @@ flat-timing-dev: flat-netlist-dev
 # levels before the tile is extracted. Never an input of the real check.
 flat-estimate-dev:
 	mkdir -p $(FLAT_BUILD)/estimate
-	ESTIMATE_DB=build/tile/placed.odb ESTIMATE_SPEF=$(FLAT_BUILD)/estimate/SS.spef \
+	ESTIMATE_DB=$(FLAT_DEV_DB) ESTIMATE_SPEF=$(FLAT_BUILD)/estimate/SS.spef \
 	ESTIMATE_LIBS="$$(make -s --no-print-directory -f scripts/flat_timing/libs.mk SS) $(abspath build/tile/views/ldpc_engine_slow.lib)" \
 	    openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing/estimate_spef.tcl \
 	    > $(FLAT_BUILD)/estimate/estimate.log 2>&1

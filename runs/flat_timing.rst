@@ -81,8 +81,11 @@ missing input, an unlinked cell, a driver with loads that is not fully
 annotated, a session that does not finish, or a result line that is not
 understood.
 
-2. Development run
-==================
+2. Development runs
+===================
+
+2.1 Placed tile
+---------------
 
 ``make flat-timing-dev`` ran the check on the first routed engine (the
 sign-off output of run E5) and on the placed tile, whose netlist was
@@ -110,6 +113,39 @@ of each engine's tree dominates every path, those inside the engines
 included. In the engine's own sign-off, hold at FF is -2.8 ps. In shift
 mode the engines' worst paths end at SRAM inputs and are estimates. Every
 hop and segment reached all of its endpoints (50 bits, 512 bits).
+
+2.2 Tile after its clock tree
+-----------------------------
+
+The check was run a second time on the tile's clock-tree database, with
+top parasitics estimated from placement (``make flat-netlist-dev
+flat-estimate-dev FLAT_DEV_DB=...``, then ``make flat-timing`` on those
+files) and the same engine. Every driver with a load was annotated. The
+figures are estimates, since the top is neither routed nor extracted, but
+unlike those of section 2.1 they rest on a built tree. The worst slacks of
+each group are listed below in ps (75 passed, 42 failed)::
+
+    item                       func SS setup  func SS hold  func FF hold  shift SS hold  shift FF hold
+    whole design               -77.0          -9.9          -54.1         -9.9           -46.7
+    inside each engine         +61.6          +13.4         -1.7          +26.9          -1.7
+    link hop 1                 +498.8         -9.9          -44.3
+    link hop 2                 +210.4         +48.8         -12.5
+    link hop 3                 +476.5         +37.9         -6.6
+    link hop 4                 +449.2         +82.8         +39.6
+    pass-through tx_in         +189.6         -7.6          -54.1
+    pass-through stage 1-2     +538.7         +62.2         +19.2
+    pass-through stage 2-3     +505.7         +94.2         +47.8
+    pass-through tx_out        +129.8         +161.7        +95.9
+
+Hold of hop 1 fails on every link. At FF the engine's output flops are
+clocked at about 336 ps and the sender stations at about 439 ps, while the
+data path between them (output flop, inverter, output buffer, one hold
+buffer) takes 57 ps, so the spine's tree runs about 100 ps behind the
+engine's. The func setup miss runs from ``scan_in[0]`` through the engine's
+scan input to its first scan flop. The tile's 445 ps budget and the
+engine's own 489 ps input budget both count the path outside as theirs.
+The in-engine hold at FF is within 1.2 ps of the engine's own sign-off
+figure (-2.8 ps, an SRAM input).
 
 3. Checks of the check
 ======================
