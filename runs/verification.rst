@@ -108,8 +108,17 @@ specification's minimum reset length. Its own checks of ``llr_ready``,
 reached the spine's flops. All twelve runs then passed on the RTL from all
 ones (``+verilator+rand+reset+1``) and from random values
 (``+verilator+rand+reset+2 +verilator+seed+7``), with the bench compiled
-as the sign-off compiles it. The ``gatesim`` check itself has not been
-rerun on the changed bench.
+as the sign-off compiles it.
+
+``signoff run signoff/engine.toml --only gatesim -j 2`` on commit
+``53560ca`` then passed all twelve runs on the engine's synthesized netlist
+from three random starts and from all ones (12 of 13 items, 159 s). The
+final netlist was not simulated, because it could not be read::
+
+    ERROR: Cannot add cell `\scan_enable_0_0' because a signal with the same name was already created
+
+The engine database of that run predates the renaming of the scan enable
+buffers.
 
 5. Mutants
 ==========
@@ -259,6 +268,6 @@ been flushed.
 8. Not yet run
 ==============
 
-The ``gatesim`` check has not been run on the changed bench, and no
-tile-level gate simulation has been run. Toggle coverage is not measured,
+The engine's final netlist has not been simulated with the changed bench,
+and no tile-level gate simulation has been run. Toggle coverage is not measured,
 since both levels are judged on lines and branches.
