@@ -141,9 +141,11 @@ Hold of hop 1 fails on every link. At FF the engine's output flops are
 clocked at about 336 ps and the sender stations at about 439 ps, while the
 data path between them (output flop, inverter, output buffer, one hold
 buffer) takes 57 ps, so the spine's tree runs about 100 ps behind the
-engine's. The func setup miss runs from ``scan_in[0]`` through the engine's
-scan input to its first scan flop. The tile's 445 ps budget and the
-engine's own 489 ps input budget both count the path outside as theirs.
+engine's. The func setup miss runs from ``scan_in[0]`` on the south edge to the
+first scan flop of ``u_engine0`` in the north-west corner, with 183 ps of
+wire into the engine pin. Its 445 ps input delay counts from an engine
+register at 581 ps, because the flat mean arrival includes the engines'
+registers (section 5).
 The in-engine hold at FF is within 1.2 ps of the engine's own sign-off
 figure (-2.8 ps, an SRAM input).
 
