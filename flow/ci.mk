@@ -18,18 +18,35 @@ vectors-check:
 tile-early:
 	signoff run signoff/tile.toml --early build/tile/synth.v
 
+# Three lanes run side by side, each a list of steps that run in order:
+# the engine's function checks, the tile's, and the layout and own checks.
+# Coverage joins the function checks from the RTL freeze on.
+CI_FUNCTION = lock,design,bench,coverage,mutants
+
 ci:
-	scripts/run_checks.sh $(CI_LOGS) \
-	    model-selftest        'make --no-print-directory model-selftest' \
-	    vectors-current       'make --no-print-directory vectors-check' \
-	    engine-function       'signoff run signoff/engine.toml --only lock,design,bench,mutants' \
-	    tile-function         'signoff run signoff/tile.toml --only lock,design,bench,mutants' \
-	    engine-place          'make --no-print-directory engine-place' \
-	    engine-check-bad      'make --no-print-directory engine-check-bad' \
-	    engine-early          'make --no-print-directory engine-early' \
-	    scan-flush            'make --no-print-directory scan-flush' \
-	    scan-flush-bad        'make --no-print-directory scan-flush-bad' \
-	    reset-sim             'make --no-print-directory reset-sim' \
-	    reset-sim-bad         'make --no-print-directory reset-sim-bad' \
-	    tile-synth            'make --no-print-directory tile-synth ENGINE_DB=build/engine/placed.odb' \
-	    tile-early            'make --no-print-directory tile-early'
+	mkdir -p $(CI_LOGS)
+	status=0; \
+	scripts/run_checks.sh $(CI_LOGS)/engine \
+	    engine-function 'signoff run signoff/engine.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_engine' \
+	    > $(CI_LOGS)/engine.out 2>&1 & engine=$$!; \
+	scripts/run_checks.sh $(CI_LOGS)/tile \
+	    tile-function 'signoff run signoff/tile.toml --only $(CI_FUNCTION) -j 6 --out build/signoff/ci_tile' \
+	    > $(CI_LOGS)/tile.out 2>&1 & tile=$$!; \
+	scripts/run_checks.sh $(CI_LOGS)/layout \
+	    model-selftest   'make --no-print-directory model-selftest' \
+	    vectors-current  'make --no-print-directory vectors-check' \
+	    engine-place     'make --no-print-directory engine-place' \
+	    engine-check-bad 'make --no-print-directory engine-check-bad' \
+	    engine-early     'make --no-print-directory engine-early' \
+	    scan-flush       'make --no-print-directory scan-flush' \
+	    scan-flush-bad   'make --no-print-directory scan-flush-bad' \
+	    reset-sim        'make --no-print-directory reset-sim' \
+	    reset-sim-bad    'make --no-print-directory reset-sim-bad' \
+	    tile-synth       'make --no-print-directory tile-synth ENGINE_DB=build/engine/placed.odb' \
+	    tile-early       'make --no-print-directory tile-early' \
+	    > $(CI_LOGS)/layout.out 2>&1 & layout=$$!; \
+	wait $$engine || status=1; \
+	wait $$tile || status=1; \
+	wait $$layout || status=1; \
+	cat $(CI_LOGS)/engine.out $(CI_LOGS)/tile.out $(CI_LOGS)/layout.out; \
+	exit $$status

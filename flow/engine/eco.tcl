@@ -20,15 +20,26 @@ foreach corner $::env(CORNERS) {
 }
 
 proc slack_summary {label} {
+    set worst 0.0
     foreach corner $::env(CORNERS) {
         set scene [sta::find_scene $corner]
         foreach check {max min} {
             set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
             utl::info FLW 1301 [format "%-7s %-4s %-4s wns %7.1f ps" $label $corner $check $wns]
+            set worst [expr {min($worst, $wns)}]
         }
     }
+    return $worst
 }
-slack_summary before
+
+# A database that meets timing passes through untouched. The incremental
+# reroute below is kept for real misses only.
+if {[slack_summary before] >= 0.0} {
+    utl::info FLW 1303 "no setup or hold miss on the routed engine, database kept as routed"
+    orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
+    exit
+}
 
 # ------------------------------------------------------------------ repair
 # Cells that repair neither adds nor resizes stay where they are.
