@@ -117,37 +117,39 @@ hop and segment reached all of its endpoints (50 bits, 512 bits).
 2.2 Tile after its clock tree
 -----------------------------
 
-The check was run a second time on the tile's clock-tree database, with
+The check was run on two successive clock-tree databases of the tile, with
 top parasitics estimated from placement (``make flat-netlist-dev
 flat-estimate-dev FLAT_DEV_DB=...``, then ``make flat-timing`` on those
-files) and the same engine. Every driver with a load was annotated. The
-figures are estimates, since the top is neither routed nor extracted, but
-unlike those of section 2.1 they rest on a built tree. The worst slacks of
-each group are listed below in ps (75 passed, 42 failed)::
+files) and the same engine. Every driver with a load was annotated in both
+runs. The figures are estimates, since the top is neither routed nor
+extracted, but unlike those of section 2.1 they rest on a built tree. The
+worst slacks in ps are listed below::
 
-    item                       func SS setup  func SS hold  func FF hold  shift SS hold  shift FF hold
-    whole design               -77.0          -9.9          -54.1         -9.9           -46.7
-    inside each engine         +61.6          +13.4         -1.7          +26.9          -1.7
-    link hop 1                 +498.8         -9.9          -44.3
-    link hop 2                 +210.4         +48.8         -12.5
-    link hop 3                 +476.5         +37.9         -6.6
-    link hop 4                 +449.2         +82.8         +39.6
-    pass-through tx_in         +189.6         -7.6          -54.1
-    pass-through stage 1-2     +538.7         +62.2         +19.2
-    pass-through stage 2-3     +505.7         +94.2         +47.8
-    pass-through tx_out        +129.8         +161.7        +95.9
+    item                       first tree               second tree
+                               SS setup  SS hold  FF hold  SS setup  SS hold  FF hold
+    whole design               -77.0     -9.9     -54.1    -77.2     +1.8     -21.7
+    inside each engine         +61.6     +13.4    -1.7     +61.6     +13.4    -1.7
+    link hop 1                 +498.8    -9.9     -44.3    +457.7    +1.8     -8.9
+    link hop 2                 +210.4    +48.8    -12.5    +201.0    +53.6    +16.9
+    link hop 3                 +476.5    +37.9    -6.6     +514.0    +36.1    -9.9
+    link hop 4                 +449.2    +82.8    +39.6    +467.0    +70.8    +10.3
+    pass-through tx_in         +189.6    -7.6     -54.1    +163.6    +43.6    -1.5
+    pass-through stage 1-2     +538.7    +62.2    +19.2    +545.6    +67.8    +24.6
+    pass-through stage 2-3     +505.7    +94.2    +47.8    +517.7    +95.3    +53.0
+    pass-through tx_out        +129.8    +161.7   +95.9    +144.6    +144.4   +65.2
+    items passed               75 of 117                   97 of 117
 
-Hold of hop 1 fails on every link. At FF the engine's output flops are
-clocked at about 336 ps and the sender stations at about 439 ps, while the
-data path between them (output flop, inverter, output buffer, one hold
-buffer) takes 57 ps, so the spine's tree runs about 100 ps behind the
-engine's. The func setup miss runs from ``scan_in[0]`` on the south edge to the
-first scan flop of ``u_engine0`` in the north-west corner, with 183 ps of
-wire into the engine pin. Its 445 ps input delay counts from an engine
-register at 581 ps, because the flat mean arrival includes the engines'
-registers (section 5).
-The in-engine hold at FF is within 1.2 ps of the engine's own sign-off
-figure (-2.8 ps, an SRAM input).
+On the first tree, hold of hop 1 failed on every link. At FF the engine's
+output flops were clocked at about 336 ps and the sender stations at about
+439 ps, while the data path between them (output flop, inverter, output
+buffer, one hold buffer) took 57 ps. On the second tree three hop 1 paths
+and one hop 3 path still miss by 1.2 to 9.9 ps at FF. The setup miss in
+both runs runs from a scan input on the south edge to the first scan flop
+of a northern engine, with 180 to 240 ps of wire into the engine pin, and
+its 445 ps input delay counts from an engine register at 566 to 581 ps,
+because the flat mean arrival includes the engines' registers
+(section 5). The in-engine hold at FF is within 1.2 ps of the engine's own
+sign-off figure (-2.8 ps, an SRAM input).
 
 3. Checks of the check
 ======================
