@@ -10,28 +10,34 @@ Implementation runs
 =======
 
 Every run that reached a stage is listed below. Slack is at the SS corner
-with 5% OCV, 25 ps setup and 10 ps hold uncertainty and ideal clocks, as the
-flow reports it after detailed placement, except run E5, whose figures
-come from extracted parasitics after detailed routing with propagated
-clocks (0 global-route overflow, 0 routing violations, cell area not
-reported). Hold is at FF. Area counts
-standard cells only, and the tile's cells are its top level alone (its
-utilization counts the engines as macros). Overflow, DRC and IR drop need routing and are not
-measured yet.
+with 5% OCV, 25 ps setup and 10 ps hold uncertainty. Placed runs are timed
+with ideal clocks after detailed placement, and routed runs with propagated
+clocks and extracted parasitics in the flow's final report. Hold is at FF.
+Area counts standard cells only, and the tile's cells are its top level
+alone (its utilization counts the engines as macros).
 
-====== ======= ===== ================== ========= ========= ========= ======== ===== ======== ================
-Run    Level   L     Die (um)           Stage     WNS (ps)  TNS (ps)  Hold WNS Util  Cells    Cell area (um2)
-====== ======= ===== ================== ========= ========= ========= ======== ===== ======== ================
-E1     engine  8     115.776 x 151.2    placed    -25.6     -5,666    -12.2    66.5% 44,023   6,999
-E2     engine  8     136.512 x 177.12   placed    -30.8     -833      -16.6    47.9% 44,272   6,996
-E3     engine  6     133.056 x 172.8    placed    -48.6     -19,219   -11.6    47.4% 42,023   6,338
-E4     engine  6     133.056 x 172.8    placed    -3.7      -51       -11.7    47.6% 42,327   6,382
-T1     tile    6     357.48 x 357.48    placed    +56.7     0         +13.1    76.8% 22,622   3,787
-E5     engine  6     133.056 x 172.8    routed    -2.8      -2.8      -2.8     50.9% 47,021
-====== ======= ===== ================== ========= ========= ========= ======== ===== ======== ================
+====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
+Run    Level   L     Die (um)           Stage     WNS (ps)  TNS (ps)  Hold WNS Overflow DRC   Util  Cells    Cell area (um2)
+====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
+E1     engine  8     115.776 x 151.2    placed    -25.6     -5,666    -12.2                   66.5% 44,023   6,999
+E2     engine  8     136.512 x 177.12   placed    -30.8     -833      -16.6                   47.9% 44,272   6,996
+E3     engine  6     133.056 x 172.8    placed    -48.6     -19,219   -11.6                   47.4% 42,023   6,338
+E4     engine  6     133.056 x 172.8    placed    -3.7      -51       -11.7                   47.6% 42,327   6,382
+T1     tile    6     357.48 x 357.48    placed    +56.7     0         +13.1                   76.8% 22,622   3,787
+E5     engine  6     133.056 x 172.8    routed    -2.8      -2.8      -2.8     0        0     50.9% 47,021
+E6     engine  6     133.056 x 172.8    cts fail                      -17.7                         
+E7     engine  6     133.056 x 172.8    routed    +28.2     0         +5.1     0        0     51.7% 46,897
+====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
+
+Run E6 stopped in the clock-tree stage when hold repair reached the buffer
+limit (8,717 buffers). Run E7 is run E6's placement with the HB delay cells
+free for hold repair, and its figures are the flow's final report with
+extracted parasitics at SS (setup) and FF (hold); its DRC column is the
+router's count. Run E5's DRC column is the sign-off deck's.
 
 Run records:
 
 * placement.rst covers runs E1 to E4, T1 and the choice of L
 * engine_route.rst covers run E5
+* engine_signoff.rst covers the sign-off runs of the engine and runs E6 and E7
 * verification.rst covers the testbench and mutant runs

@@ -32,12 +32,13 @@ proc slack_summary {label} {
     return $worst
 }
 
-# A database that meets timing passes through untouched. The incremental
-# reroute below is kept for real misses only.
+# A database that meets timing passes through as a copy of the routed file.
+# Written from this session after extraction, it failed the routing rules
+# that the routed file passes (Min_Area and Corner_Spacing on M2 to M5).
 if {[slack_summary before] >= 0.0} {
     utl::info FLW 1303 "no setup or hold miss on the routed engine, database kept as routed"
-    orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-    orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_eco.sdc
     exit
 }
 
