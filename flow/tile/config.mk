@@ -69,5 +69,8 @@ export SCAN_OUT_PORTS    = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
 export SCAN_CHAIN_CLOCKS = clk clk clk hclk
 export SCAN_ENABLE       = scan_en
 export SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
+# The resizer leaves scan_en alone while case analysis holds it at 0, so
+# without its own tree the enable stays one net of 6,470 pins.
+export SCAN_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 include $(TILE_FLOW)/late.mk
