@@ -29,6 +29,23 @@ gds  = "build/engine/final.gds"
 lib  = { slow = "build/tile/views/ldpc_engine_slow.lib", fast = "build/tile/views/ldpc_engine_fast.lib", typical = "build/tile/views/ldpc_engine_typical.lib" }
 
 # ---------------------------------------------------------------------------
+# Inputs the logic does not read
+# ---------------------------------------------------------------------------
+# CONTROL is the only writable register and holds bits 7:0. ahb_trans[1]
+# alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, since the slave
+# treats NONSEQ and SEQ alike.
+[[allow]]
+what   = "unread_input"
+names  = [
+          "ahb_trans[0]", "ahb_wdata[8]", "ahb_wdata[9]", "ahb_wdata[10]", "ahb_wdata[11]", "ahb_wdata[12]",
+          "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]",
+          "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]",
+          "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]",
+          "ahb_wdata[31]",
+]
+reason = "CONTROL is the only writable register and holds bits 7:0; ahb_trans[1] alone separates NONSEQ and SEQ from IDLE and BUSY"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]
