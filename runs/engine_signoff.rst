@@ -71,3 +71,24 @@ early SRAM clock to correct. The leaf arrivals of run E6 were not analysed
 further. Run E7 keeps the stock macro tree. A scripted repair stage on the routed database with its
 extracted parasitics (``make engine-eco``) takes any last misses before
 the GDS is written.
+
+3. Run E7
+=========
+
+Run E7 kept run E6's placement and let hold repair use the HB delay cells,
+which the platform's ``*xp*`` pattern had barred. The tree then took 2,696
+hold buffers instead of hitting the limit, global routing added 140, and
+the router converged to zero violations in seven iterations (44 minutes at
+6 threads). The flow's final report read +16.8 ps of setup at SS and
++5.4 ps of hold at FF, 46,897 cells, 51.7% utilization and 0.9% SLVT.
+
+The first attempt at the repair stage on this database extracted the
+parasitics, repaired hold on the few endpoints under the 15 ps margin and
+routed the touched nets again. The router's first pass then reported
+1,309,861 violations and the session crashed. The database that the same
+stage wrote after extraction alone, with nothing repaired, failed the
+sign-off's routing rules everywhere (15,377 M2 minimum-area and 2,612 M3
+corner-spacing markers among them) and 11 wire ends were missing from its
+GDS, while the routed file itself passed the routing check. The stage now
+copies the routed file unchanged when nothing misses, and the repair path
+stays in the script, unused, until a run needs it and its cause is found.

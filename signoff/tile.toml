@@ -46,6 +46,42 @@ names  = [
 reason = "CONTROL is the only writable register and holds bits 7:0; ahb_trans[1] alone separates NONSEQ and SEQ from IDLE and BUSY"
 
 # ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+# The decoder reset is synchronized to clk; mode shift bypasses that
+# synchronizer, so the entry binds in mode func.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_q"]
+modes  = ["func"]
+reason = "asynchronous decoder reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_regs.u_fabric_reset_sync.first_q"]
+modes  = ["func"]
+reason = "fabric reset into the clk domain through two stages, so the handshakes restart when either side leaves reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["engine_rst_n"]
+to     = ["u_regs.u_decoder_reset_sync.first_q"]
+reason = "decoder reset into the hclk domain through two stages, so the handshakes restart when either side leaves reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_cdc_config.request_q", "u_regs.u_cdc_config.acknowledge_q",
+          "u_regs.u_cdc_status.request_q", "u_regs.u_cdc_status.acknowledge_q"]
+reason = "request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_cdc_config.word_q", "u_regs.u_cdc_status.snapshot_q"]
+reason = "held words, loaded on the far side only once the synchronized request arrives"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]

@@ -10,40 +10,39 @@ syndrome logic, the AHB-Lite registers and a 512-bit pass-through bus. The
 design is in ASAP7 at 1.125 GHz and is built with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Placed tile](runs/tile_placed.png)
+![Routed tile](runs/tile_routed.png)
 
-**Status: not signed off.** Both levels are placed at full size at the
-specification's clock, and the engine has a first routed layout and GDS.
-The tile's clock tree and routing, flat timing and the whole sign-off run
-are the next work, and the RTL is not frozen. Open items are
-listed in `signoff/pending`; the placed cell count is well above the plan
-even at the shortest accepted list length.
+**Status: not signed off.** Both levels are routed at full size to GDS at
+the specification's clock, and the RTL is frozen (`runs/freeze.rst`). The
+engine passes every sign-off check but one (`rtl`, 170 registers of the
+vector sorter compared against the RTL, cause not found). The tile's whole
+sign-off run and flat timing across both levels are recorded with their
+misses. Open items are listed in `signoff/pending`; the cell count is well
+above the plan even at the shortest accepted list length.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Placed figures come from global placement with ideal clocks and are
-estimates of the final design, since no level is routed yet.
+figures. Engine figures are from the whole sign-off run of run E7, tile
+figures from run T3 (`runs/index.rst`). Paths through the SRAM macros rest
+on their typical-only timing views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder clock, placed | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | engine WNS -3.7 ps (all on `scan_en`, held at 0 by sign-off); tile WNS +56.7 ps | E4, T1 in `runs/index.rst` |
-| Placed timing target | WNS no worse than -44 ps | met at both levels | E4, T1 |
+| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +14.9 ps, hold +5.4 ps, both modes, extracted (sign-off) | E7, `runs/engine_signoff.rst` |
+| Decoder clock, tile | as above | see `runs/tile_route.rst` and `runs/flat_timing.rst` | T3 |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | `runs/verification.rst` |
-| Size | about 120,000 cells, L from 6 to 8 | L = 6; 191,930 placed (4 x 42,327 engine + 22,622 top) | `runs/placement.rst` |
-| Engine outline | about 1.3:1 at 52% | 133.056 x 172.8 um (1.30:1), 50.9% routed | E5 |
-| Engine routed | no violation | 0 routing violations; setup -2.8 ps at SS, hold -2.8 ps at FF (flow report) | E5, `runs/engine_route.rst` |
-| Tile outline | near square, channels at most 10 um | 357.48 um square, channels 7.56 um | T1 |
-| SLVT share | at most 25% | 0.9% in the routed engine | E5 |
-| Testbench | all runs pass on RTL | 12 of 12 at both levels, 18.5 s of simulation; also from all-ones and random starts on RTL | `runs/verification.rst` |
-| Reset and scan | no unknown control output after reset; chains flush | pass (`make reset-sim`, `make scan-flush`, engine chains only) | `runs/verification.rst` |
+| Size | about 120,000 cells, L from 6 to 8 | L = 6; 219,212 routed (4 x 46,897 engine + 31,624 top) | E7, T3 |
+| Engine outline | about 1.3:1 at 52% | 133.056 x 172.8 um (1.30:1), 51.7% routed | E7 |
+| Tile outline | near square, channels at most 10 um | 357.48 um square, channels 7.512 um | T3 |
+| SLVT share | at most 25% | engine 0.9%, tile top 2.8% | E7, T3 |
+| Engine DRC, LVS, routing | clean | pass (sign-off deck; no class beyond a stock block's) | E7 |
+| Static IR drop | 3% per rail (1% engine, 2% tile) | engine pass under 1% | E7 |
+| Engine power | | 51.5 mW on the workload, 31 mW of it the SRAMs' stated figures (estimate) | E7 |
+| Testbench | all runs pass on RTL and netlists | 12 of 12 at both levels; engine gate level from four starts | `runs/verification.rst` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `runs/verification.rst` |
 | Mutants | 85% all, 70% control | tile 27 of 30 and 15 of 20; engine 29 of 30 and 18 of 20 | `runs/verification.rst` |
-| Setup and hold, both corners, flat | no violation | not run yet | |
-| Static IR drop | 3% per rail (1% engine, 2% tile) | not run yet | |
-| DRC, LVS, antenna | clean | not run yet | |
-
-The figures come from commit `3a8cda1` and the runs named in the table.
+| Reset and scan | no unknown control output after reset; chains flush | pass; all 20 tile chains flush | `runs/verification.rst` |
 
 ## Layout of the repository
 
@@ -74,14 +73,14 @@ The test command of the project, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs the model self-test, checks that the committed vectors equal a fresh
-run of their generator, runs `signoff run --only lock,design,bench,mutants`
-on both levels, takes the engine through global placement with its checks,
-flushes the engine's scan chains, runs the four-state reset simulation of
-the tile, runs `signoff run --early` on both levels and synthesizes the
-tile. Each of the project's own checks is also run once on a broken input,
-where it must fail. The
-closing line reads `N passed, N failed`.
+It runs three lanes side by side: `signoff run --only
+lock,design,bench,coverage,mutants` on the engine and on the tile, and a
+lane with the model self-test, a check that the committed vectors equal a
+fresh run of their generator, the engine through global placement with its
+checks, the engine's scan flush, the four-state reset simulation of the
+tile, `signoff run --early` on both levels and the tile's synthesis. Each
+of the project's own checks is also run once on a broken input, where it
+must fail. Each lane closes with `N passed, N failed`.
 
 Other targets:
 
@@ -90,12 +89,17 @@ Other targets:
 | `make vectors` | regenerate `tests/cases` from the reference model |
 | `make bench` | build and run the tile testbench with Verilator |
 | `make engine-place` | engine synthesis, floorplan and placement with checks |
-| `make engine-final` | engine clock tree, routing, fill and GDS |
+| `make engine-final` | engine clock tree, routing, repair stage, fill and GDS |
+| `make tile-final` | tile clock tree, routing, fill and GDS on the engine's views |
+| `make flat-timing`, `make final-checks` | flat timing of both levels and the final layout checks |
+| `make signoff` | every level to GDS, the sign-off and the project's own checks |
 | `make tile-place` | tile views, synthesis, floorplan and placement with checks |
 | `make reset-sim`, `make scan-flush` | the project's own reset and scan simulations |
 
-There is no `make signoff` yet, because the tile's clock-tree, routing and
-GDS stages are still to be written.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+whole sign-off of the engine and then of the tile, flat timing across both
+levels, the final layout checks, the scan flushes of both levels and the
+reset simulation. It takes hours and runs outside CI.
 
 Long results live under `build/`, which is best made a link to a folder
 outside the checkout. Every stage is redone only when the content of its
