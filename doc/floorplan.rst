@@ -120,11 +120,11 @@ low, and the stitch removes that tie and buffers both ends.
 
 SDFH drives only QN, so every stage inverts. scan_out repeats scan_in after
 as many cycles as the chain has flops, inverted when that number is odd.
-The chains at list length 6 are listed below::
+The chains of run E7 are listed below::
 
     chain  clock  flops  scan_out
     0      clk    2,178  true
-    1      clk    2,178  true
+    1      clk    2,179  inverted
     2      clk    2,178  true
     3      clk    2,179  inverted
 
