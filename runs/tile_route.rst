@@ -129,9 +129,13 @@ Hold at FF is +4.9 ps and at TT +1.8 ps in both modes.
 The tile's scan enable is one net of 6,470 pins. The resizer leaves it
 alone, because mode func holds it at 0 by case analysis, and the tile's
 settings gave the scan stitch no tree cells, so every SE pin sees a slew
-of 360 to 400 ns. SCAN_TREE_BUFFERS is now set for the tile, and the next
-run builds the same tree as the engine's. That run has not been taken
-past placement.
+of 360 to 400 ns. SCAN_TREE_BUFFERS is now set for the tile. Run T4 repeats run T3
+through placement with it: the scan stitch built 464 buffers in four
+levels, placed setup WNS stays +43.0 ps (T3 +43.2 ps, ideal clocks) with
+22,755 cells, and the placed slew misses fell from 6,491 to 19. Those 19
+hang on ``test_mode``, which case analysis also holds, and on its clock
+gate SE pins (up to 1.6 ns), so that net needs buffers of its own
+(insert_buffer). Run T4 has not been taken past placement.
 
 The setup miss runs from a scan input on the south edge to the first scan
 flop of a northern engine, across about 200 um of wire, with its 445 ps
@@ -162,5 +166,4 @@ each channel 7.512 um high.
 
 DRC, LVS, antenna and IR drop by the sign-off command have not been run on
 the tile, nor its other layout checks. Flat timing of tile and engines
-together belongs to its own record. The run with the scan-enable tree has
-not been routed.
+together belongs to its own record. Run T4 has not been routed.

@@ -26,7 +26,7 @@ proc engine_target {scene} {
 }
 
 # A tap's miss in ps at the first corner, the slow one, where setup binds.
-# The spine's tree scales from SS to FF a little less than the engine's,
+# The spine's tree gains a little more than the engine's from SS to FF,
 # so the taps come out some ps early at FF, which hold repair covers.
 proc tap_miss {pins targets} {
     set scene [lindex $::env(CORNERS) 0]
