@@ -26,7 +26,7 @@ flat-timing:
 	$(FLAT_RUN) $(FLAT_BUILD)/timing $(FLAT_SESSIONS)
 
 # The check must fail on a missing engine SPEF, and on an engine SPEF in
-# which one link net (v2c_out_data[3]) has 50 kohm resistors, where the v2c
+# which one link net (v2c_out_data[3]) has 1 Mohm resistors, where the v2c
 # hop from u_engine0 to its station must miss setup on that bit.
 FLAT_BAD       = $(FLAT_BUILD)/bad
 FLAT_BAD_CASES ?= missing resistance
@@ -44,10 +44,10 @@ flat-timing-bad:
 	fi
 	@if [[ " $(FLAT_BAD_CASES) " == *" resistance "* ]]; then \
 	    python3 scripts/flat_timing/spoil_spef.py $(FLAT_ENGINE_PARASITICS)/SS.spef \
-	        $(FLAT_BAD)/spoiled/SS.spef 'v2c_out_data[3]' 50000 || exit 1; \
+	        $(FLAT_BAD)/spoiled/SS.spef 'v2c_out_data[3]' 1000000 || exit 1; \
 	    if $(MAKE) --no-print-directory flat-timing FLAT_SESSIONS=func:SS FLAT_BUILD=$(FLAT_BAD)/resistance \
 	            FLAT_ENGINE_PARASITICS=$(FLAT_BAD)/spoiled > $(FLAT_BAD)/resistance.log 2>&1; then \
-	        echo "flat-timing-bad: the check passed a link net of 100 kohm"; exit 1; \
+	        echo "flat-timing-bad: the check passed a link net of 2 Mohm"; exit 1; \
 	    fi; \
 	    grep -E '^FAIL  func/SS v2c 0-1 hop 1 .*setup -[0-9.]+ ps [^;]*-> u_coupling\.g_link\[0\]\.u_v2c_send\.out_data\[3\]' \
 	        $(FLAT_BAD)/resistance.log | cut -c 1-200 || \

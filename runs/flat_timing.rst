@@ -145,33 +145,56 @@ output flops were clocked at about 336 ps and the sender stations at about
 buffer, one hold buffer) took 57 ps. On the second tree three hop 1 paths
 and one hop 3 path still miss by 1.2 to 9.9 ps at FF. The setup miss in
 both runs runs from a scan input on the south edge to the first scan flop
-of a northern engine, with 180 to 240 ps of wire into the engine pin, and
-its 445 ps input delay counts from an engine register at 566 to 581 ps,
-because the flat mean arrival includes the engines' registers
-(section 5). The in-engine hold at FF is within 1.2 ps of the engine's own
+of a northern engine, with 180 to 240 ps of wire into the engine pin. The
+in-engine hold at FF is within 1.2 ps of the engine's own
 sign-off figure (-2.8 ps, an SRAM input).
 
-3. Checks of the check
-======================
+3. Final layouts
+================
 
-``make flat-timing-bad`` runs mode func at SS twice on broken inputs and
-passes only if each run fails for its own reason. It was run on the
-development inputs with a placement-estimated top SPEF (``make
-flat-estimate-dev``), which serves only to join the two levels before the
-tile is extracted. The results are listed below.
+3.1 Flat timing
+---------------
 
-=============================================== =================================================
-Broken input                                    Failure seen
-=============================================== =================================================
-no engine SPEF                                  session FAIL, engine_spef missing
-v2c_out_data[3] of the engine SPEF at 100 kohm  v2c 0-1 hop 1 setup -1,678.5 ps at bit 3
-=============================================== =================================================
+``make flat-timing`` ran on the routed tile and the routed engine, with
+the netlists and SPEFs written by the sign-off's timing run of the tile
+and by the sign-off run of the engine, both read from copies. Every driver
+with a load was annotated (3,267 drivers without a load), every hop
+reached its 50 bits and every segment its 512 bits, and the run ended
+with 115 items passed and 2 failed. The worst slacks of each group are
+listed below in ps::
 
-With the estimated top SPEF read first, the run counted 0 unannotated and
-0 partly annotated drivers with loads, and 2,905 drivers without a load.
+    item                       func SS setup  func SS hold  func FF hold  shift SS hold  shift FF hold
+    whole design               -74.8          -6.4          +6.5 (est.)   -0.8           +6.5 (est.)
+    inside each engine         +33.5          +28.1         +6.5 (est.)   +33.9          +6.5 (est.)
+    link hop 1                 +514.1         +28.8         +16.9
+    link hop 2                 +239.2         +54.7         +18.5
+    link hop 3                 +491.8         +44.4         +13.1
+    link hop 4                 +420.8         +114.5        +34.2
+    pass-through tx_in         +136.2         +41.5         +14.1
+    pass-through stage 1-2     +593.1         +50.3         +16.0
+    pass-through stage 2-3     +556.6         +66.0         +29.6
+    pass-through tx_out        +152.1         +132.1        +57.3
 
-4. Final layout checks
-======================
+Every link list meets its four cycles and the pass-through bus meets both
+400 ps budgets at SS and FF. The in-engine hold at FF (+6.5 ps, an SRAM
+input, estimate) is 1.1 ps above the engine's own sign-off figure
+(+5.4 ps, ports included). The two failing items are the whole design at
+SS, on scan paths timed in both modes:
+
+* setup -74.8 ps in func, from ``scan_in[13]`` to the scan input of
+  ``u_engine3/v2c_in_data_q[38]``, through 317 ps of the engine's hold
+  delay cell and the wire that feeds it
+* hold -6.4 ps in func and -0.8 ps in shift, from ``scan_in[17]`` to a
+  coupling flop of link 2-3 in the spine
+
+The tile's own timing run gives -2.4 ps setup and -6.9 ps hold at SS. Its
+setup figure does not see the engine's internal part of the first path,
+which it times through the engine's Liberty view. The port budgets of the
+flat run count from ``u_engine1/u_seq.hd_index[6]``, whose clock arrives
+within 2 ps of the tile run's reference register.
+
+3.2 Layout checks
+-----------------
 
 ``make final-checks`` runs the engine's floorplan check and the tile's
 floorplan check on the routed databases (``CHECK_STAGE=final`` and the
@@ -181,33 +204,53 @@ level must carry wires, the engine's aspect must lie between 1.25 and
 1.35, and the share of SLVT cells must stay at 25% or below at each level.
 Clock-pin slew is judged only where an SDC sets a clock-path max
 transition. None does, so both checks report it as N/A, and a limit that
-appears fails until the check measures it. ``make final-checks-bad`` sees
-each new item fail: the placed engine taken as final (47.6%, 39,810 nets
-unrouted), a tile copy with half its cells made SLVT (51.7%), and an SDC
-with ``set_max_transition 60 -clock_path``.
-
-The results on the routed engine of run E5 and, in place of the missing
-routed tile, on the placed tile are listed below.
+appears fails until the check measures it. The results on the routed
+databases are listed below, and every item passed (engine all targets,
+tile 44 of 44).
 
 ======================== ==================================== ==========================================
-Item                     Engine (run E5, routed)              Tile (placed, stand-in)
+Item                     Engine                               Tile
 ======================== ==================================== ==========================================
-outline                  133.056 x 172.8 um, 1.299:1, PASS    357.48 um square, PASS
-utilization              50.9%, within 52% +- 2, PASS
-channels                                                      7.56 um, PASS
-SLVT share               0.9%, PASS                           3.4% of the top's cells, PASS
-pass-through                                                  3 stages, bits aligned, PASS
-station order                                                 every pin pair in order, PASS
-signal nets routed       all 47,063, PASS                     none of 23,325, FAIL
+outline                  133.056 x 172.8 um, 1.299:1          357.48 um square
+utilization              51.7%, within 52% +- 2
+channels                                                      7.512 um on both sides
+SLVT share               428 of 46,825 cells (0.9%)           882 of 31,428 top cells (2.8%)
+pass-through                                                  3 stages, bits aligned, bit 0 westmost
+station order                                                 every pin pair in order
+signal nets routed       all 46,934                           all 32,342
 clock-pin slew           N/A, no SDC limit                    N/A, no SDC limit
 ======================== ==================================== ==========================================
+
+4. Checks of the check
+======================
+
+``make flat-timing-bad`` runs mode func at SS twice on broken inputs and
+passes only if each run fails for its own reason. The results on the
+final inputs of section 3.1 are listed below.
+
+=============================================== =================================================
+Broken input                                    Failure seen
+=============================================== =================================================
+no engine SPEF                                  session FAIL, engine_spef missing
+v2c_out_data[3] of the engine SPEF at 2 Mohm    v2c 0-1 hop 1 setup -806.5 ps at bit 3
+=============================================== =================================================
+
+The link net's part inside the engine is short and sees about 1 fF
+beyond it. At 100 kohm it made bit 3 the worst path of its hop, still at
++567.2 ps, so the test raises it to 2 Mohm. On the development inputs with a placement-estimated top
+SPEF (``make flat-estimate-dev``), 100 kohm gave -1,678.5 ps.
+
+``make final-checks-bad`` sees each new layout item fail: the placed
+engine taken as final (47.6%, 39,810 nets unrouted), a tile copy with half
+its cells made SLVT (51.7%), and an SDC with ``set_max_transition 60
+-clock_path``.
 
 5. Not run yet
 ==============
 
-The check has not run on the tile's final netlist and SPEF, so no link,
-pass-through or in-engine figure of the finished tile exists. The typical
-corner and setup at FF are not timed. ``final-checks`` has not run on a
-routed tile. The port budgets count from the mean clock arrival over every
-register, those of the engines and the SRAM clock pins included, while
-the tile's own sign-off counts the top's registers only.
+The typical corner and setup at FF are not timed flat. Clock-pin slew is
+not measured by the project's checks, since no SDC limits it. The port
+budgets count from the mean clock arrival over every register, the
+engines' registers and the SRAM clock pins included, while the tile's own
+sign-off counts the top's registers only. On the final layouts both
+references arrive within 2 ps of each other, so no budget moved by it.
