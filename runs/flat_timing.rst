@@ -27,9 +27,9 @@ The top's SPEF must be read first. Read after the engines', or not at
 all, it leaves the engine's part of every net that crosses an engine pin
 out of the delay calculation. With a one-net top SPEF, 200 kohm on the
 engine's part of a link net changed nothing in that order, and moved the
-hop's slack by 461 ps once the top's SPEF came first. Every driver with a load must then be fully annotated, and drivers
-without a load (clock-tree dummy loads, unread SRAM outputs, unused port
-bits) are counted apart.
+hop's slack by 461 ps once the top's SPEF came first. Every driver with a
+load must then be fully annotated, and drivers without a load (clock-tree
+dummy loads, unread SRAM outputs, unused port bits) are counted apart.
 
 The sessions are listed below. Each runs in its own sta process on two
 threads.
