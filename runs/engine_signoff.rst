@@ -92,3 +92,30 @@ corner-spacing markers among them) and 11 wire ends were missing from its
 GDS, while the routed file itself passed the routing check. The stage now
 copies the routed file unchanged when nothing misses, and the repair path
 stays in the script, unused, until a run needs it and its cause is found.
+
+4. Whole run on run E7
+======================
+
+With the final stage redone from the routed file, the whole run of the
+engine passed 26 checks and failed one (``signoff run signoff/engine.toml
+-j 8 --record``, figures in ``runs/signoff.csv``). DRC, LVS, routing, IR
+drop (under the 1.0% share), power (51.5 mW, an estimate since the SRAMs
+count with their stated figures), coverage, mutants and gate-level
+simulation from four starts all passed. The sign-off's slack is +14.9 ps
+of setup at SS and +5.4 ps of hold at FF in both modes.
+
+The one failure is ``rtl``::
+
+    fail registers: 170 of 9019 registers' next states differ from the RTL:
+         u_vnu.g_sorter[0].rank_q[1][0], ... and 165 more
+
+Every differing register lies in an unpacked array of the vector node
+(``table_cost``, ``table_edge0``, ``table_edge1``, ``sort_total_q``,
+``rank_q``, ``round1_index_q``, ``round1_total_q`` and others). In each
+array, element 1 is reported as differing and element 0 as present only in
+the final netlist, while the synthesized netlist names the 112 bits of the
+16-element ``table_cost`` as ``table_cost[0][0]`` to ``table_cost[0][55]``
+and ``table_cost[1][0]`` to ``table_cost[1][55]``, which suggests that the names of the two netlists do not pair element for
+element. The cause was not settled. The final netlist is proved equal to
+the synthesized one (``equiv``), and the bench passes on both netlists from
+three random starts and from all ones (``gatesim``).
