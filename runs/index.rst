@@ -26,18 +26,26 @@ E4     engine  6     133.056 x 172.8    placed    -3.7      -51       -11.7     
 T1     tile    6     357.48 x 357.48    placed    +56.7     0         +13.1                   76.8% 22,622   3,787
 E5     engine  6     133.056 x 172.8    routed    -2.8      -2.8      -2.8     0        0     50.9% 47,021
 E6     engine  6     133.056 x 172.8    cts fail                      -17.7                         
-E7     engine  6     133.056 x 172.8    routed    +28.2     0         +5.1     0        0     51.7% 46,897
+E7     engine  6     133.056 x 172.8    routed    +16.8     0         +5.4     0        0     51.7% 46,897   7,204
+T3     tile    6     357.48 x 357.48    routed    +2.7      0         -11.1    0        0     77.4% 31,624   4,396
+T4     tile    6     357.48 x 357.48    placed    +43.0                                             22,755
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
 limit (8,717 buffers). Run E7 is run E6's placement with the HB delay cells
 free for hold repair, and its figures are the flow's final report with
 extracted parasitics at SS (setup) and FF (hold); its DRC column is the
-router's count. Run E5's DRC column is the sign-off deck's.
+router's count. Run E5's DRC column is the sign-off deck's. Run T3's hold
+is the worse of SS (-11.1 ps) and FF (+3.5 ps), and its utilization counts
+the engines as macros. Run T4 is run T3's flow with a scan-enable tree,
+taken through placement only.
 
 Run records:
 
 * placement.rst covers runs E1 to E4, T1 and the choice of L
 * engine_route.rst covers run E5
 * engine_signoff.rst covers the sign-off runs of the engine and runs E6 and E7
+* tile_route.rst covers runs T2 to T4, and tile_signoff.rst the tile's sign-off run
+* flat_timing.rst covers flat timing of both levels and the final layout checks
+* freeze.rst records the RTL freeze and the outlines
 * verification.rst covers the testbench and mutant runs

@@ -64,3 +64,18 @@ placement, and 19 slew misses remain there on ``test_mode``
 south-edge input reaching a northern engine's first scan flop, and the
 first flop of chain 17, which met hold at global route and lost it to
 extraction.
+
+3. DRC, mutants and levels
+==========================
+
+Mutants passed (27 of 30, and 15 of 20 in control logic). The DRC deck
+found the same cell difference as lvs, and rule markers of the classes
+that the engine's extracted and rewritten database had shown (15,714 of
+V1.M2.EN.2, 1,085 of M3.S.6, 215 of M2.S.6 and 5 of V1.S.3), all inside
+the engines' outlines, so they are taken to come from the stale engine
+copy and are judged again on run T4. The levels check failed because the
+engine's whole run is FAIL, and record failed because the copied
+configuration has no row in ``runs/signoff.csv``. The run passed 22 checks
+in all. Static IR drop was 1.77% (12.4 mV) against the tile's 2.0% share,
+and power 226.4 mW on the workload, of which 205.8 mW are the engines'
+own runs (an estimate, since the SRAMs count with their stated figures).

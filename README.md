@@ -30,14 +30,17 @@ on their typical-only timing views and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +14.9 ps, hold +5.4 ps, both modes, extracted (sign-off) | E7, `runs/engine_signoff.rst` |
-| Decoder clock, tile | as above | see `runs/tile_route.rst` and `runs/flat_timing.rst` | T3 |
+| Decoder clock, tile | as above | sign-off setup -2.4 ps, hold -6.9 ps at SS, both on scan inputs; FF hold +4.9 ps | T3, `runs/tile_signoff.rst` |
+| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle; worst hop setup +239.2 ps, hold +13.1 ps at FF | `runs/flat_timing.rst` |
+| Pass-through bus, flat | 400 ps budgets on both edges | met, input +136.2 ps and output +152.1 ps of setup at SS | `runs/flat_timing.rst` |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | `runs/verification.rst` |
 | Size | about 120,000 cells, L from 6 to 8 | L = 6; 219,212 routed (4 x 46,897 engine + 31,624 top) | E7, T3 |
 | Engine outline | about 1.3:1 at 52% | 133.056 x 172.8 um (1.30:1), 51.7% routed | E7 |
 | Tile outline | near square, channels at most 10 um | 357.48 um square, channels 7.512 um | T3 |
 | SLVT share | at most 25% | engine 0.9%, tile top 2.8% | E7, T3 |
 | Engine DRC, LVS, routing | clean | pass (sign-off deck; no class beyond a stock block's) | E7 |
-| Static IR drop | 3% per rail (1% engine, 2% tile) | engine pass under 1% | E7 |
+| Static IR drop | 3% per rail (1% engine, 2% tile) | engine under its 1.0%; tile 1.77% | E7, T3 |
+| Tile DRC and LVS | clean | fail: the tile merged an engine GDS that was rewritten after it | T3 |
 | Engine power | | 51.5 mW on the workload, 31 mW of it the SRAMs' stated figures (estimate) | E7 |
 | Testbench | all runs pass on RTL and netlists | 12 of 12 at both levels; engine gate level from four starts | `runs/verification.rst` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `runs/verification.rst` |
