@@ -32,8 +32,10 @@ T4     tile    6     357.48 x 357.48    placed    +43.0                         
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
-limit (8,717 buffers). Run E7 is run E6's placement with the HB delay cells
-free for hold repair, and its figures are the flow's final report with
+limit (8,711 buffers, -17.7 ps left, SRAM clocks on leaf nets). A second
+attempt on the stock macro tree stopped the same way (8,717 buffers,
+-14.0 ps left). Run E7 is run E6's placement with the HB delay cells free
+for hold repair, and its figures are the flow's final report with
 extracted parasitics at SS (setup) and FF (hold); its DRC column is the
 router's count. Run E5's DRC column is the sign-off deck's. Run T3's hold
 is the worse of SS (-11.1 ps) and FF (+3.5 ps), and its utilization counts
