@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.025]
+
+# Engine outline: a tall rectangle of about 1.3:1 at 52% utilization
+# (routed outline at the RTL freeze: 133.056 x 172.8 um).
+[[goal]]
+figure = "die_area_um2"
+max = 23000

@@ -58,3 +58,9 @@ output_ns = [0.0, 1.000]
 [[goal]]
 figure = "bench_coded_bits_per_kcycle"
 min = 2000
+
+# Tile outline: near square around four engines with channels of at most
+# 10 um (routed outline at the RTL freeze: 357.48 x 357.48 um).
+[[goal]]
+figure = "die_area_um2"
+max = 128000
