@@ -42,18 +42,20 @@ ENGINE_ORFS_LATE   = $(ENGINE_ORFS_BASE) DONT_USE_CELLS="$(ENGINE_LATE_DONT_USE)
 
 # ============================================================ stage inputs
 ENGINE_COMMON_INPUTS    = flow/engine.mk flow/engine/config.mk constraints/engine_func.sdc
-ENGINE_SYNTH_INPUTS     = $(ENGINE_COMMON_INPUTS) designs/engine.json $(ENGINE_RTL)
+ENGINE_SYNTH_INPUTS     = $(ENGINE_COMMON_INPUTS) designs/engine.json $(ENGINE_RTL) \
+                          flow/scripts/synth_memories.tcl
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/synth.sha256 \
                           flow/engine/pins.tcl flow/engine/pin_runs.tcl flow/engine/macros.tcl flow/engine/pdn.tcl \
                           flow/scripts/scan_swap.tcl flow/scripts/supply_check.tcl
 ENGINE_PLACE_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/floorplan.sha256 \
                           flow/scripts/scan_stitch.tcl flow/scripts/global_connect.tcl
-ENGINE_CTS_INPUTS       = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/placed.sha256 \
+ENGINE_LATE_INPUTS      = $(ENGINE_COMMON_INPUTS) flow/engine/late.mk
+ENGINE_CTS_INPUTS       = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/placed.sha256 flow/scripts/scan_restitch.tcl \
                           flow/engine/cts_pre.tcl flow/engine/cts_post.tcl
-ENGINE_ROUTE_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/cts.sha256
-ENGINE_ECO_INPUTS       = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/routed.sha256 \
+ENGINE_ROUTE_INPUTS     = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/cts.sha256
+ENGINE_ECO_INPUTS       = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/routed.sha256 \
                           flow/engine/eco.tcl
-ENGINE_FINAL_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/eco.sha256 \
+ENGINE_FINAL_INPUTS     = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/eco.sha256 \
                           flow/engine/final_report.tcl
 
 .PHONY: engine-synth engine-floorplan engine-place engine-checks engine-check-bad engine-early engine-image
