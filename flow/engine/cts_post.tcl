@@ -6,6 +6,9 @@
 # so the constraints are read again before any repair.
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_CTS_SDC)
+
+# ------------------------------------------------------------------ scan order
+source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper

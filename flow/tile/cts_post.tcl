@@ -188,6 +188,9 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrival
 
+# ------------------------------------------------------------------ scan order
+source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
+
 # ------------------------------------------------------------------ repair
 # Port budgets count from the mean register arrival once the tree exists,
 # so the constraints are read again before any repair.
