@@ -8,6 +8,7 @@ set clk_period 888.8
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
+set_max_transition -clock_path 80 [get_clocks clk]
 
 # ------------------------------------------------------------------ variation
 set_timing_derate -early 0.95 -cell_delay

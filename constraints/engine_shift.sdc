@@ -8,6 +8,7 @@ set clk_period 5000
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
+set_max_transition -clock_path 80 [get_clocks clk]
 
 # ------------------------------------------------------------------ test controls
 # Shift mode is defined by test_mode at 1, which also opens every clock gate.

@@ -10,6 +10,7 @@ create_clock -name clk  -period $clk_period  [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
+set_max_transition -clock_path 80 [get_clocks {clk hclk}]
 
 # ------------------------------------------------------------------ test controls
 # Functional mode is defined by test_mode at 0, which leaves the clock
@@ -83,8 +84,9 @@ set_input_delay  {*}$on_clk -min 0   [get_ports tx_in*]
 set_output_delay {*}$on_clk -max 400 [get_ports tx_out*]
 set_output_delay {*}$on_clk -min 0   [get_ports tx_out*]
 
-# The scan ports share the south edge with the decoded output and take its
-# budget, each against the clock of its own chain. Timed against the other
+# The scan ports take the decoded output's budget, each against the clock
+# of its own chain. Those of the northern engines' chains sit on the north
+# edge, the rest on the south. Timed against the other
 # clock as well, a port's path falls under the crossing bound, which counts
 # the reference register's whole clock latency into the input delay.
 set_input_delay  {*}$on_clk  -max 445 $clk_scan_inputs

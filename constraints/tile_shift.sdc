@@ -10,6 +10,7 @@ create_clock -name clk  -period $clk_period  [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
+set_max_transition -clock_path 80 [get_clocks {clk hclk}]
 
 # ------------------------------------------------------------------ test controls
 # Shift mode is defined by test_mode at 1, which opens every clock gate and

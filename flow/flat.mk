@@ -96,14 +96,46 @@ FINAL_BUILD      = $(FLAT_BUILD)/final
 FINAL_ENGINE_CHECK = $(ENGINE_ORFS) NUM_CORES=$(FLAT_THREADS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 FINAL_TILE_CHECK   = timeout 600 openroad -python -exit -threads $(FLAT_THREADS) scripts/check_tile_floorplan.py
 
-.PHONY: final-checks final-checks-bad
+.PHONY: final-checks final-checks-bad clock-slew clock-slew-bad
+
+# ============================================================ clock-tree slew
+# Every clock-tree pin of each level at SS, FF and TT in both modes, with
+# the sign-off's extracted parasitics, against the SDC's clock-path limit
+FINAL_ENGINE_PARASITICS ?= build/signoff/engine/parasitics
+FINAL_TILE_PARASITICS   ?= build/signoff/tile/parasitics
+FINAL_ENGINE_VIEWS      ?= build/tile/views/ldpc_engine_CORNER.lib
+SLEW_BUILD               = $(FLAT_BUILD)/clock_slew
+
+clock-slew:
+	@status=0; \
+	scripts/clock_slew/run.sh engine $(FINAL_ENGINE_DB) $(FINAL_ENGINE_PARASITICS) $(SLEW_BUILD) || status=1; \
+	scripts/clock_slew/run.sh tile $(FINAL_TILE_DB) $(FINAL_TILE_PARASITICS) $(SLEW_BUILD) $(FINAL_ENGINE_VIEWS) || status=1; \
+	exit $$status
+
+# A limit of 5 ps, which no tree meets, must fail at every session.
+clock-slew-bad:
+	rm -rf $(SLEW_BUILD)_bad
+	mkdir -p $(SLEW_BUILD)_bad
+	sed 's/-clock_path 80 /-clock_path 5 /' constraints/engine_func.sdc > $(SLEW_BUILD)_bad/engine_func.sdc
+	@grep -q -- "-clock_path 5 " $(SLEW_BUILD)_bad/engine_func.sdc
+	@if SLEW_DB=$(FINAL_ENGINE_DB) SLEW_SPEF=$(FINAL_ENGINE_PARASITICS)/SS.spef SLEW_SDC=$(SLEW_BUILD)_bad/engine_func.sdc \
+	        SLEW_LIBS="$$(make -s --no-print-directory -f scripts/flat_timing/libs.mk SS)" SLEW_CORNER=SS SLEW_MODE=func \
+	        SLEW_OUT=$(SLEW_BUILD)_bad/engine.txt openroad -no_init -no_splash -exit -threads 2 scripts/clock_slew/clock_slew.tcl \
+	        > $(SLEW_BUILD)_bad/engine.log 2>&1; then \
+	    echo "clock-slew-bad: the check passed a 5 ps limit"; exit 1; \
+	fi
+	@grep "^clock_slew: FAIL SS/func: .* limit 5 ps, [1-9][0-9]* over" $(SLEW_BUILD)_bad/engine.txt
+	@echo "clock-slew-bad: the check failed as expected"
 
 final-checks:
 	mkdir -p $(FINAL_BUILD)
+	-@$(MAKE) --no-print-directory clock-slew
 	@status=0; \
+	CLOCK_SLEW_REPORT=$(abspath $(SLEW_BUILD))/engine.txt \
 	$(FINAL_ENGINE_CHECK) RUN_LOG_NAME_STEM=check_final CHECK_STAGE=final \
 	    CHECK_DB=$(abspath $(FINAL_ENGINE_DB)) > $(FINAL_BUILD)/engine.log 2>&1 || status=1; \
 	grep -E "^(FAIL|  |[a-z ]{13} )|^check_floorplan" $(FINAL_BUILD)/engine.log; \
+	CLOCK_SLEW_REPORT=$(abspath $(SLEW_BUILD))/tile.txt \
 	$(FINAL_TILE_CHECK) $(FINAL_TILE_DB) final > $(FINAL_BUILD)/tile.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|N/A) |passed, " $(FINAL_BUILD)/tile.log; \
 	if [ $$status -ne 0 ]; then echo "final-checks: FAIL"; exit 1; fi; \
@@ -112,7 +144,7 @@ final-checks:
 # Each new item must fail on a bad input. The engine's placed database
 # stands in as a final one (unrouted, below the utilization band), the tile
 # gets a copy with half its cells made SLVT, and both levels read an SDC
-# that limits clock slew, which these checks do not measure.
+# that limits clock slew with no slew measurement at hand.
 FINAL_BAD = $(FLAT_BUILD)/final_bad
 
 final-checks-bad:

@@ -324,10 +324,25 @@ foreach file $sdc_files {
     }
     close $handle
 }
+# The limit is measured on the routed tree by scripts/clock_slew, at every
+# corner and mode. A placed database has no tree to measure.
 if {![llength $limits]} {
     puts "clock slew    N/A: no SDC of [join [lmap file $sdc_files { file tail $file }] {, }] sets a clock-path max transition"
+} elseif {$stage eq "placed"} {
+    puts "clock slew    N/A before the clock tree: limit at [join $limits {, }]"
+} elseif {![info exists ::env(CLOCK_SLEW_REPORT)] || ![file isfile $::env(CLOCK_SLEW_REPORT)]} {
+    fail "clock slew limit at [join $limits {, }] has no measurement (CLOCK_SLEW_REPORT)"
 } else {
-    fail "clock slew limit at [join $limits {, }] is not measured by this check"
+    set handle [open $::env(CLOCK_SLEW_REPORT)]
+    set verdict [lsearch -inline -regexp [split [read $handle] \n] {^clock_slew: (PASS|FAIL)}]
+    close $handle
+    if {$verdict eq ""} {
+        fail "clock slew report $::env(CLOCK_SLEW_REPORT) holds no verdict"
+    } elseif {![string match "clock_slew: PASS*" $verdict]} {
+        fail "clock slew limit at [join $limits {, }]: $verdict"
+    } else {
+        puts "clock slew    $verdict"
+    }
 }
 
 # ============================================================ scan chains

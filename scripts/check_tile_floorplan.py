@@ -43,7 +43,8 @@ SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 SUPPLY_PIN_LAYER = "M9"
 
-NORTH_PINS = (r"llr_", r"tx_in\[", r"clk$", r"rst_n$")
+NORTH_PINS = (r"llr_", r"tx_in\[", r"clk$", r"rst_n$",
+              r"scan_(in|out)\[([0-3]|1[2-5])\]$")
 SOUTH_PINS = (r"dec_", r"tx_out\[", r"scan_en$", r"test_mode$", r"scan_in\[", r"scan_out\[")
 WEST_PINS = (r"ahb_", r"hclk$", r"hresetn$")
 
@@ -432,8 +433,19 @@ for name in sdc_files:
             limits.append(f"{os.path.basename(name)}:{number}")
 if missing or not sdc_files:
     record(False, "clock-pin slew", f"constraint files missing: {' '.join(missing) or 'none given'}")
+elif limits and layout_stage != "final":
+    print(f"N/A   {'clock-pin slew':<34} before the clock tree, limit at {', '.join(limits)}")
 elif limits:
-    record(False, "clock-pin slew", f"limit at {', '.join(limits)} is not measured by this check")
+    # The limit is measured on the routed tree by scripts/clock_slew, at
+    # every corner and mode.
+    report = os.environ.get("CLOCK_SLEW_REPORT", "")
+    verdicts = []
+    if report and os.path.isfile(report):
+        verdicts = [line.strip() for line in open(report) if line.startswith("clock_slew: ")]
+    if not verdicts:
+        record(False, "clock-pin slew", f"limit at {', '.join(limits)} has no measurement (CLOCK_SLEW_REPORT)")
+    else:
+        record(verdicts[-1].startswith("clock_slew: PASS"), "clock-pin slew", verdicts[-1][len("clock_slew: "):])
 else:
     print(f"N/A   {'clock-pin slew':<34} no SDC of "
           f"{', '.join(os.path.basename(name) for name in sdc_files)} sets a clock-path max transition")
