@@ -51,15 +51,15 @@ ENGINE_GDS ?= $(ENGINE_DB:.odb=.gds)
 TILE_COMMON_INPUTS    = flow/tile.mk flow/tile/config.mk constraints/tile_func.sdc
 # The engine's ORFS settings only lend the corner Liberty lists to the
 # views, so their edits alone do not rebuild the tile.
-TILE_VIEWS_INPUTS     = flow/tile.mk flow/tile/views.tcl $(ENGINE_SDC) $(ENGINE_DB)
-TILE_SYNTH_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/views.sha256 $(TILE_RTL)
+TILE_VIEWS_INPUTS     = flow/tile.mk flow/tile/views.tcl $(ENGINE_SDC) $(ENGINE_DB) $(ENGINE_GDS)
+TILE_SYNTH_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/views.sha256 $(TILE_BUILD)/views.content $(TILE_RTL)
 TILE_FLOORPLAN_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/synth.sha256 \
                         flow/tile/outline.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/pdn.tcl \
                         flow/scripts/scan_swap.tcl flow/scripts/supply_check.tcl
 TILE_PLACE_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/floorplan.sha256 \
                         flow/tile/preplace.tcl flow/tile/release.tcl flow/scripts/scan_stitch.tcl
 TILE_LATE_INPUTS      = $(TILE_COMMON_INPUTS) flow/tile/late.mk
-TILE_CTS_INPUTS       = $(TILE_LATE_INPUTS) $(TILE_BUILD)/placed.sha256 \
+TILE_CTS_INPUTS       = $(TILE_LATE_INPUTS) $(TILE_BUILD)/placed.sha256 flow/scripts/scan_restitch.tcl \
                         flow/tile/cts_pre.tcl flow/tile/cts_post.tcl flow/tile/clock_procs.tcl
 TILE_ROUTE_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/cts.sha256
 TILE_FINAL_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/routed.sha256 $(ENGINE_GDS) \
@@ -93,6 +93,7 @@ tile-views-run:
 	$(VIEWS_ORFS) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
 	$(VIEWS_ORFS) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
 	$(VIEWS_ORFS) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+	cd $(TILE_VIEWS) && sha256sum $$(ls | sort) > $(abspath $(TILE_BUILD))/views.content
 
 tile-synth-run:
 	$(TILE_ORFS) clean_synth
@@ -154,6 +155,34 @@ tile-final-run:
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
 	cp $(TILE_RESULTS)/6_final.v   $(TILE_BUILD)/final.v
 	cp $(TILE_RESULTS)/6_final.sdc $(TILE_BUILD)/final.sdc
+
+# ============================================================ engine currency
+# Every tile stage is keyed on the content of the engine's database and GDS,
+# and the views written from them. With the tile built, its stages must
+# read as current, and a changed engine GDS must start them again.
+TILE_STALE_GDS = $(abspath $(TILE_SCRATCH))/changed_engine.gds
+
+.PHONY: tile-current tile-current-bad
+tile-current:
+	@$(MAKE) --no-print-directory -f flow/tile.mk tile-final STAGE_QUERY=1 > $(TILE_SCRATCH)/current.log 2>&1 || \
+	    { cat $(TILE_SCRATCH)/current.log; exit 1; }
+	@cat $(TILE_SCRATCH)/current.log
+	@if grep -q "would rerun" $(TILE_SCRATCH)/current.log; then \
+	    echo "tile-current: the tile is not built from the current engine or settings"; exit 1; \
+	fi
+	@grep -q "^final: inputs unchanged" $(TILE_SCRATCH)/current.log
+	@echo "tile-current: every tile stage is current"
+
+tile-current-bad:
+	mkdir -p $(TILE_SCRATCH)
+	cp $(ENGINE_GDS) $(TILE_STALE_GDS)
+	printf '\0' >> $(TILE_STALE_GDS)
+	@$(MAKE) --no-print-directory -f flow/tile.mk tile-final STAGE_QUERY=1 ENGINE_GDS=$(TILE_STALE_GDS) \
+	    > $(TILE_SCRATCH)/current_bad.log 2>&1 || { cat $(TILE_SCRATCH)/current_bad.log; exit 1; }
+	@cat $(TILE_SCRATCH)/current_bad.log
+	@grep -q "^views: inputs changed, would rerun" $(TILE_SCRATCH)/current_bad.log
+	@grep -q "^final: inputs changed, would rerun" $(TILE_SCRATCH)/current_bad.log
+	@echo "tile-current-bad: a changed engine GDS reruns the views and the merge"
 
 # ============================================================ reports and checks
 # Timing at the slow corner alone, with the engine's slow view.

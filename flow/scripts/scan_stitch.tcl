@@ -316,3 +316,78 @@ if {[info exists ::env(SCAN_TREE_BUFFERS)] && $::env(SCAN_TREE_BUFFERS) ne {}} {
 } else {
     utl::info FLW 939 "scan enable: one net to [llength $ordered] scan flops"
 }
+
+# ------------------------------------------------------------------ static test inputs
+# test_mode is held by case analysis in every mode, so neither port
+# buffering nor the resizer touches its net, and one net across the whole
+# block breaks the slew limit. Each port in SCAN_STATIC_PORTS gets a port
+# buffer and a leaf buffer for every group of at most four nearby loads.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halve the group along its longer side until each part is small enough
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index  [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_groups [lrange $sorted $half end] $limit]]
+}
+
+if {[info exists ::env(SCAN_STATIC_PORTS)] && $::env(SCAN_STATIC_PORTS) ne {}} {
+    lassign $::env(SCAN_TREE_BUFFERS) branch_name leaf_name
+    set branch_master [$db findMaster $branch_name]
+    set leaf_master   [$db findMaster $leaf_name]
+    foreach port $::env(SCAN_STATIC_PORTS) {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            utl::error FLW 940 "static test port $port not found"
+        }
+        set net   [$bterm getNet]
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend items [list $iterm {*}[pin_centre $iterm]]
+            }
+        }
+        if {[llength $items] == 0} {
+            utl::error FLW 941 "static test port $port drives nothing"
+        }
+
+        set root_buffer [port_buffer $block $branch_master "${port}_buffer" $bterm]
+        set root [odb::dbNet_create $block "${port}_buffer_net"]
+        foreach item $items {
+            [lindex $item 0] disconnect
+        }
+        [$root_buffer findITerm A] connect $net
+        [$root_buffer findITerm Y] connect $root
+
+        set groups [split_groups $items 4]
+        set index 0
+        foreach group $groups {
+            set name "${port}_leaf_$index"
+            set leaf [odb::dbInst_create $block $leaf_master $name]
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+            $leaf setLocation $x $y
+            $leaf setPlacementStatus PLACED
+            set leaf_net [odb::dbNet_create $block "${name}_net"]
+            [$leaf findITerm A] connect $root
+            [$leaf findITerm Y] connect $leaf_net
+            foreach item $group {
+                [lindex $item 0] connect $leaf_net
+            }
+            incr index
+        }
+        utl::info FLW 942 "static test port $port: [llength $items] loads on $index leaf buffers"
+    }
+}

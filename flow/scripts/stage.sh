@@ -34,6 +34,12 @@ if [ -f "$stamp.sha256" ] && [ -f "$stamp.odb" ] && [ "$(cat "$stamp.sha256")" =
     exit 0
 fi
 
+# STAGE_QUERY=1 only tells whether the stage would run again.
+if [ "${STAGE_QUERY:-0}" = 1 ]; then
+    echo "$name: inputs changed, would rerun"
+    exit 0
+fi
+
 mkdir -p "$(dirname "$stamp")"
 rm -f "$stamp.sha256"
 start=$(date +%s)

@@ -72,5 +72,6 @@ export SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 # The resizer leaves scan_en alone while case analysis holds it at 0, so
 # without its own tree the enable stays one net of 6,470 pins.
 export SCAN_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SCAN_STATIC_PORTS = test_mode
 
 include $(TILE_FLOW)/late.mk

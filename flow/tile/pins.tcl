@@ -99,9 +99,19 @@ set dec {}
 foreach base {dec_valid dec_ready dec_first dec_data} {
     lappend dec {*}[bits_of $base]
 }
+# Chains 0 to 3 and 12 to 15 run inside the northern engines, so their
+# scan ports leave on the north edge. Every other test port is on the south.
+set north_chains {0 1 2 3 12 13 14 15}
 set test {}
+set north_test {}
 foreach base {scan_en test_mode scan_in scan_out} {
-    lappend test {*}[bits_of $base]
+    foreach name [bits_of $base] {
+        if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain in $north_chains} {
+            lappend north_test $name
+        } else {
+            lappend test $name
+        }
+    }
 }
 
 set west_start [expr {$bus_x0 - 2 * $bus_pitch}]
@@ -109,6 +119,7 @@ set east_start [expr {$bus_x1 + $half_span + 2 * $bus_pitch}]
 run_toward $llr  $die_y1 $west_start -$bus_pitch
 run_toward $dec  $die_y0 $west_start -$bus_pitch
 run_toward $test $die_y0 $east_start  $bus_pitch
+run_toward $north_test $die_y1 $east_start $bus_pitch
 
 # The decoder clock enters at the spine centre, rst_n one pitch west of it.
 put clk   M7 [snap M7 $centre_x] $die_y1
@@ -155,7 +166,7 @@ if {[llength $missing] || [llength [lsort -unique $::placed]] != [llength $::pla
 }
 
 set west_end [expr {$west_start - (max([llength $llr], [llength $dec]) - 1) * $bus_pitch}]
-set east_end [expr {$east_start + ([llength $test] - 1) * $bus_pitch}]
+set east_end [expr {$east_start + (max([llength $test], [llength $north_test]) - 1) * $bus_pitch}]
 if {$west_end < $spine_x0 + 1.0 || $east_end > $spine_x1 - 1.0} {
     utl::error FLW 1114 "spine pin runs overrun the spine ($west_end to $east_end um)"
 }
