@@ -26,9 +26,12 @@ signoff:
 	    engine-build     'make --no-print-directory engine-final' \
 	    engine-signoff   'make --no-print-directory engine-signoff' \
 	    tile-build       'make --no-print-directory tile-final' \
+	    tile-current     'make --no-print-directory tile-current' \
+	    tile-current-bad 'make --no-print-directory tile-current-bad' \
 	    tile-signoff     'make --no-print-directory tile-signoff' \
 	    flat-timing      'make --no-print-directory flat-timing' \
 	    final-checks     'make --no-print-directory final-checks' \
+	    clock-slew-bad   'make --no-print-directory clock-slew-bad' \
 	    scan-flush       'make --no-print-directory scan-flush' \
 	    scan-flush-tile  'make --no-print-directory scan-flush-tile' \
 	    reset-sim        'make --no-print-directory reset-sim'

@@ -51,7 +51,8 @@ ENGINE_GDS ?= $(ENGINE_DB:.odb=.gds)
 TILE_COMMON_INPUTS    = flow/tile.mk flow/tile/config.mk constraints/tile_func.sdc
 # The engine's ORFS settings only lend the corner Liberty lists to the
 # views, so their edits alone do not rebuild the tile.
-TILE_VIEWS_INPUTS     = flow/tile.mk flow/tile/views.tcl $(ENGINE_SDC) $(ENGINE_DB) $(ENGINE_GDS)
+# A placed engine, as in CI, has no GDS yet. The merge itself insists on it.
+TILE_VIEWS_INPUTS     = flow/tile.mk flow/tile/views.tcl $(ENGINE_SDC) $(ENGINE_DB) $(wildcard $(ENGINE_GDS))
 TILE_SYNTH_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/views.sha256 $(TILE_BUILD)/views.content $(TILE_RTL)
 TILE_FLOORPLAN_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/synth.sha256 \
                         flow/tile/outline.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/pdn.tcl \
