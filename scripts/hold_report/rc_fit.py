@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# rc_fit.py              Wire RC fitted from estimates to extraction
+# ----------------------------------------------------------------------------
+"""rc_fit.py RUN_DIR EXTRACTED_SPEF SET_RC_TCL OUT_TCL
+
+RUN_DIR holds the SPEF files of rc_compare.tcl for one database: grt_base
+and pl_base (global-route and placement estimates with the platform's RC)
+and unit_LAYER / unit_vias (global-route estimates with unit RC on one
+layer), all of the FF corner, plus grt_base.clock_nets."""
+
+import os
+import re
+import sys
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spef_nets  # noqa: E402
+
+LAYERS = ["M2", "M3", "M4", "M5", "M6"]
+VIAS = ["V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+
+
+def platform_rc(path):
+    layer_rc, via_rc, wire_rc = {}, {}, {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        options = dict(zip(words[1::2], words[2::2]))
+        if words[0] == "set_layer_rc" and "-layer" in options:
+            layer_rc[options["-layer"]] = (float(options["-resistance"]), float(options["-capacitance"]))
+        elif words[0] == "set_layer_rc" and "-via" in options:
+            via_rc[options["-via"]] = float(options["-resistance"])
+        elif words[0] == "set_wire_rc":
+            kind = words[1]
+            rest = dict(zip(words[2::2], words[3::2]))
+            wire_rc[kind] = (float(rest["-resistance"]), float(rest["-capacitance"]))
+        else:
+            raise SystemExit(f"{path}: unparsed line: {line.strip()}")
+    return layer_rc, via_rc, wire_rc
+
+
+def through_origin(x, y):
+    return float(x @ y / (x @ x))
+
+
+def main():
+    run_dir, extracted, set_rc, out = sys.argv[1:5]
+    layer_rc, via_rc, wire_rc = platform_rc(set_rc)
+
+    def spef(stem):
+        return spef_nets.read(os.path.join(run_dir, f"{stem}_FF.spef"))
+
+    ext = spef_nets.read(extracted)
+    grt = spef("grt_base")
+    placed = spef("pl_base")
+    units = {layer: spef(f"unit_{layer}") for layer in LAYERS + ["vias"]}
+    clocks = set(open(os.path.join(run_dir, "grt_base.clock_nets")).read().split())
+
+    names = sorted(set(ext) & set(grt) & set(placed))
+    missing = [n for n in names if any(n not in u for u in units.values())]
+    if missing or len(names) < 0.99 * len(ext):
+        raise SystemExit(f"nets do not match: {len(names)} of {len(ext)}, {len(missing)} without unit runs")
+
+    cap = numpy.array([ext[n][0] for n in names])
+    res = numpy.array([ext[n][1] for n in names])
+    grt_cap = numpy.array([grt[n][0] for n in names])
+    grt_res = numpy.array([grt[n][1] for n in names])
+    placed_cap = numpy.array([placed[n][0] for n in names])
+    placed_res = numpy.array([placed[n][1] for n in names])
+    length = numpy.array([[units[layer][n][0] for layer in LAYERS] for n in names])
+    vias = numpy.array([units["vias"][n][1] for n in names])
+    clock = numpy.array([n in clocks for n in names])
+
+    # Global-route estimate, per layer
+    base_c = numpy.array([layer_rc[layer][1] for layer in LAYERS])
+    base_r = numpy.array([layer_rc[layer][0] for layer in LAYERS]) * 1e3
+    cap_per_um = numpy.linalg.lstsq(length, cap, rcond=None)[0]
+    grt_via_res = grt_res - length @ base_r
+    fit_r = numpy.linalg.lstsq(numpy.column_stack([length, grt_via_res]), res, rcond=None)[0]
+    cap_factor = cap_per_um / base_c
+    res_factor = fit_r[:-1] / base_r
+    via_factor = fit_r[-1]
+
+    # Placement estimate, signal and clock
+    wire = {}
+    for kind, mask in (("-signal", ~clock), ("-clock", clock)):
+        wire[kind] = (through_origin(placed_res[mask], res[mask]),
+                      through_origin(placed_cap[mask], cap[mask]))
+
+    # Figures
+    print(f"nets {len(names)} (clock {int(clock.sum())})")
+    print(f"{'layer':6} {'length um':>10} {'C factor':>9} {'R factor':>9}")
+    for index, layer in enumerate(LAYERS):
+        print(f"{layer:6} {length[:, index].sum():10.0f} {cap_factor[index]:9.3f} {res_factor[index]:9.3f}")
+    print(f"vias   {vias.sum():10.0f} {'':9} {via_factor:9.3f}")
+    for label, mask in (("signal", ~clock), ("clock", clock)):
+        calibrated_cap = length[mask] @ cap_per_um
+        print(f"{label}: global route C ext/est {cap[mask].sum() / grt_cap[mask].sum():.3f} "
+              f"({cap[mask].sum() / calibrated_cap.sum():.3f} calibrated), "
+              f"R ext/est {res[mask].sum() / grt_res[mask].sum():.3f}, "
+              f"placement C ext/est {cap[mask].sum() / placed_cap[mask].sum():.3f} "
+              f"R ext/est {res[mask].sum() / placed_res[mask].sum():.3f}")
+    for kind, (r_factor, c_factor) in wire.items():
+        print(f"placement {kind}: R factor {r_factor:.3f} C factor {c_factor:.3f}")
+
+    # Tcl
+    lines = [
+        "# " + "-" * 76,
+        f"# {'calibrated_rc.tcl':22} Wire RC fitted to extraction",
+        "# " + "-" * 76,
+        "",
+        f"# Generated by scripts/hold_report/rc_fit.py, do not edit.",
+        "# Factors on the platform's values, fitted net by net on the engine's",
+        "# run E7 (global-route and placement estimates against extraction).",
+        "",
+        "source $::env(PLATFORM_DIR)/setRC.tcl",
+        "",
+        "# " + "=" * 60 + " global route",
+    ]
+    for index, layer in enumerate(LAYERS):
+        r, c = layer_rc[layer]
+        lines.append(f"set_layer_rc -layer {layer} -resistance {r * res_factor[index]:.5E} "
+                     f"-capacitance {c * cap_factor[index]:.5E}   ;# R x{res_factor[index]:.3f} C x{cap_factor[index]:.3f}")
+    for via in VIAS:
+        lines.append(f"set_layer_rc -via {via} -resistance {via_rc[via] * via_factor:.4E}   ;# x{via_factor:.3f}")
+    lines += ["", "# " + "=" * 60 + " placement"]
+    r, c = wire_rc["-signal"]
+    r_factor, c_factor = wire["-signal"]
+    lines.append(f"set_wire_rc -signal -resistance {r * r_factor:.5E} -capacitance {c * c_factor:.5E}"
+                 f"   ;# R x{r_factor:.3f} C x{c_factor:.3f}")
+    lines += [
+        "",
+        "# Clock wires keep the M5 values that the clock-tree stage uses. Against",
+        "# extraction they gave a narrower hold error than the fitted clock RC.",
+        "set_wire_rc -clock -layer M5",
+    ]
+    with open(out, "w") as tcl:
+        tcl.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
