@@ -49,7 +49,12 @@ delay cell is not named ``hold<N>``. It was seen to fail on a missing file
 ----------
 
 The counts of the final databases of runs E7 (``build/engine_e7``) and T3
-(``build/tile_t3``) are listed below.
+(``build/tile_t3``) are listed below. Each came from one session, for
+example::
+
+    HOLD_DB=build/engine_e7/final.odb HOLD_LEVEL=engine \
+        openroad -no_splash -threads 1 -exit scripts/hold_report/hold_count.tcl
+
 
 ========== ============ ============
 Class      E7 engine    T3 tile
@@ -116,6 +121,13 @@ with propagated clocks, at SS and FF with the engine's Liberty lists.
   the vias), which give each net's length per layer and its via count
 * the sign-off SPEF read into the final database, with the same slacks
 
+The sessions ran on one thread each in ``build/p1/cal`` (engine) and
+``build/p1/tcal`` (tile). The calibration file was then checked by
+``calibrate.sh`` with the file as its last argument (``build/p1/check``),
+which gave exactly the calibrated rows of section 2.3, and the fit was run
+again from scratch (``build/p1/refit``). The endpoint figures come from
+``slack_compare.py``.
+
 The fit is a least-squares fit over all 46,934 nets of the extracted wire
 capacitance against the per-layer lengths, and of the extracted resistance
 against the per-layer lengths and the estimated via resistance. The
@@ -144,7 +156,7 @@ Global routing over-estimates wire capacitance by 15% on signal nets
 resistance by about 25% (0.794 and 0.816), most of it in the via count.
 After the fit the ratios are 0.964 (signal) and 0.864 (clock). Clock and
 signal nets cannot take separate layer RC in the global-route estimate, so
-the clock nets remain about 14% high. The placement estimate reads signal
+the clock nets remain about 16% high. The placement estimate reads signal
 capacitance 5% high and signal resistance 30% low (the fit scales them by
 0.947 and 1.194).
 
@@ -176,15 +188,16 @@ keeps the M5 clock model. The largest placement losses are SRAM inputs
 
 The near-miss tail at FF comes from the SRAM data inputs (calibrated p99
 +9.8 ps, 179 endpoints) and a few scan links. Both estimates place the
-clock about 18 ps later at FF than extraction does (9 ps after the fit),
-which cancels between launch and capture to within about 2 ps of sd.
+clock about 18 ps later at FF than extraction does (9 ps after the fit).
+This cancels between launch and capture, leaving a spread of about 2 ps
+(one standard deviation).
 At SS no engine endpoint comes within 29 ps of a hold miss, and the loss
 of the lowest quarter falls from p99 +10.9 ps to +7.1 ps with the fit.
 
 Setup is pessimistic in both estimates. For the 7,263 endpoints within
 60 ps of a setup miss at SS, the calibrated estimate reads setup 16.1 ps
-worse than extraction on average (28.0 ps before), and only 0.1% of them
-read better (at most 5.3 ps).
+worse than extraction on average (28.0 ps before). Only 13 of them read
+better than extraction (one before the fit), by at most 5.3 ps.
 
 2.4 Tile check
 --------------
