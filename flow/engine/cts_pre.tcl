@@ -2,6 +2,6 @@
 # cts_pre.tcl            Clock wire model for the engine tree
 # ----------------------------------------------------------------------------
 
-# The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M4 to M6. Use the M5 values, so the tree is not over-buffered.
-set_wire_rc -clock -layer M5
+# Wire RC fitted to extraction. Clock wires take the M5 values, since the
+# platform's 51 ohm/um over-buffers a tree that is routed on M4 to M6.
+source [file join [file dirname [info script]] .. scripts calibrated_rc.tcl]

@@ -13,9 +13,12 @@ export ENGINE_CTS_SDC         = $(PROJECT_ROOT)/constraints/engine_func.sdc
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # ============================================================ timing repair
-# Hold inside the engine reads a few ps worse in flat tile timing than in
-# the engine alone, so repair keeps that much in hand.
-export HOLD_SLACK_MARGIN = 15
+# Estimated wire RC is fitted to run E7's extraction. After the fit, hold at
+# FF still reads up to 9.4 ps better at global route than extracted
+# (99.9th percentile, runs/hold.rst), and the routed-database repair takes
+# the rest.
+export HOLD_SLACK_MARGIN    = 10
+export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW)/calibrated_rc.tcl
 # The routed-database repair keeps a little setup in hand for sign-off's
 # own extraction.
 export ECO_SETUP_MARGIN  = 3

@@ -15,10 +15,10 @@ export TILE_CTS_SDC           = $(PROJECT_ROOT)/constraints/tile_func.sdc
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # ============================================================ timing repair
-# Fast-corner hold inside the engine lost about 11 ps between global route
-# and extraction, and flat timing reads a block's boundary hold a few ps
-# worse than its view, so repair keeps 15 ps in hand.
-export HOLD_SLACK_MARGIN = 15
+# Fast-corner hold of the tile lost at most 13.2 ps between global route
+# and extraction on run T3 (runs/hold.rst), and the tile has no repair on
+# extracted parasitics, so repair keeps 14 ps in hand.
+export HOLD_SLACK_MARGIN = 14
 
 # ============================================================ finish
 export PRE_FINAL_REPORT_TCL  = $(TILE_FLOW)/final_pre.tcl
