@@ -350,7 +350,7 @@ if {[info exists ::env(SCAN_STATIC_PORTS)] && $::env(SCAN_STATIC_PORTS) ne {}} {
     foreach port $::env(SCAN_STATIC_PORTS) {
         set bterm [$block findBTerm $port]
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-            utl::error FLW 940 "static test port $port not found"
+            utl::error FLW 960 "static test port $port not found"
         }
         set net   [$bterm getNet]
         set items {}
@@ -360,7 +360,7 @@ if {[info exists ::env(SCAN_STATIC_PORTS)] && $::env(SCAN_STATIC_PORTS) ne {}} {
             }
         }
         if {[llength $items] == 0} {
-            utl::error FLW 941 "static test port $port drives nothing"
+            utl::error FLW 961 "static test port $port drives nothing"
         }
 
         set root_buffer [port_buffer $block $branch_master "${port}_buffer" $bterm]
@@ -388,6 +388,6 @@ if {[info exists ::env(SCAN_STATIC_PORTS)] && $::env(SCAN_STATIC_PORTS) ne {}} {
             }
             incr index
         }
-        utl::info FLW 942 "static test port $port: [llength $items] loads on $index leaf buffers"
+        utl::info FLW 962 "static test port $port: [llength $items] loads on $index leaf buffers"
     }
 }
