@@ -59,11 +59,13 @@ class Case:
         self.llr += [(False, self.rng.getrandbits(48)) for _ in range(beats)]
         self.discarded += beats
 
-    def frame(self, ebn0_db, positions=None, cut_beats=None, erased_permille=0):
+    def frame(self, ebn0_db, positions=None, cut_beats=None, erased_permille=0, seed=None):
         # cut_beats sends only the leading beats of the frame, as the
-        # channel does when the next llr_first arrives mid-frame
-        codeword = model.encode_frame(self.length, self.rng)
-        received = model.transmit(codeword, ebn0_db, self.rng)
+        # channel does when the next llr_first arrives mid-frame. A frame
+        # with its own seed does not depend on the frames before it.
+        rng = self.rng if seed is None else random.Random(seed)
+        codeword = model.encode_frame(self.length, rng)
+        received = model.transmit(codeword, ebn0_db, rng)
 
         # Erased bits get an LLR of exactly 0, as a punctured or lost bit
         # does. Whole symbols are erased as well as single bits, so that
@@ -71,12 +73,24 @@ class Case:
         if erased_permille:
             for position in received:
                 for llrs in position:
-                    draw = self.rng.randrange(1000)
+                    draw = rng.randrange(1000)
                     if draw < erased_permille:
                         llrs[:] = [0, 0, 0, 0]
                     elif draw < 3 * erased_permille:
-                        for bit in self.rng.sample(range(4), 2):
+                        for bit in rng.sample(range(4), 2):
                             llrs[bit] = 0
+        self.add(received, codeword, cut_beats, "%.1f dB" % ebn0_db)
+
+    def uneven_frame(self, limits, seed):
+        # No codeword: each bit LLR has a random sign and a magnitude drawn
+        # up to the limit of its column group, so that lists of every length
+        # and reliabilities across 0 to 14 meet in one row.
+        rng = random.Random(seed)
+        received = [[[rng.choice((-1, 1)) * rng.randint(0, limits[index // model.LIFT]) for _ in range(4)]
+                     for index in range(model.SYMBOLS)] for _ in range(self.length)]
+        self.add(received, None, None, "magnitudes up to %s by column group" % (tuple(limits),))
+
+    def add(self, received, codeword, cut_beats, channel):
         beats = []
         for index, position in enumerate(received):
             beats += llr_beats(position, index == 0)
@@ -91,16 +105,20 @@ class Case:
         for index, symbols in enumerate(decisions):
             self.dec += dec_beats(symbols, index == 0)
 
+        self.frames += 1
+        self.syndrome_last = sum(failed)
+        self.syndrome_total = (self.syndrome_total + sum(failed)) & 0xFFFFFFFF
+        if codeword is None:
+            self.frame_notes.append("%d positions, %s, no codeword, failed checks %s"
+                                    % (complete, channel, failed))
+            return
         hard = [[model.hard_symbol(llrs) for llrs in position] for position in received[:complete]]
         before = model.symbol_errors(codeword[:complete], hard)
         after = model.symbol_errors(codeword[:complete], decisions)
         self.errors_before += before
         self.errors_after += after
-        self.frames += 1
-        self.syndrome_last = sum(failed)
-        self.syndrome_total = (self.syndrome_total + sum(failed)) & 0xFFFFFFFF
-        self.frame_notes.append("%d positions, %.1f dB, symbol errors %d before and %d after, "
-                                "failed checks %s" % (complete, ebn0_db, before, after, failed))
+        self.frame_notes.append("%d positions, %s, symbol errors %d before and %d after, "
+                                "failed checks %s" % (complete, channel, before, after, failed))
 
     def write(self, directory):
         with open(os.path.join(directory, self.name + "_llr.hex"), "w") as handle:

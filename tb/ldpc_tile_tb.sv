@@ -1334,20 +1334,24 @@ module ldpc_tile_tb;
     wait_status(32'h0000_FF03, 32'h0000_0301, 50, "status copies back after the fabric reset");
 
     // Reset in the last frame, CONTROL left at its reset value. STATUS is
-    // read in the first two cycles, before any snapshot can have crossed the
-    // two synchronizer stages, so it must show the cleared copy.
+    // read in the first four cycles. The link reset of the status handshake
+    // ends two hclk edges after hresetn, once the decoder-running flag has
+    // crossed, and the request then crosses two more stages, so no snapshot
+    // can reach the copy before the edge that ends the fourth read. All four
+    // must show the cleared copy.
     wait_taken(last_frame_entry + 20 + pick(200), 20 * STEP_CYCLES, "last frame loading");
     xfer_count = 0;
-    xfer_add(1'b1, 1'b0, 12'h008, SIZE_WORD, '0, 0, 0);
-    xfer_add(1'b1, 1'b0, 12'h008, SIZE_WORD, '0, 0, 0);
+    for (int read = 0; read < 4; read++)
+      xfer_add(1'b1, 1'b0, 12'h008, SIZE_WORD, '0, 0, 0);
     xfer_add(1'b1, 1'b0, 12'h004, SIZE_WORD, '0, 0, 0);
     #(pick(2000) / 1000.0);
     fabric_reset(2);
-    if (xfer_rdata[0] !== '0 || xfer_rdata[1] !== '0)
-      fail($sformatf("STATUS reads 0x%08h and 0x%08h right after the fabric reset", xfer_rdata[0],
-                     xfer_rdata[1]));
-    if (xfer_rdata[2] !== CONTROL_RESET)
-      fail($sformatf("CONTROL is 0x%08h after the fabric reset", xfer_rdata[2]));
+    for (int read = 0; read < 4; read++)
+      if (xfer_rdata[read] !== '0)
+        fail($sformatf("STATUS read %0d after the fabric reset is 0x%08h, expected the cleared copy", read,
+                       xfer_rdata[read]));
+    if (xfer_rdata[4] !== CONTROL_RESET)
+      fail($sformatf("CONTROL is 0x%08h after the fabric reset", xfer_rdata[4]));
     wait_status(32'h0000_FF03, 32'h0000_0301, 50, "length 3 kept until the next frame");
     wait_sent(40 * STEP_CYCLES);
     wait_all_output(40 * STEP_CYCLES);
