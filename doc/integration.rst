@@ -1,65 +1,426 @@
 .. ===========================================================================
-.. integration.rst : notes for placing the tile in the DSP
+.. integration.rst : hand-off of the tile and the engine
 .. ===========================================================================
 
 ==================
 Integration notes
 ==================
 
-1. Placement in the DSP
-=======================
+1. Block
+========
 
-The tile is a hard block of 357.48 um square (Part B of the floorplan
-description). It is placed with its north edge toward the client framer,
-because the channel LLRs and the pass-through bus enter there, and its
-south edge toward the output, where the decoded symbols and the
-pass-through bus leave. The AHB-Lite port sits on the west edge. Bit i of
-``tx_in`` and bit i of ``tx_out`` are at the same x, so neighbouring tiles
-can be stacked north to south with straight wires.
+The tile is a hard block of 357.48 um square that holds four engine
+partitions of 133.056 x 172.8 um around a north-south spine. It is placed
+with its north edge toward the client framer, because the channel LLRs and
+the pass-through bus enter there, and its south edge toward the output, where
+the decoded symbols and the pass-through bus leave. The AHB-Lite port sits on
+the west edge. Figures in these notes are those of tile run T3 and engine run
+E7 unless a row names another source.
 
-Signals route on M1 to M7 inside the tile. M8 and M9 carry power only, and
-the M9 straps are the supply pins. The integrator feeds VDD and VSS on M9
-over the whole tile. The static IR-drop budget of the tile is 2.0% from its
-M9 pins to the engine pins and 1.0% inside each engine.
+The two levels are summarized below.
 
-2. Clocks and resets
-====================
+====================== ============================== ==============================
+Item                   Tile (``ldpc_tile``)           Engine (``ldpc_engine``)
+====================== ============================== ==============================
+outline                357.48 x 357.48 um             133.056 x 172.8 um
+core inset             2.16 um on every side          1.08 um on every side
+signal layers          M2 to M7                       M2 to M6
+supply pins            M9 straps                      M7 straps
+signal pins            1,242 on three edges           367 on the east edge, M4
+static IR-drop share   2.0% (M9 pins to engine pins)  1.0% (M7 pins to cells)
+====================== ============================== ==============================
 
-The integrator provides the clocks and resets listed below.
+2. Floorplan
+============
 
-=========== ================================================================
-Signal      Requirement
-=========== ================================================================
-``clk``     888.8 ps, enters at the spine centre of the north edge
-``hclk``    2,000 ps, asynchronous to ``clk``, on the west edge
-``rst_n``   asynchronous, low for at least 8 ``clk`` cycles
-``hresetn`` released in step with ``hclk``, low for at least 2 ``hclk`` cycles
-=========== ================================================================
+2.1 Engines in the tile
+-----------------------
 
-After ``rst_n`` rises, ``llr_ready`` stays low for up to 16 ``clk`` cycles
-while the frame length crosses from the registers. The pass-through bus
-needs no reset and runs through a decoder reset.
+One engine abstract serves all four placements. A FinFET block can only be
+mirrored or turned by 180 degrees, and each engine is placed so that its
+pin edge faces the spine. The placements of run T3 are listed below, lower
+left corners of the placed outlines in um.
 
-3. Port budgets
+=========== =========== ============= ========= =========
+Instance    Place       Orientation   x         y
+=========== =========== ============= ========= =========
+u_engine0   north-west  R0            2.160     182.496
+u_engine1   south-west  MX            2.160     2.184
+u_engine2   south-east  R180          222.264   2.184
+u_engine3   north-east  MY            222.264   182.496
+=========== =========== ============= ========= =========
+
+``make views-engines`` reads the tile's database and passes only if every
+engine instance uses the one ``ldpc_engine`` master, at the orientation of
+this table, with the size and pins of the hand-off abstract. On run T3 it
+passed all 10 items. The channel between the northern and southern engines
+is 7.512 um and carries wires only.
+
+2.2 Pins
+--------
+
+Every tile pin is a stub of 0.24 um reaching in from the outline. The
+signal pins of run T3 are listed below. Positions are pin centres in um
+from the lower left corner of the tile.
+
+====== ============= =========================== ===========================================================
+Edge   Layer         Position (um)               Pins
+====== ============= =========================== ===========================================================
+north  M5            x 142.956 to 152.604        ``llr_data[47:0]``, ``llr_first``, ``llr_ready``,
+                                                 ``llr_valid``
+north  M5            x 178.572                   ``rst_n``
+north  M7            x 178.768                   ``clk``
+north  M5 and M7     x 152.988 to 204.432        ``tx_in[511:0]``, even bits on M5 and odd bits on M7
+south  M5 and M7     x 152.988 to 204.432        ``tx_out[511:0]``, each bit at the x and on the layer of
+                                                 ``tx_in``
+south  M5            x 146.028 to 152.604        ``dec_data[31:0]``, ``dec_first``, ``dec_ready``,
+                                                 ``dec_valid``
+south  M5            x 204.876 to 212.796        ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
+                                                 ``scan_out[19:0]``
+west   M4 and M6     y 175.632 to 181.884        ``hclk``, ``hresetn``, ``ahb_*``
+====== ============= =========================== ===========================================================
+
+On the north and south edges the pins of one layer stand at a pitch of
+0.192 um. Bit 0 of ``tx_in``, ``tx_out``, ``scan_in`` and ``scan_out`` is the
+westmost pin of its bus, and bit 0 of ``llr_data`` and ``dec_data`` the
+eastmost. The pass-through bus leaves a gap from x 177.424 to 179.964 for
+``clk`` and ``rst_n``, and the same gap on the south edge.
+
+The engine's signal pins all lie on M4 on its east edge (west edge in the
+R180 and MY placements), one every 0.288 um. Their runs are listed below,
+from north to south in the R0 placement, in um from the engine's lower
+edge.
+
+==================== ===========================================================================
+y (um)               Pins
+==================== ===========================================================================
+128.172 to 142.284   ``v2c_in_valid``, ``v2c_in_data[48:0]``
+113.772 to 127.884   ``c2v_out_valid``, ``c2v_out_data[48:0]``
+71.148 to 112.332    ``feed_valid``, ``feed_bank``, ``feed_addr[7:0]``, ``feed_data[127:0]``
+86.412               ``clk``
+86.124               ``rst_n``
+68.844 to 69.708     ``ctl_step``, ``ctl_role[1:0]``, ``ctl_bank``
+63.948 to 67.404     ``hd_valid``, ``hd_index[7:0]``, ``hd_symbol[3:0]``
+59.916 to 62.508     ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+44.364 to 58.476     ``v2c_out_valid``, ``v2c_out_data[48:0]``
+29.964 to 44.076     ``c2v_in_valid``, ``c2v_in_data[48:0]``
+==================== ===========================================================================
+
+``clk`` and ``rst_n`` sit inside the channel-load run, at the middle of the
+edge.
+
+2.3 Blockages and halos
+-----------------------
+
+The tile's abstract obstructs M1 to M9 over its whole outline but a strip
+of 1.52 um along the east edge, which holds no shape of the tile. No DSP
+wire may cross the tile, and the M9 straps are reached only where they are
+pins. The tile places no cell within 2.16 um of its outline, so it needs no
+placement halo of its own.
+
+The engine's abstract obstructs M1 to M7 from x 1.08 um to its east edge
+and from y 1.057 to 171.743 um, which leaves a ring of about 1.08 um free
+on the other three sides. Inside the tile, rows stop 1.08 um from an
+engine's east and west edges and 4.32 um from its north and south edges,
+and the channels between the engines carry a hard placement blockage.
+
+2.4 Stacking tiles
+------------------
+
+Tiles are stacked north to south, and bit i of the pass-through bus leaves
+one tile and enters the next at the same x and on the same layer, so the bus
+crosses between them as straight wires on M5 and M7. The tiles cannot
+abut without a gap between them, for two reasons:
+
+* the decoded-output pins of the upper tile (``dec_data[31:0]``,
+  ``dec_first``, ``dec_ready``, ``dec_valid``) stand at the same x and on
+  the same layer as ``llr_data[31:0]``, ``llr_first``, ``llr_ready`` and
+  ``llr_valid`` of the lower tile, so abutted pins would short
+* the lower tile's ``clk``, ``rst_n`` and ``llr_*`` pins face the upper
+  tile, whose abstract blocks every layer
+
+A routing channel between the tiles is therefore required. The bus runs
+straight across it, and the stream, clock and reset pins escape east or
+west in it beside the bus. The channel's height is set by the DSP's own
+routing and is not derived here.
+
+The timing of a bus bit between stacked tiles follows from the two port
+budgets. With both tiles clocked in phase at their ``clk`` pins, the flat
+slacks of run T3 (input +136.2 ps and output +152.1 ps of setup at SS,
+input +14.1 ps and output +57.3 ps of hold at FF) leave about 224 ps of
+setup and 81 ps of hold for the channel wire and the clock skew between the
+two tiles. These two figures are derived from the budgets, not timed across
+two tiles.
+
+3. Power
+========
+
+The supply pins of the tile are its M9 straps, 1.6 um wide, 33 for each
+net. VDD straps start at x = 8.76 + 10.8k um and VSS straps at
+x = 3.36 + 10.8k um (k = 0 to 32), and both run from y = 2.151 um to
+within 2.2 um of the north edge. The DSP must join every strap to its own
+supply, over the whole tile, either from above or by continuing the straps
+at the same x across the channels. Inside the tile, M8 straps of 1.6 um at
+a 10.8 um pitch cross the M9 straps and join each engine's M7 straps
+through a macro grid.
+
+The static IR-drop budget of the specification is split between the levels
+as listed below. Drop ahead of the tile's M9 pins belongs to the DSP and is
+not set by the tile. Both measured figures rest on the workload power of
+the sign-off, in which the SRAMs count with their stated figures, and are
+therefore estimates.
+
+=========================== ========== ================ ====================== ======
+Level                       Share      Measured         Power on the workload  Run
+=========================== ========== ================ ====================== ======
+tile, M9 pins to engine     2.0%       1.77% (12.4 mV)  226.4 mW               T3
+engine, M7 pins to cells    1.0%       0.86% (6.0 mV)   51.5 mW                E7
+=========================== ========== ================ ====================== ======
+
+4. Clocks
+=========
+
+4.1 Tile
+--------
+
+The integrator provides the clocks listed below.
+
+=========== =============== =============== ====================================
+Clock       Period, func    Period, shift   Pin
+=========== =============== =============== ====================================
+``clk``     888.8 ps        5,000 ps        north edge, spine centre
+``hclk``    2,000 ps        5,000 ps        west edge, asynchronous to ``clk``
+=========== =============== =============== ====================================
+
+Each clock pin is assumed to be driven by a BUFx4_ASAP7_75t_R, and the
+constraints limit the transition on every clock path to 80 ps. The clock
+arrival at the pins and at the reference register of each clock, the
+register nearest the mean arrival from which the port budgets count, is
+listed below for run T3. Latency counts from the tile's clock pin, and early
+and late are the two sides of the on-chip variation.
+
+======================================================== ============ ============ ============
+Item                                                     SS           TT           FF
+======================================================== ============ ============ ============
+``clk`` transition at the pin                            20.8 ps      14.0 ps      10.6 ps
+``hclk`` transition at the pin                           72.1 ps      45.6 ps      31.0 ps
+``clk`` latency to the reference register, early/late    408.8/474.2  306.2/352.9  248.2/286.0
+``hclk`` latency to the reference register, early/late   166.2/196.8  121.1/142.2  97.1/113.3
+``clk`` latency to the engine pins, early/late           174.2/206.5  135.8/161.1  114.5/135.9
+``clk`` transition at the engine pins                    18.8 to 19.7 14.1 to 14.8 11.9 to 12.6
+======================================================== ============ ============ ============
+
+4.2 Engine
+----------
+
+The engine is clocked on ``clk`` alone, 888.8 ps in mode func and 5,000 ps
+in mode shift. Its tree is built from the ``clk`` pin, and the tile balances
+its own tree to the engine's insertion delay. The engine's figures of run
+E7, with its pin driven by a BUFx4_ASAP7_75t_R, are listed below. The
+latency range covers every register and SRAM clock pin.
+
+======================================================== ============ ============ ============
+Item                                                     SS           TT           FF
+======================================================== ============ ============ ============
+transition at ``clk``                                    59.9 ps      39.5 ps      28.6 ps
+latency to the reference register, early/late            254.6/303.8  189.6/219.6  150.2/176.5
+latency range over all sinks, rising edge                217.6/355.9  159.7/260.4  127.4/208.2
+======================================================== ============ ============ ============
+
+5. Resets
+=========
+
+Both tile resets are active low. Their minimum lengths and the effect of
+each reset alone are listed below.
+
+=========== ========================== ==========================================================
+Reset       Minimum length             Effect of this reset alone
+=========== ========================== ==========================================================
+``rst_n``   8 ``clk`` cycles           empties the window, the intake, the decision buffers and
+                                       the counters, sets the intake to discard beats until
+                                       ``llr_first`` and resets the engines. The channel and
+                                       message memories, the pass-through bus and the AHB-Lite
+                                       slave keep running.
+``hresetn`` 2 ``hclk`` cycles          returns CONTROL to its reset value, which the decoder
+                                       adopts at its next frame start, clears the status copies
+                                       until the next snapshot and forces ``ahb_readyout`` high
+                                       while low. Decoding goes on.
+=========== ========================== ==========================================================
+
+``rst_n`` is asynchronous and passes a two-flop synchronizer on both edges,
+which mode ``shift`` bypasses. After it rises, ``llr_ready`` stays low for up
+to 16 ``clk`` cycles while the frame length crosses from the registers.
+``hresetn`` has no synchronizer and must be released in step with ``hclk``,
+400 ps after its edge at most.
+
+The engine's ``rst_n`` is synchronous. It feeds one input register, whose
+output resets the engine's control logic and opens every clock gate, so
+the engine needs the pin low for at least two rising edges of ``clk``. The
+tile drives it from a register beside the spine's own reset register, so
+the engines leave reset one cycle after the spine.
+
+6. Port budgets
 ===============
 
-The port budgets of the interface description bind at the tile's pins and
-count from the mean clock arrival at the port registers. Each input is
-assumed to be driven by a BUFx4 cell and each output to load 5 fF.
+6.1 Tile
+--------
 
-4. Test
+The port budgets of the interface description bind at the tile's pins and
+count from the mean clock arrival at the port registers (section 4.1).
+Each input is assumed to be driven by a BUFx4_ASAP7_75t_R and each output to
+load 5 fF.
+
+6.2 Engine
+----------
+
+Every engine port gives the outside 55% of the period, counted from the
+engine's mean clock arrival, with a minimum delay of 0. That is 488.84 ps
+in mode func and 2,750 ps in mode shift. Each input is driven by a
+BUFx4_ASAP7_75t_R and each output loads 5 fF. The flat slack of each port
+group inside the tile is listed below, in mode func with the parasitics of
+both levels. The link groups are read from ``make flat-timing`` on run T3
+with engine run E7 (hop 1 for an engine output, hop 4 for an input, the
+worst of the four links), and the other groups from ``make
+views-port-slack`` on the same netlists and parasitics. Flat setup at FF is
+timed only by the second.
+
+=================== ====== ===== ========= ========= ========= ========= ===========================
+Group               Dir.   Pins  SS setup  SS hold   FF setup  FF hold   Source
+=================== ====== ===== ========= ========= ========= ========= ===========================
+``feed_*``          in     138   +258.2    +139.0    +538.7    +44.7     views-port-slack
+``ctl_*``           in     4     +314.0    +175.5    +586.9    +57.4     views-port-slack
+``rst_n``           in     1     +219.3    +307.3    +537.8    +131.0    views-port-slack
+``v2c_in_*``        in     50    +420.8    +114.5    +648.4    +34.2     flat-timing, v2c hop 4
+``c2v_in_*``        in     50    +450.9    +126.9    +667.1    +41.3     flat-timing, c2v hop 4
+``v2c_out_*``       out    50    +567.8    +28.8     +690.4    +17.7     flat-timing, v2c hop 1
+``c2v_out_*``       out    50    +514.1    +29.5     +670.1    +16.9     flat-timing, c2v hop 1
+``hd_*``            out    13    +590.3    +35.1     +712.6    +18.0     views-port-slack
+``scan_in[3:0]``    in     4     -74.8     +121.4    +82.5     +61.0     views-port-slack
+``scan_out[3:0]``   out    4     +37.5     +148.5    +172.8    +81.8     views-port-slack
+=================== ====== ===== ========= ========= ========= ========= ===========================
+
+Slacks are in ps and belong to the whole path from register to register
+through the engine pin, except for the scan groups, whose paths start or end
+at a tile port and take the tile's 445 ps budget of the south edge. The
+link groups of ``make views-port-slack`` equal the hop items of ``make
+flat-timing`` to 0.1 ps. The scan-input miss at SS runs from ``scan_in[13]``
+to the scan input of ``u_engine3/v2c_in_data_q[38]``, and is the setup miss
+of the flat run. ``scan_en`` and ``test_mode`` are held at 0 in mode func and
+have no path there. In mode shift they feed the scan-enable trees, which
+each level times in its own sign-off.
+
+7. Test
 =======
 
-Mode ``shift`` holds ``test_mode`` and ``scan_en`` at 1 and runs both clocks
-at 200 MHz. The 20 chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains
-0 to 15 lie in the engines and chains 16 to 19 in the spine, chain 19 on
-``hclk``.
+Mode ``shift`` holds ``test_mode`` and ``scan_en`` at 1 and runs both
+clocks at 200 MHz. Each of the 20 chains runs from ``scan_in[k]`` to
+``scan_out[k]`` on one clock, so no chain needs a lockup latch. Hold along
+each chain is a timing check of mode ``shift``, which run T3 misses by
+6.9 ps at SS from ``scan_in[17]`` to the first flop of chain 17.
+ASAP7's scan flop drives only QN, so ``scan_out[k]`` repeats
+``scan_in[k]`` after as many cycles as the chain has flops, inverted when
+that number is odd. The chains of run T3 with engine run E7, as traced from
+the final netlists, are listed below.
 
-5. Hand-off views
+================== ======= ============ ============ ==========================================
+Chains             Clock   Flops        ``scan_out`` Path
+================== ======= ============ ============ ==========================================
+4k (k = 0 to 3)    clk     2,178        true         through ``u_engine<k>``, its chain 0
+4k + 1             clk     2,179        inverted     through ``u_engine<k>``, its chain 1
+4k + 2             clk     2,178        true         through ``u_engine<k>``, its chain 2
+4k + 3             clk     2,179        inverted     through ``u_engine<k>``, its chain 3
+16                 clk     2,093        inverted     spine
+17, 18             clk     2,094        true         spine
+19                 hclk    184          true         spine, AHB-Lite registers
+================== ======= ============ ============ ==========================================
+
+Each engine chain snakes through its own band of the engine, and each
+spine chain is stitched by location after global placement. In
+all, 41,321 scan flops are on a chain.
+
+8. Hand-off views
 =================
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC of the tile and
-the engine) come from routed databases, which do not exist yet. The engine's
-LEF abstract and its Liberty views at the slow, fast and typical corners are
-written today from its placed database by ``make tile-views``, and serve
-the tile flow only.
+8.1 Files
+---------
+
+``make views`` writes the views of both levels from their final databases
+into build/views/engine and build/views/tile. The inputs are make
+variables (``VIEWS_ENGINE_DB`` and ``VIEWS_TILE_DB``, by default the final
+database of each level's build), and the text views of run E7 and run T3
+are committed in views/. The files are listed below, where CORNER is slow
+(SS), fast (FF) or typical (TT).
+
+=============================== ============ ===============================================
+File                            Committed    Content
+=============================== ============ ===============================================
+``ldpc_X.gds``                  no           layout, as streamed by the flow
+``ldpc_X.lef``                  yes          abstract: outline, pins, obstructions
+``ldpc_X_CORNER.lib``           yes          timing model at the corner, mode func
+``ldpc_X.v``                    no           final netlist
+``ldpc_X_CORNER.spef``          no           parasitics extracted by OpenRCX
+``ldpc_X_MODE_CORNER.sdc``      yes          constraints of mode func or shift at the corner
+=============================== ============ ===============================================
+
+The Liberty views are written by write_timing_model in one session for each
+corner, from the functional SDC without its driving cell, with clocks
+propagated and no source latency. The tile's views are timed through the
+engine's view of the same corner.
+
+8.2 Constraints
+---------------
+
+The project's own SDC files count each port budget from a register's clock
+pin that the sign-off's script chooses. The hand-off SDC stands alone. Every
+port delay is a number that holds the budget and that register's clock
+arrival at the corner, added to an input delay and taken from an output
+delay, so an SDC belongs to one corner. The header of each file names the
+register and its early and late arrival. An output delay that bounds only
+paths under ``set_max_delay -ignore_clock_latency`` holds the budget alone,
+as the sign-off's timer leaves the arrival out there (the ``scan_out`` ports
+against the other clock in mode shift). The SDC also sets on-chip
+variation, the 5% derates and, at the engine, the 10% derates on the SRAM
+views.
+
+8.3 Reading the views
+---------------------
+
+A level is timed from its views in OpenSTA as below, with the kit's
+Liberty files of the corner and, for the tile, the engine's view of the
+same corner::
+
+    read_liberty ...                      ;# kit cells and SRAMs of the corner
+    read_liberty ldpc_engine_slow.lib     ;# tile only
+    read_verilog ldpc_tile.v
+    link_design ldpc_tile
+    read_spef ldpc_tile_slow.spef
+    read_sdc ldpc_tile_func_slow.sdc
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
+
+With the kit's Liberty files, OpenSTA passes no clock edge through an ICG
+whose SE is held at 1, so in mode ``shift`` the registers behind every
+clock gate are left untimed. The views were checked with copies of the
+kit's sequential views without the condition on the gate's CLK to GCLK
+arc, which ``make views`` writes into build/views/work/liberty. The
+integrator needs the same in mode shift. Read so,
+every endpoint of run E7 and run T3 has the sign-off's setup and hold slack
+in both modes at all three corners (``make views-check``). The comparison is
+recorded with the run of the views.
+
+9. Estimates
+============
+
+The figures below rest on estimated models:
+
+* the SRAM macros (``fakeram_256x128`` and ``fakeram7_128x64``) have Liberty
+  views at the typical corner only, which every corner uses with 10% derates
+  on their delays, so every path that starts or ends at an SRAM is an
+  estimate at SS and FF
+* the SRAMs' power is their stated figure, 31.1 mW of the engine's
+  51.5 mW on the workload, and the tile's 226.4 mW counts each engine with
+  that figure, so both IR-drop figures of section 3 are estimates
+* the engine's Liberty view is a model of its boundary, so a tile timed
+  with it sees no path inside an engine. Flat timing of both levels is the
+  reference for paths that cross an engine pin
+* the stacking margins of section 2.4 are derived from the budgets
