@@ -21,7 +21,7 @@ with three sessions side by side and one thread each::
 A corner's abstract, parasitics and Liberty took under a minute for the
 engine and about a minute for the tile, and the twelve hand-off SDC files and
 their checks about five minutes in all. The text views were copied into
-views/ and committed. ``make views-checksums`` prints the sums of section 5.
+views/ and committed. ``make views-checksums`` prints the sums of section 6.
 
 The engine's Liberty views and abstract are equal, byte for byte below the
 new header, to those that the tile flow wrote for run T3
@@ -127,7 +127,24 @@ On the database of run T3, ``make views-engines`` passed all 10 items: four
 instances of the one ``ldpc_engine`` master, at R0, MX, R180 and MY, with
 the outline (133.056 x 172.8 um) and the 369 pins of the hand-off abstract.
 
-5. Checksums
+5. Engine port groups
+=====================
+
+The flat slack of each engine port group in the integration notes was read
+from ``make flat-timing`` on run T3 (build/flat_t3/timing) for the link
+groups, and from a run of its own for the other groups::
+
+    make -j2 views-port-slack VIEWS_BUILD=build/views_t3 \
+        VIEWS_ENGINE_SIGNOFF=build/signoff/engine VIEWS_TILE_SIGNOFF=build/signoff/tile_t3
+
+It reads the same netlists, parasitics and tile SDC as the flat timing, in
+mode func at SS and FF, and reports the worst setup and hold path through
+the pins of each group. Its figures for the four link groups equal the hop
+1 and hop 4 items of build/flat_t3 to 0.1 ps (for example ``v2c_in_*``
++420.8 ps setup and +114.5 ps hold at SS, +34.2 ps hold at FF), and it adds
+setup at FF, which the flat timing leaves out.
+
+6. Checksums
 ============
 
 The GDS, netlists and SPEF are built by ``make views`` and not committed.
@@ -152,7 +169,7 @@ before run E7's final stage was redone. Its engine cells therefore differ
 from build/engine_e7/final.gds, as the tile's sign-off record states, and
 this GDS is not fit for tape-out.
 
-6. Not run
+7. Not run
 ==========
 
 The Liberty views model mode func only, and were not compared with flat
