@@ -22,7 +22,7 @@ by the T3 sign-off run and was not run again.
 
 The tile's supply pins are its 33 M9 straps for each net, and the
 integrator feeds them over their whole length (Integration notes,
-section 1). The budget is 2.0% from those pins to the engine pins and
+section 3). The budget is 2.0% from those pins to the engine pins and
 1.0% inside each engine (Fluela-LDPC decoder tile specification,
 section 11).
 
@@ -150,7 +150,7 @@ M8 and M9 resistance   final_pre.tcl's 8.4e-3 and 8.9e-3 kohm/um give
                        the sign-off's 0.401 left the flow's figure
                        unchanged (rows 3 and 4)
 engine grid            both tools see the abstract only; the engine's own
-                       drop (0.92% on run E7) is judged at its level
+                       drop (0.86% on run E7) is judged at its level
 current model          the whole gap (section 3.1)
 ====================== ==================================================
 
@@ -198,7 +198,7 @@ SPEF of row 2 but for its date line. Row 5 adds
 ==============
 
 * No flat analysis of the tile with the engines' own grids was made, so
-  the sum of the tile's 1.77% and the engine's 0.92% assumes that each
+  the sum of the tile's 1.77% and the engine's 0.86% assumes that each
   engine's analysis, fed at its M7 pins, holds under the tile.
 * The engine current was lumped at its pin centre in both tools. A spread
   current was not modelled, and the tile's 0.5% at the engine pins is a
