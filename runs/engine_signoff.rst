@@ -119,3 +119,29 @@ and ``table_cost[1][0]`` to ``table_cost[1][55]``, which suggests that the names
 element. The cause was not settled. The final netlist is proved equal to
 the synthesized one (``equiv``), and the bench passes on both netlists from
 three random starts and from all ones (``gatesim``).
+
+5. Cause of the rtl failure
+===========================
+
+The check's own list (``points.txt`` in its folder) pairs the registers by
+name. In the synthesized netlist of run E7 the 16 four-bit words of
+``rank_q`` appear as two 32-bit words, ``rank_q[0][0]`` to ``rank_q[0][31]``
+and ``rank_q[1][0]`` to ``rank_q[1][31]``::
+
+    only in the final netlist: u_vnu.g_sorter[0].rank_q[0][4]
+    differs registers u_vnu.g_sorter[0].rank_q[1][0]
+
+Yosys infers each unpacked array as a memory, merges its constant-address
+ports into wide ports and widens the memory to match, so the flop named
+``rank_q[1][0]`` holds bit 0 of word 8, and ``rank_q[0][4]`` holds bit 0
+of word 1. The netlist is correct (``equiv`` and ``gatesim`` pass), but
+its names no longer say which RTL bit a flop holds, and the check compares
+the wrong pairs. The fault is in the netlist's names, not in the check.
+
+Synthesis now maps every register array word by word before the synthesis
+script runs (``flow/scripts/synth_memories.tcl``, the ORFS canonicalize
+hook), the same mapping as the check's reading of the RTL. The new
+netlist names the words ``rank_q[0]`` to ``rank_q[15]``. The check on its
+own, on the new synthesized netlist (``signoff run --only rtl`` with a
+copy of the configuration pointing at it), passed; 45 of 27,168 compare
+points rest on its 20,000 random cycles, as its note says.

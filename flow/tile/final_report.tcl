@@ -12,6 +12,22 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
+# ------------------------------------------------------------------ static drop
+set block [ord::get_db_block]
+set scene [sta::cmd_scene]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ldpc_engine"} {
+        psm::set_inst_power $inst $scene [expr {$::env(ENGINE_POWER_MW) * 1e-3}]
+    }
+}
+foreach {net volts} $::env(TILE_DROP_NETS) {
+    set_pdnsim_net_voltage -net $net -voltage $volts
+}
+foreach {net volts} $::env(TILE_DROP_NETS) {
+    analyze_power_grid -net $net -source_type FULL \
+        -voltage_file $::env(REPORTS_DIR)/drop_$net.csv -error_file $::env(REPORTS_DIR)/drop_$net.rpt
+}
+
 # ------------------------------------------------------------------ timing
 set summary {}
 foreach corner $::env(CORNERS) {
@@ -34,7 +50,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_arrival
 
 # ------------------------------------------------------------------ cells
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set counts [dict create cells 0 flops 0 hold 0 tree 0 trunk 0 slvt 0]
 set cell_area 0.0

@@ -21,6 +21,14 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASA
 export HOLD_SLACK_MARGIN = 14
 
 # ============================================================ finish
+# The stock report's drop analysis runs before the SPEF is read for each
+# corner, which inflated the flops' power six times on run T3, and the
+# engine views carry no power (runs/power_grid.rst). final_report.tcl runs
+# the analysis instead, each engine drawing run E7's sign-off figure.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export TILE_DROP_NETS    = VDD 0.70 VSS 0.0
+export ENGINE_POWER_MW   = 51.5
 export PRE_FINAL_REPORT_TCL  = $(TILE_FLOW)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(TILE_FLOW)/final_report.tcl
 export ADDITIONAL_GDS        = $(ENGINE_GDS)

@@ -13,3 +13,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 1137 "released $released preplaced flops"
+
+# ------------------------------------------------------------------ static test inputs
+# The resizer leaves a net alone while case analysis holds it, and both
+# trees cross the whole tile. Their case analysis is lifted for this
+# session only, so their long branches are buffered for slew.
+unset_case_analysis [get_ports {scan_en test_mode}]
