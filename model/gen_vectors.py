@@ -212,6 +212,19 @@ def build_cases():
         case.frame(ebn0_db, erased_permille=ERASED_PERMILLE)
     cases.append(case)
 
+    # Decisions here turn on list entries of high reliability value: bit
+    # magnitudes that differ by column group with no codeword behind them,
+    # and codewords with many erased symbols. The seeds were kept from a
+    # search with frame_search.py, in which changes to such entries reached
+    # the decisions. Every frame fills four positions, so the first position
+    # of each lands in the same engine as that of the case's first frame.
+    case = Case("uneven", 3, 111)
+    case.uneven_frame((4, 4, 4, 4), seed=2033)
+    case.uneven_frame((31, 4, 4, 8), seed=3007)
+    case.frame(MARGINAL_DB, erased_permille=50, seed=2174)
+    case.frame(LOW_DB, erased_permille=150, seed=2194)
+    cases.append(case)
+
     return cases
 
 

@@ -1311,6 +1311,7 @@ module ldpc_tile_tb;
   task automatic test_fabric_reset();
     int basic;
     int single;
+    int uneven;
     dec_stall_percent = 10;
     dec_spell_max = 20;
     llr_gap_percent = 10;
@@ -1360,6 +1361,14 @@ module ldpc_tile_tb;
     // the reset value is taken at the next frame start
     send_beats(single, 0, 1);
     wait_status(32'h0000_FF03, 32'h0000_0801, 50, "reset length in use after a frame start");
+
+    // The next llr_first drops that beat without a position, so the uneven
+    // frames start in engine 0 as the basic frames did.
+    load_case("uneven", uneven);
+    play_case(uneven);
+    wait_sent(40 * STEP_CYCLES);
+    wait_all_output(40 * STEP_CYCLES);
+    check_drained();
   endtask
 
   // ---------------------------------------------------------------------------
