@@ -18,11 +18,22 @@ read_spef $::env(CHECK_SPEF)
 # The SDC must stand alone: no file of an installed tool, and no pin chosen
 # by a script of one
 set sdc [open $::env(CHECK_SDC)]
-set text [read $sdc]
+set commands {}
+foreach line [split [read $sdc] \n] {
+    if {![regexp {^\s*#} $line]} {
+        lappend commands $line
+    }
+}
 close $sdc
-foreach pattern {source /opt/ at_mean_arrival mean_clock_arrival -reference_pin} {
-    if {[string first $pattern $text] >= 0} {
-        emit error "$pattern in [file tail $::env(CHECK_SDC)]"
+foreach {name pattern} {
+    source             {^\s*source\M}
+    /opt/              {/opt/}
+    at_mean_arrival    {at_mean_arrival}
+    mean_clock_arrival {mean_clock_arrival}
+    -reference_pin     {-reference_pin}
+} {
+    if {[llength [lsearch -all -regexp $commands $pattern]]} {
+        emit error "$name in [file tail $::env(CHECK_SDC)]"
     }
 }
 read_sdc $::env(CHECK_SDC)
