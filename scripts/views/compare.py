@@ -57,9 +57,9 @@ def session(level, mode, corner, check_dir, signoff_dir):
 
     only_ours = [key for key in ours if key not in theirs]
     only_theirs = [key for key in theirs if key not in ours]
-    shared = [key for key in ours if key in theirs]
-    apart = max((abs(ours[key][0] - theirs[key][0]) for key in shared), default=0.0)
-    ports = [key for key in shared if theirs[key][1]]
+    common = [key for key in ours if key in theirs]
+    apart = max((abs(ours[key][0] - theirs[key][0]) for key in common), default=0.0)
+    ports = [key for key in common if theirs[key][1]]
     port_apart = max((abs(ours[key][0] - theirs[key][0]) for key in ports), default=0.0)
     worst_apart = max(abs(our_worst[side] - their_worst[side]) for side in ("max", "min"))
 
@@ -67,7 +67,7 @@ def session(level, mode, corner, check_dir, signoff_dir):
     text = (f"{'PASS' if passed else 'FAIL'}  {name:22s} "
             f"setup {our_worst['max']:+9.2f} ps (sign-off {their_worst['max']:+9.2f}), "
             f"hold {our_worst['min']:+7.2f} ps (sign-off {their_worst['min']:+7.2f}), "
-            f"{len(shared)} endpoints, {len(ports)} on port paths, "
+            f"{len(common)} endpoints, {len(ports)} on port paths, "
             f"largest difference {apart:.3f} ps ({port_apart:.3f} on port paths)")
     if only_ours or only_theirs:
         text += f", {len(only_ours)} endpoints only here, {len(only_theirs)} only in the sign-off"
