@@ -116,10 +116,13 @@ foreach base {scan_en test_mode scan_in scan_out} {
 
 set west_start [expr {$bus_x0 - 2 * $bus_pitch}]
 set east_start [expr {$bus_x1 + $half_span + 2 * $bus_pitch}]
-run_toward $llr  $die_y1 $west_start -$bus_pitch
-run_toward $dec  $die_y0 $west_start -$bus_pitch
-run_toward $test $die_y0 $east_start  $bus_pitch
-run_toward $north_test $die_y1 $east_start $bus_pitch
+# The south runs sit half a pitch off the north runs, so that no north pin
+# of one tile meets a south pin of the tile above at the same x.
+set offset [expr {$bus_pitch / 2.0}]
+run_toward $llr        $die_y1 $west_start -$bus_pitch
+run_toward $dec        $die_y0 [expr {$west_start - $offset}] -$bus_pitch
+run_toward $north_test $die_y1 $east_start  $bus_pitch
+run_toward $test       $die_y0 [expr {$east_start + $offset}]  $bus_pitch
 
 # The decoder clock enters at the spine centre, rst_n one pitch west of it.
 put clk   M7 [snap M7 $centre_x] $die_y1
@@ -165,8 +168,8 @@ if {[llength $missing] || [llength [lsort -unique $::placed]] != [llength $::pla
     utl::error FLW 1113 "pin plan leaves [llength $missing] ports unplaced ([lrange $missing 0 9]) or places one twice"
 }
 
-set west_end [expr {$west_start - (max([llength $llr], [llength $dec]) - 1) * $bus_pitch}]
-set east_end [expr {$east_start + (max([llength $test], [llength $north_test]) - 1) * $bus_pitch}]
+set west_end [expr {$west_start - $offset - (max([llength $llr], [llength $dec]) - 1) * $bus_pitch}]
+set east_end [expr {$east_start + $offset + (max([llength $test], [llength $north_test]) - 1) * $bus_pitch}]
 if {$west_end < $spine_x0 + 1.0 || $east_end > $spine_x1 - 1.0} {
     utl::error FLW 1114 "spine pin runs overrun the spine ($west_end to $east_end um)"
 }
