@@ -296,9 +296,14 @@ def failed_checks(current, previous):
     return failed
 
 
-def decode_frame(llr_positions, trace=None):
+def model_nodes(position):
+    return vnu_entries, cnu_entries
+
+
+def decode_frame(llr_positions, trace=None, nodes=model_nodes):
     # Stored lists are (entries, step, slot) with the step and slot that made
-    # them, so that a trace can report where each list came from.
+    # them, so that a trace can report where each list came from. nodes gives
+    # the variable and check node of a position, for variants of them.
     count = len(llr_positions)
     terminating = parse_channel_word(channel_word(TERMINATING_LLRS))
     channels = [[parse_channel_word(channel_word(llrs)) for llrs in position]
@@ -333,8 +338,9 @@ def decode_frame(llr_positions, trace=None):
                     index = node_index(c, slot)
                     list_a = edge_0[position][index]
                     list_b = edge_1[position][index]
-                    to_row, to_queue, decision = vnu_entries(channels[position][index], list_a[0],
-                                                             list_b[0], first_step)
+                    variable_node = nodes(position)[0]
+                    to_row, to_queue, decision = variable_node(channels[position][index], list_a[0],
+                                                               list_b[0], first_step)
                     lists.append(to_row)
                     queue[position][c][(slot + D_OFFSET[c]) % LIFT] = (to_queue, step, slot)
                     if position == oldest:
@@ -366,7 +372,7 @@ def decode_frame(llr_positions, trace=None):
                         trace("v2c", position - 1, c, node_index(c, slot - D_OFFSET[c]),
                               made, (step, slot), note)
 
-                outputs = row_outputs(cnu_entries(row_inputs(own[position], previous)))
+                outputs = row_outputs(nodes(position)[1](row_inputs(own[position], previous)))
                 for c in range(COLUMNS):
                     edge_0[position][node_index(c, slot)] = (outputs[c], step, slot)
 

@@ -32,31 +32,56 @@ symbols have all four bit LLRs set to exactly 0 and another 4% have two of
 them set to 0, so that the intake ranks values of equal cost by symbol
 value.
 
+The ``uneven`` case holds four frames of three positions whose decisions
+turn on list entries of high reliability value. The first two carry no
+codeword: every bit LLR has a random sign and a magnitude drawn up to a limit
+set per column group, (4, 4, 4, 4) and (31, 4, 4, 8). The other two are
+codewords at 3.5 and 3.0 dB with 5% and 15% of the symbols erased (and twice
+as many with two bits erased). They fail 167, 166, 102 and 166 checks. Their
+seeds were kept from a search with ``model/frame_search.py``, which decodes
+each frame with the reference model and again with one node operation
+changed as the RTL's mutants 1 and 7 of the tile draw and 16 of the engine
+draw change it, and keeps frames whose decisions differ (section 5).
+
 2. Testbench
 ============
 
 The tile testbench has twelve runs, and the engine is tested where it
 stands in the tile (``u_engine0`` to ``u_engine3``). Both levels passed
-``signoff run signoff/tile.toml --only design,bench,coverage`` and the same
-on ``signoff/engine.toml`` at commit ``02b46aa``, each with ``-j 2``. The
-tile's lines follow.
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
+-j 4`` at commit ``74bea62`` (``--out build/signoff/p9_tile`` and
+``p9_engine``). The tile's lines follow.
 
 ::
 
-    PASS  design       14 of 14 items passed, 14 s
-    PASS  bench        16 of 16 items passed, 163 s
-    PASS  coverage     3 of 3 items passed, 173 s
+    PASS  design       14 of 14 items passed, 15 s
+    PASS  bench        16 of 16 items passed, 168 s
+    PASS  coverage     3 of 3 items passed, 178 s
+    PASS  mutants      2 of 2 items passed, 1007 s
     figures: bench_coded_bits_per_kcycle=2667 bench_cycles=17666
 
-The twelve runs take 18.5 s of simulation together (``rtl_simulation_s``
-in the report, tile level), and the bench check takes 163 s with its
-Verilator build. The runs last from 7,423 to 57,287 ``clk`` cycles.
+The twelve runs take 15.7 s of simulation together (``rtl_simulation_s``
+in the report, tile level), and the bench check takes 168 s with its
+Verilator build. The runs last from 15,276 to 57,287 ``clk`` cycles.
+The bench observes the tile's ports only, as the sign-off requires of a
+bench (``bench/inside``: no place reaches inside the design). The lists on
+the engine ports, the channel words from the intake and the engines'
+decisions are therefore not compared with the model directly, only through
+the decoded beats and the failed-check counters.
 
 The throughput figure is measured between the first beats of data
 positions eight steps apart in the middle of a 12-position frame, where the
 window steps every 384 cycles.
 
 The run ``test=truncate`` plays the ``erasure`` case after its other cases.
+The run ``test=fabric_reset`` reads STATUS in the first four cycles after
+its second fabric reset and requires the cleared copy in all four. The link
+reset of the status handshake ends two ``hclk`` edges after ``hresetn``
+rises, once the decoder-running flag has crossed, and the request then
+crosses two stages, so the first snapshot can reach the copy no earlier
+than the edge that ends the fourth read. The run ends with the ``uneven``
+case, whose first position starts in engine 0 like the ``basic`` frames
+before it.
 Both ``test=decoder_reset`` runs end with a decoder reset asserted while
 ``test_mode`` is high and a decoded beat is held by ``dec_ready``. The
 synchronizer is then bypassed, and ``dec_valid`` must be low by the second
@@ -76,8 +101,8 @@ given below.
 ============ =============== ================= ==================================
 Level        Lines           Branches          Run
 ============ =============== ================= ==================================
-tile         935 of 935      327 of 327        ``02b46aa``, ``--out cov_tile``
-engine       440 of 440      134 of 134        ``02b46aa``, ``--out cov_engine``
+tile         935 of 935      327 of 327        ``74bea62``, ``--out p9_tile``
+engine       440 of 440      134 of 134        ``74bea62``, ``--out p9_engine``
 ============ =============== ================= ==================================
 
 Before the test-mode reset was added, the tile missed one branch, the
@@ -137,51 +162,119 @@ all (bar 26 of 30)   18           24           27
 control (bar 14)     14           14           15
 ==================== ============ ============ ==============
 
-The latest runs, ``signoff run signoff/NAME.toml --only mutants -j 2`` at
-commit ``02b46aa``, gave the figures below.
+The runs at commit ``02b46aa`` (``signoff run signoff/NAME.toml --only
+mutants -j 2``) left eight survivors in the tile's draw and three in the
+engine's. The bench compares the engines' work only through the decoded
+beats, where a changed list entry of high reliability value rarely shows.
+Two changes to the bench and its vectors followed:
 
-============ ================ ================ ============ ==================
-Level        All (bar 26)     Control (bar 14) Time         Survivors
-============ ================ ================ ============ ==================
-tile         27 of 30         15 of 20         1,699 s      1, 7, 23; 91, 101,
-                                                            103, 105, 110
-engine       29 of 30         18 of 20         299 s        16; 93, 101
-============ ================ ================ ============ ==================
+* the ``uneven`` case (section 1), played at the end of
+  ``test=fabric_reset``, whose decisions change under tile mutants 1 and 7
+  and engine mutant 16
+* four STATUS reads after a fabric reset, which must all show the cleared
+  copy (tile mutant 105)
 
-The tile's result equals that of the same run before the bench change. In
-the engine's draw, mutant 12 (the first-step test of the variable node) is
-now caught by ``test=reset_sweep,seed=2,hclk_ps=1987``. The engine's
-survivors are a sort comparison bit of the variable node (16), the bank
-select stuck in bank 0's read enable (93) and the own-list shift enabled
-outside the arrival slots (101).
+The remaining survivors are left as they are, because no input that the
+specification allows can expose them (section 5.1).
 
-The tile's remaining survivors and the reason each is hard to observe are
-listed below.
+Each mutated node operation was first written into
+``model/frame_search.py`` as the RTL builds it, and frames were kept whose
+decisions differ from the reference model's. The uneven frames with limits
+(4, 4, 4, 4) and (31, 4, 4, 8) expose mutants 7 and 16, and the two erased
+frames expose mutant 1, as 6 of 343 erased frames did in the search
+(``python3 model/frame_search.py 2000 195`` repeats 195 of them and finds 3
+of 98). Played in place of the ``single`` case in ``test=drain`` on the
+bench built from the mutated netlists of those runs, the frames failed on
+the decoded beats for each of the three mutants and passed without one.
 
-======== ========================================= ==================================================
-Mutant   Change                                    Reason
-======== ========================================= ==================================================
-1        elementary node takes reliability 11 as   affects low-reliability entries only, which rarely
-         absent (engine 0)                         change a decision; not caught by three sets of
-                                                   near-threshold frames
-7        variable node loses one candidate symbol  as above
-         bit (engine 1)
-23       one pair order of the intake ranking      not caught by the ``erasure`` case either, so
-                                                   equal costs are not the missing condition; not
-                                                   analysed further
-91       bank chip enable stuck on                 adds reads whose data is never sampled (power only)
-101      extra message-macro write in a read cycle likely rewrites a word before it is read again;
-                                                   not proved
-103      output beat ring bit inverted             the synchronous reset reloads the ring
-105      status synchronizer stage without reset   the copy would refresh one hclk edge early; the
-                                                   specification states no cycle-exact latency
-110      check-node tag reset stuck off            eight reset edges flush the tag pipeline anyway
-======== ========================================= ==================================================
+The runs before and after are compared below. Both after-runs are
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
+-j 4`` at commit ``74bea62``, with ``--out build/signoff/p9_tile`` and
+``p9_engine``. The times are the mutant check's alone.
 
-The tile's mutant run is the longest of the CI's sign-off checks. With the
-bench and coverage checks of both levels (about 160 s each) and the
-engine's mutant run, they take about 45 minutes at ``-j 2`` on this
-machine, more than twice the CI's aim of 20 minutes.
+============ ==================== ============ ============ ============= ==================
+Level        Run                  All (bar 26) Control      Time          Survivors
+                                               (bar 14)
+============ ==================== ============ ============ ============= ==================
+tile         ``02b46aa``, -j 2    27 of 30     15 of 20     1,699 s       1, 7, 23; 91, 101,
+                                                                          103, 105, 110
+tile         ``74bea62``, -j 4    29 of 30     16 of 20     1,007 s       23; 91, 101, 103,
+                                                                          110
+engine       ``02b46aa``, -j 2    29 of 30     18 of 20     299 s         16; 93, 101
+engine       ``74bea62``, -j 4    30 of 30     18 of 20     318 s         93, 101
+============ ==================== ============ ============ ============= ==================
+
+Tile mutants 1, 7 and 105 and engine mutant 16 are now caught by
+``test=fabric_reset,seed=1``. The bench and
+coverage checks of the after-runs took 168 s and 178 s at the tile and
+172 s and 177 s at the engine, so the four function checks of both levels
+add up to about 34 minutes when run one after the other at ``-j 4``, and
+the tile's lane alone to about 23 minutes. Both are above the CI's aim of
+20 minutes, which the tile's mutant check decides.
+
+5.1 Survivors that no allowed input exposes
+-------------------------------------------
+
+The seven survivors left are listed below with the reason that none changes
+a tile output. Each holds in every state that a decoder reset reaches, and
+mutant 110 also needs the specification's minimum reset length. The
+sign-off's own proofs of them ran out of time. Mutants 91, 93 and 101
+(engine) change an engine output in cycles whose valid bit is low, so an
+engine-level bench that compared those cycles would see them.
+
+======== ============================================= =========================================================
+Mutant   Change                                        Why no tile output changes
+======== ============================================= =========================================================
+tile 23  ``ahead[11][14]`` of the intake stuck at 0    Value 11 loses one rank whenever 14 is ahead of it, and
+                                                       only ranks 0 to 5 are read. ``model/rank_check.py``
+                                                       counts every magnitude vector (0 to 31 per bit) and hard
+                                                       value: 65 of 16,777,216 change a channel word, and each
+                                                       of them has a hard bit of 1 on a bit of magnitude 0.
+                                                       Stage A sets a hard bit only for a negative LLR, whose
+                                                       magnitude is at least 1.
+tile 91  engine 1, channel bank 1 enabled in every     Both add reads of a channel bank, while every feed write
+engine   cycle; bank 0 of the engine read in every     keeps its address and enable. The variable node loads
+93       bank-read cycle, whichever bank decodes       ``chan_word`` every cycle, but only the word of the cycle
+                                                       after a read of the decoding bank, which
+                                                       ``data_bank_q`` selects, reaches a list or a used
+                                                       decision, and that read is the same in both designs.
+                                                       ``hd_symbol`` differs only while ``hd_valid`` is low.
+tile 101 engine 2, message macro of column 1 writes    The write goes to the edge-0 word of node (1, j + 21)
+         in its edge-0 read cycle                      while slot j reads it, and the read returns the old
+                                                       word. Row j writes that word again in slot j + 9, and it
+                                                       is next read in slot j of the following step, at least
+                                                       64 slots later. A decoder reset can drop the row's
+                                                       write, but the engine's next position reads the word
+                                                       first in its own first step, which ignores both lists.
+tile 103 bit 24 of the output beat ring reads          The hold path feeds the read value back, so bit 24
+         inverted                                      toggles while no beat loads. The spine reset clears it
+                                                       on the edge that sets the slot counter to cycle 5, so
+                                                       its read value equals the true ring bit in the even
+                                                       cycles of every slot, and the inverse in odd ones. A
+                                                       beat loads only at the end of cycle 4, which keeps this,
+                                                       and a slot has six cycles. The ring is read only in
+                                                       cycle 2 (beat select) and cycle 4 (rotation).
+tile 110 engine 3, check-node row tags without reset   While the engine is in reset its tag gate is open and
+                                                       the sequencer holds ``row_valid`` at 0 from the first
+                                                       edge, so the seven tag stages are 0 after eight edges,
+                                                       as the reset would leave them. ``rst_n`` low for 8
+                                                       ``clk`` cycles (specification, section 7.2) keeps the
+                                                       engine's ``rst_n_q`` low for 8 edges, also with the
+                                                       synchronizer bypassed in test mode. A shorter reset
+                                                       would expose the mutant, and the bench applies none.
+engine   own-list shift enabled in every slot, not     The check node takes the row lists at the edge that ends
+101      only in arrival slots                         cycle 2, the same edge at which the extra shift starts,
+                                                       so it takes the old lists. The four shifts of the next
+                                                       arrival slot replace everything shifted in between. The
+                                                       rows that the check node runs without a valid tag during
+                                                       a wait differ, but they are not written and their
+                                                       ``c2v_out_data`` leaves with ``c2v_out_valid`` low.
+======== ============================================= =========================================================
+
+Mutant 110 is therefore not equivalent for every input: a decoder reset of
+fewer than 8 cycles while a row is in engine 3's check node would leave a
+tag set. The specification does not define the outcome of such a reset, so
+no test checks it.
 
 6. Reset and scan simulations
 =============================
