@@ -187,7 +187,9 @@ of 98). Played in place of the ``single`` case in ``test=drain`` on the
 bench built from the mutated netlists of those runs, the frames failed on
 the decoded beats for each of the three mutants and passed without one.
 
-The runs before and after are compared below. Both after-runs are
+These runs are the evidence for finding P9 of the design review (Design
+review of the plan, section 1). The runs before and after are compared
+below. Both after-runs are
 ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
 -j 4`` at commit ``74bea62``, with ``--out build/signoff/p9_tile`` and
 ``p9_engine``. The times are the mutant check's alone.
