@@ -32,7 +32,10 @@ BUSPLAN_TIMING = BUSPLAN_TILE_NETLIST=$(BUSPLAN_TILE_NETLIST) BUSPLAN_ENGINE_NET
 .PHONY: bus-plan bus-plan-layout bus-plan-timing bus-plan-tables bus-plan-bad
 
 # ============================================================ bus plan
-bus-plan: bus-plan-layout bus-plan-timing
+# One step after the other, so the run keeps to its threads under make -j
+bus-plan:
+	$(MAKE) --no-print-directory bus-plan-layout
+	$(MAKE) --no-print-directory bus-plan-timing
 	$(MAKE) --no-print-directory bus-plan-tables
 
 bus-plan-layout:
