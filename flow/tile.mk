@@ -8,7 +8,7 @@ TILE_SCRATCH ?= build/flow_tile_scratch
 # read as well, slang hands its localparams to the black box as parameters,
 # which the Liberty cell lacks.
 TILE_RTL     ?= $(filter-out rtl/ldpc_engine.sv,$(sort $(wildcard rtl/*.sv)))
-TILE_CORES   ?= 4
+TILE_CORES   ?= 8
 
 TILE_WORK    = $(abspath $(TILE_BUILD))/orfs
 TILE_RESULTS = $(TILE_WORK)/results/asap7/tile/base

@@ -27,6 +27,13 @@ export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export SYNTH_CANONICALIZE_TCL = $(SHARED_FLOW)/synth_memories.tcl
 
+# ============================================================ design rules
+# Sign-off's extraction read slews up to 3% above the flow's estimate on
+# run E8 (0.330 ns on a placement buffer's net, against 0.320), so repair
+# keeps 10% in hand.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # ============================================================ timing corners
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -18,6 +18,9 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASA
 # (99.9th percentile, runs/hold.rst), and the routed-database repair takes
 # the rest.
 export HOLD_SLACK_MARGIN    = 10
+# Sign-off read setup 2 to 3 ps below the flow's final report on runs E7
+# and E8, so setup repair keeps 5 ps in hand.
+export SETUP_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW)/calibrated_rc.tcl
 # The routed-database repair keeps a little setup in hand for sign-off's
 # own extraction.

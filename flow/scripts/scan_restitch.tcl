@@ -188,14 +188,13 @@ while {1} {
         utl::error FLW 958 "scan chain $chains: [llength $order] flops reordered of [llength $flops]"
     }
 
-    # Rewire, and drop repair buffers that served only a scan step
+    # Rewire, then drop repair buffers that served only a scan step. The
+    # old nets are found again by name, since pruning destroys nets, and the
+    # head net keeps its port buffer because it drives the new first flop.
     set old_nets {}
     foreach sink $sinks {
-        lappend old_nets [$sink getNet]
+        lappend old_nets [[$sink getNet] getName]
         $sink disconnect
-    }
-    foreach net $old_nets {
-        restitch_prune $net
     }
     set net $head
     foreach inst $order {
@@ -203,6 +202,29 @@ while {1} {
         set net [[$inst findITerm QN] getNet]
     }
     $tail_iterm connect $net
+    foreach name $old_nets {
+        set old [$block findNet $name]
+        if {$old ne "NULL"} {
+            restitch_prune $old
+        }
+    }
+
+    # Walk the new chain again from its head
+    set net [$block findNet "scan_chain_${chains}_head"]
+    if {$net eq "NULL" || [restitch_driver $net] eq "NULL"} {
+        utl::error FLW 959 "scan chain $chains lost its head net or its port buffer"
+    }
+    foreach inst $order {
+        set sink [restitch_sink $net]
+        if {$sink eq "NULL" || [$sink getInst] ne $inst} {
+            utl::error FLW 959 "scan chain $chains does not reach [$inst getName] in order after reordering"
+        }
+        set net [[$inst findITerm QN] getNet]
+    }
+    set sink [restitch_sink $net]
+    if {$sink eq "NULL" || ![string match "scan_out_buffer_*" [[$sink getInst] getName]]} {
+        utl::error FLW 959 "scan chain $chains does not end on its scan-out buffer after reordering"
+    }
 
     set after [restitch_steps $order]
     incr steps_after $after

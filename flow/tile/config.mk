@@ -34,6 +34,12 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 
+# ============================================================ design rules
+# The engine's sign-off extraction read slews up to 3% above the flow's
+# estimate, so repair keeps 10% in hand here too.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # ============================================================ timing corners
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/ldpc_engine_slow.lib

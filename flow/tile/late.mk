@@ -19,6 +19,9 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASA
 # and extraction on run T3 (runs/hold.rst), and the tile has no repair on
 # extracted parasitics, so repair keeps 14 ps in hand.
 export HOLD_SLACK_MARGIN = 14
+# Sign-off read setup 2 to 3 ps below the flow's final report on runs E7
+# and E8, so setup repair keeps 5 ps in hand.
+export SETUP_SLACK_MARGIN = 5
 
 # ============================================================ finish
 # The stock report's drop analysis runs before the SPEF is read for each
