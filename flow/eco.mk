@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# eco.mk                 Planted hold miss through the engine repair stage
+# ----------------------------------------------------------------------------
+
+# The repair stage runs on a copy of a routed engine with one scan-link hold
+# buffer taken out, then the copy goes to GDS and through the routing and
+# DRC checks. The source run is left as it is.
+ECO_DEMO_SOURCE ?= build/engine_e7
+ECO_DEMO_BUILD  ?= build/eco_p2/demo
+ECO_DEMO_CORES  ?= 4
+ECO_DEMO_TOML    = $(dir $(ECO_DEMO_BUILD))engine_eco.toml
+ECO_DEMO_OUT    ?= build/signoff/eco_p2
+
+# Sign-off's own parasitics of the source run, one file a flow corner
+ECO_DEMO_SPEF    = $(abspath $(ECO_DEMO_BUILD))/spef
+
+ECO_DEMO_MAKE = $(MAKE) --no-print-directory ENGINE_BUILD=$(ECO_DEMO_BUILD) \
+                ENGINE_LATE_CORES=$(ECO_DEMO_CORES) \
+                ENGINE_CTS_SDC=$(abspath $(ECO_DEMO_BUILD))/engine_func.sdc
+
+.PHONY: eco-demo eco-demo-prepare eco-demo-run eco-demo-signoff
+
+eco-demo:
+	$(MAKE) --no-print-directory eco-demo-prepare
+	$(MAKE) --no-print-directory eco-demo-run
+	$(MAKE) --no-print-directory eco-demo-signoff
+
+eco-demo-prepare:
+	mkdir -p $(ECO_DEMO_BUILD)/spef $(ECO_DEMO_BUILD)/orfs/results/asap7/engine/base
+	cp $(ECO_DEMO_SOURCE)/routed.odb $(ECO_DEMO_SOURCE)/routed.sdc $(ECO_DEMO_BUILD)/
+	cp constraints/engine_func.sdc $(ECO_DEMO_BUILD)/engine_func.sdc
+	cp $(ECO_DEMO_SOURCE)/signoff_parasitics/SS.spef $(ECO_DEMO_SPEF)/slow.spef
+	cp $(ECO_DEMO_SOURCE)/signoff_parasitics/FF.spef $(ECO_DEMO_SPEF)/fast.spef
+
+eco-demo-run:
+	$(ECO_DEMO_MAKE) engine-eco-run \
+	    ECO_EDIT_TCL=$(CURDIR)/flow/scripts/eco_plant_hold.tcl ECO_SPEF_DIR=$(ECO_DEMO_SPEF)
+	$(ECO_DEMO_MAKE) engine-final-run
+
+# The trial configuration is sign-off's own with only [files] changed.
+eco-demo-signoff:
+	sed -e 's|^synth = .*|synth = "$(ECO_DEMO_SOURCE)/synth.v"|' \
+	    -e 's|^odb   = .*|odb   = "$(ECO_DEMO_BUILD)/final.odb"|' \
+	    -e 's|^gds   = .*|gds   = "$(ECO_DEMO_BUILD)/final.gds"|' \
+	    signoff/engine.toml > $(ECO_DEMO_TOML)
+	grep -q '"$(ECO_DEMO_BUILD)/final.odb"' $(ECO_DEMO_TOML)
+	grep -q '"$(ECO_DEMO_BUILD)/final.gds"' $(ECO_DEMO_TOML)
+	signoff run $(ECO_DEMO_TOML) --only routing,drc --out $(ECO_DEMO_OUT) -j $(ECO_DEMO_CORES)
