@@ -12,6 +12,11 @@ export POST_CTS_TCL           = $(ENGINE_FLOW)/cts_post.tcl
 export ENGINE_CTS_SDC         = $(PROJECT_ROOT)/constraints/engine_func.sdc
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
+# The SDC limits clock-path transition to 80 ps. The tree's drivers are
+# sized and split until the estimate reads at most 64 ps, which leaves
+# 20% for extraction.
+export CLOCK_SLEW_TARGET = 64
+
 # ============================================================ timing repair
 # Estimated wire RC is fitted to run E7's extraction. After the fit, hold at
 # FF still reads up to 9.4 ps better at global route than extracted

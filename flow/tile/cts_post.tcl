@@ -188,6 +188,9 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrival
 
+# ------------------------------------------------------------------ clock slew
+source [file join [file dirname [info script]] .. scripts clock_slew_repair.tcl]
+
 # ------------------------------------------------------------------ scan order
 source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
 

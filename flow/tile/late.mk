@@ -14,6 +14,11 @@ export POST_CTS_TCL           = $(TILE_FLOW)/cts_post.tcl
 export TILE_CTS_SDC           = $(PROJECT_ROOT)/constraints/tile_func.sdc
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
+# The SDC limits clock-path transition to 80 ps. The tree's drivers are
+# sized and split until the estimate reads at most 64 ps, which leaves
+# 20% for extraction.
+export CLOCK_SLEW_TARGET = 64
+
 # ============================================================ timing repair
 # Fast-corner hold of the tile lost at most 13.2 ps between global route
 # and extraction on run T3 (runs/hold.rst), and the tile has no repair on
