@@ -110,6 +110,8 @@ utl::info FLW 1307 "[dict size $pins_before] signal nets, [dict size $wired_befo
 remove_fillers
 global_route -start_incremental
 
+# A planted or hand-written edit (ECO_EDIT_TCL) counts as a change, like
+# the repair's own.
 if {$planted} {
     source $::env(ECO_EDIT_TCL)
     slack_summary planted

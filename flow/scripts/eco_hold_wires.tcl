@@ -6,6 +6,8 @@
 # router sees them as fixed metal and never takes the net up. The router
 # still deletes the ordinary wire of every net when it writes back, so the
 # wire is detached meanwhile and attached again on release, patches and all.
+# The router does not judge corner spacing between its new wires and held
+# metal: sign-off found four such markers that the router had not counted.
 proc eco_hold_wires {block changed} {
     set held  {}
     set boxes 0
