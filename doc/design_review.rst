@@ -179,3 +179,104 @@ was found while the schedule was being written.
      - The coupling register replaces every check-to-variable list into a
        terminating position with a no-information list.
      - bench against the model with frames followed by silence
+
+2. Review of the first full pass
+================================
+
+The run records, layouts, constraints and pending list of the first full
+pass were read against the requirements, without running a flow. Each
+finding below names the run or test that shows its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - P1
+     - The tile held 8,531 hold buffers and the engine 6,392, most on scan
+       links. Chains were stitched before the tree, so neighbouring flops of
+       a chain hung on different leaves, and hold was repaired with a flat
+       15 ps margin.
+     - serious
+     - Chains are reordered by clock leaf after the tree
+       (``scan_restitch.tcl``). The wire RC of the estimates is fitted to
+       extraction, and the margins follow from the measured loss: 10 ps in
+       the engine, 14 ps in the tile.
+     - hold buffers by class before and after (Hold buffers record),
+       runs E7 and E9, T3 and T5
+   * - P2
+     - The post-route repair stage broke a routed engine. Its database,
+       written after extraction in the same session, lost minimum-area
+       patches and wire ends, and its reroute started from about 1.3
+       million violations.
+     - serious
+     - Extraction runs in a side session, and only the changed nets are
+       rerouted after an incremental global route.
+     - the stage on a copy with a planted hold miss, routed clean with
+       ``routing`` and ``drc`` passing (Repair stage record)
+   * - P3
+     - The tile merged an engine GDS that was rewritten after the tile's
+       build, so ``lvs`` and ``drc`` failed on a stale copy.
+     - serious
+     - Every tile stage is keyed on the content of the engine's database
+       and GDS and of the views written from them.
+     - ``make tile-current`` and ``make tile-current-bad`` (a changed
+       engine GDS reruns the views and the merge), and the tile's ``lvs``
+   * - P4
+     - The engine's ``rtl`` check failed on 170 registers of the variable
+       node's arrays, with the cause not found.
+     - serious
+     - Synthesis widened the register arrays into wide words and named the
+       flops by them. Arrays are now mapped word by word before synthesis,
+       so each flop keeps its RTL name.
+     - ``rtl`` on the new netlist, and the engine's whole run (Engine
+       sign-off record, section 5)
+   * - P5
+     - The flow's static analysis read 11.6% and 10.9% at the tile while
+       the sign-off read 1.77%.
+     - serious
+     - The flow's figure came from its current model (one SPEF read before
+       the per-corner reads, engines at 0 W); the grid and sources equal
+       the sign-off's. The tile's report now runs the analysis after the
+       per-corner reads with each engine's power.
+     - Tile static drop record, both figures per rail
+   * - P6
+     - Every scan port sat on the south edge, and the scan inputs of the
+       northern engines missed setup and hold at SS. ``scan_en`` and
+       ``test_mode`` had no buffer tree (6,491 slew misses).
+     - moderate
+     - The scan ports of the northern engines' chains are on the north
+       edge. ``scan_en`` has its own tree and ``test_mode`` a port buffer
+       and leaf buffers, both repaired for slew during placement.
+     - ``electrical`` and ``slack`` of the tile in both modes
+   * - P7
+     - The SDC sources the sign-off tool's helper for port latencies, which
+       chip integration cannot read.
+     - moderate
+     - Hand-off SDC of each level, mode and corner written with numeric
+       latencies.
+     - the hand-off SDC read alone in sta gives the sign-off's slack at
+       every endpoint (Hand-off views record)
+   * - P8
+     - No SDC limited clock-path transition.
+     - moderate
+     - 80 ps in every SDC. The tree's drivers are sized and split until
+       the estimate reads 64 ps.
+     - ``make clock-slew`` at SS, FF and TT in both modes, in
+       ``make final-checks``; ``make clock-slew-bad``
+   * - P9
+     - Mutant survivors (tile 1, 7, 23, 91, 101, 103, 105, 110; engine 16,
+       93, 101) were listed as hard to observe.
+     - moderate
+     - A bench case whose decisions turn on low-reliability list entries,
+       and four STATUS reads after a fabric reset. The bench cannot compare
+       engine-port lists, since a bench may not reach inside the design;
+       the remaining survivors are argued equivalent.
+     - mutant runs: tile 29 of 30 and 16 of 20, engine 30 of 30 and 18 of
+       20; the arguments for tile 23, 91, 101, 103, 110 and engine 93, 101
+       (Verification record, section 5.1). Tile 110 holds only for resets of
+       at least the specified 8 cycles.

@@ -16,4 +16,13 @@ foreach inst [$block getInsts] {
 }
 puts "write_netlist: $renamed cells renamed apart from their nets"
 
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(NETLIST_OUT)
+# Taps, fillers and decaps of a routed database carry no logic.
+set physical {TAPCELL_ASAP7_75t_L}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
