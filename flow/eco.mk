@@ -7,9 +7,9 @@
 # DRC checks. The source run is left as it is.
 ECO_DEMO_SOURCE ?= build/engine_e7
 ECO_DEMO_BUILD  ?= build/eco_p2/demo
-ECO_DEMO_CORES  ?= 4
+ECO_DEMO_CORES  ?= 2
 ECO_DEMO_TOML    = $(dir $(ECO_DEMO_BUILD))engine_eco.toml
-ECO_DEMO_OUT    ?= build/signoff/eco_p2
+ECO_DEMO_OUT    ?= build/signoff/eco_p2b
 
 # Sign-off's own parasitics of the source run, one file a flow corner
 ECO_DEMO_SPEF    = $(abspath $(ECO_DEMO_BUILD))/spef
@@ -18,7 +18,7 @@ ECO_DEMO_MAKE = $(MAKE) --no-print-directory ENGINE_BUILD=$(ECO_DEMO_BUILD) \
                 ENGINE_LATE_CORES=$(ECO_DEMO_CORES) \
                 ENGINE_CTS_SDC=$(abspath $(ECO_DEMO_BUILD))/engine_func.sdc
 
-.PHONY: eco-demo eco-demo-prepare eco-demo-run eco-demo-signoff
+.PHONY: eco-demo eco-demo-prepare eco-demo-run eco-demo-signoff eco-demo-bad
 
 eco-demo:
 	$(MAKE) --no-print-directory eco-demo-prepare
@@ -46,3 +46,26 @@ eco-demo-signoff:
 	grep -q '"$(ECO_DEMO_BUILD)/final.odb"' $(ECO_DEMO_TOML)
 	grep -q '"$(ECO_DEMO_BUILD)/final.gds"' $(ECO_DEMO_TOML)
 	signoff run $(ECO_DEMO_TOML) --only routing,drc --out $(ECO_DEMO_OUT) -j $(ECO_DEMO_CORES)
+
+# ============================================================ bad input
+# The demonstration's router output, before its cleanup, must stop the
+# stage when no cleanup round is allowed. It carries the markers that the
+# router did not count at held metal.
+ECO_DEMO_RESULTS = $(abspath $(ECO_DEMO_BUILD))/orfs/results/asap7/engine/base
+ECO_DEMO_BAD     = $(abspath $(ECO_DEMO_BUILD))/bad
+
+eco-demo-bad:
+	test -f $(ECO_DEMO_RESULTS)/5_eco_routed.odb
+	rm -rf $(ECO_DEMO_BAD) && mkdir -p $(ECO_DEMO_BAD)
+	@if env ECO_CLEANUP_STEP=rounds ECO_CLEANUP_ROUNDS=0 NUM_CORES=$(ECO_DEMO_CORES) \
+	        ECO_CLEANUP_IN=$(ECO_DEMO_RESULTS)/5_eco_routed.odb \
+	        ECO_CLEANUP_OUT=$(ECO_DEMO_BAD)/clean.odb ECO_CLEANUP_DIR=$(ECO_DEMO_BAD) \
+	        openroad -no_splash -no_init -exit -threads 1 flow/scripts/eco_cleanup.tcl \
+	        > $(ECO_DEMO_BAD)/cleanup.log 2>&1; then \
+	    echo "eco-demo-bad: the router output passed the cleanup check"; exit 1; \
+	fi
+	@test ! -f $(ECO_DEMO_BAD)/clean.odb
+	@grep "FLW-1343" $(ECO_DEMO_BAD)/cleanup.log || \
+	    { echo "eco-demo-bad: the cleanup failed for another reason"; exit 1; }
+	@grep "FLW-1337" $(ECO_DEMO_BAD)/cleanup.log
+	@echo "eco-demo-bad: the repair stage stopped on its router output, as it must"

@@ -239,8 +239,22 @@ write_db $results/5_eco_placed.odb
 side_route access $results/5_eco_placed.odb $results/5_eco_access.odb
 side_route route  $results/5_eco_access.odb $results/5_eco_routed.odb
 
+# ------------------------------------------------------------------ cleanup
+# The router does not judge corner spacing between its new wires and held
+# metal. The rerouted nets are checked with every net ordinary, and the
+# nets that each marker names are routed again, for up to three rounds.
+set cleanup_rounds 3
+if {[env_var_exists_and_non_empty ECO_CLEANUP_ROUNDS]} {
+    set cleanup_rounds $::env(ECO_CLEANUP_ROUNDS)
+}
+exec env ECO_CLEANUP_STEP=rounds ECO_CLEANUP_ROUNDS=$cleanup_rounds \
+    ECO_CLEANUP_IN=$results/5_eco_routed.odb ECO_CLEANUP_OUT=$results/5_eco_clean.odb \
+    ECO_CLEANUP_DIR=$results/5_eco_cleanup \
+    openroad -no_splash -no_init -exit -threads 1 \
+    [file join [file dirname $::extract_script] eco_cleanup.tcl] >@ stdout 2>@ stderr
+
 # ------------------------------------------------------------------ write
-file copy -force $results/5_eco_routed.odb $results/5_eco.odb
+file copy -force $results/5_eco_clean.odb $results/5_eco.odb
 orfs_write_sdc $results/5_eco.sdc
 
 # ------------------------------------------------------------------ result

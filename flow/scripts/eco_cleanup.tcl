@@ -9,8 +9,63 @@
 # marker released from the held metal. Each step runs in a session of its
 # own: a check_drc leaves the router's copy of the design behind with every
 # net ordinary, as pin_access does.
+set script [file normalize [info script]]
+
+# ------------------------------------------------------------------ rounds
+# The driver checks the routed database, and while markers remain and
+# rounds are left, repairs and checks again. It stops the stage if any
+# marker is left at the end.
+if {$::env(ECO_CLEANUP_STEP) eq "rounds"} {
+    set dir    $::env(ECO_CLEANUP_DIR)
+    set rounds $::env(ECO_CLEANUP_ROUNDS)
+    file mkdir $dir
+
+    proc side_step {step in args} {
+        exec env ECO_CLEANUP_STEP=$step ECO_CLEANUP_IN=$in {*}$args \
+            openroad -no_splash -no_init -exit -threads $::env(NUM_CORES) $::script \
+            >@ stdout 2>@ stderr
+    }
+
+    proc marker_count {file} {
+        set stream [open $file.count]
+        set count [string trim [read $stream]]
+        close $stream
+        if {![string is integer -strict $count]} {
+            utl::error FLW 1344 "no marker count in $file.count"
+        }
+        return $count
+    }
+
+    set current $::env(ECO_CLEANUP_IN)
+    set nets    $dir/nets_0.txt
+    file delete -force $nets
+    side_step check $current ECO_CLEANUP_NETS=$nets ECO_CLEANUP_MARKERS=$dir/markers_0.txt
+    set count [marker_count $dir/markers_0.txt]
+    set round 0
+    while {$count > 0 && $round < $rounds} {
+        incr round
+        set previous [expr {$round - 1}]
+        set routed $dir/eco_clean_$round.odb
+        side_step repair $current ECO_CLEANUP_OUT=$routed \
+            ECO_CLEANUP_NETS=$nets ECO_CLEANUP_NEXT=$dir/nets_$round.txt \
+            ECO_CLEANUP_MARKERS=$dir/markers_$previous.txt
+        set current $routed
+        set nets    $dir/nets_$round.txt
+        side_step check $current ECO_CLEANUP_NETS=$nets ECO_CLEANUP_MARKERS=$dir/markers_$round.txt
+        set count [marker_count $dir/markers_$round.txt]
+        utl::info FLW 1345 "cleanup round $round leaves $count markers"
+    }
+    if {$count > 0} {
+        utl::error FLW 1343 "$count markers left on routed nets after $round cleanup rounds,\
+            see $dir/markers_$round.txt"
+    }
+    file copy -force $current $::env(ECO_CLEANUP_OUT)
+    utl::info FLW 1346 "routed nets clean after $round cleanup rounds"
+    exit
+}
+
 read_db $::env(ECO_CLEANUP_IN)
-source [file join [file dirname [file normalize [info script]]] eco_hold_wires.tcl]
+source [file join [file dirname $script] eco_hold_wires.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -223,10 +278,6 @@ if {$::env(ECO_CLEANUP_STEP) eq "check"} {
         }
     }
     close $stream
-    if {[info exists ::env(ECO_CLEANUP_FORCE_MARKERS)]} {
-        set own [expr {$own + $::env(ECO_CLEANUP_FORCE_MARKERS)}]
-        utl::warn FLW 1338 "$::env(ECO_CLEANUP_FORCE_MARKERS) markers added by ECO_CLEANUP_FORCE_MARKERS"
-    }
     utl::info FLW 1339 "$own markers on routed nets, $old between unchanged nets,\
         $checked boxes checked"
     set stream [open $marker_file.count w]
@@ -241,7 +292,10 @@ if {$::env(ECO_CLEANUP_STEP) eq "check"} {
 # over the gcells around its wire, so the router keeps close to its
 # original path. A wider release was tried: 1 um took 189 nets, whose
 # reroute left 27 new markers against held metal.
-set radius [expr {round($::env(ECO_CLEANUP_RADIUS) * $dbu)}]
+set radius 0
+if {[info exists ::env(ECO_CLEANUP_RADIUS)]} {
+    set radius [expr {round($::env(ECO_CLEANUP_RADIUS) * $dbu)}]
+}
 set areas {}
 set named {}
 set stream [open $marker_file]
@@ -371,7 +425,7 @@ set route_args [env_args {dbProcessNode                -db_process_node
 if {[info exists ::env(DISABLE_VIA_GEN)] && $::env(DISABLE_VIA_GEN) eq "1"} {
     lappend route_args -disable_via_gen
 }
-set drc_report $marker_file.route
+set drc_report [file rootname $::env(ECO_CLEANUP_OUT)].drc
 file delete -force $drc_report
 detailed_route -no_pin_access -output_drc $drc_report -verbose 1 {*}$route_args
 eco_release_wires $held

@@ -7,7 +7,8 @@
 # still deletes the ordinary wire of every net when it writes back, so the
 # wire is detached meanwhile and attached again on release, patches and all.
 # The router does not judge corner spacing between its new wires and held
-# metal: sign-off found four such markers that the router had not counted.
+# metal, so the stage checks its result again with every net ordinary
+# (eco_cleanup.tcl).
 proc eco_hold_wires {block changed} {
     set held  {}
     set boxes 0
