@@ -173,14 +173,28 @@ while {1} {
         set count [llength $members]
         lappend group_items [list $leaf [expr {$x / $count}] [expr {$y / $count}]]
     }
+    # The leaf nearest the scan-out buffer goes last, and its flops are
+    # toured back from the buffer, so the chain ends beside its port. A
+    # last flop far from the port lengthens the block's clock-to-output.
     set from [restitch_centre [restitch_driver $head]]
+    set tail_at [restitch_centre [$tail_iterm getInst]]
+    set last_leaf [lindex [restitch_tour $group_items $tail_at] 0]
+    set leaves {}
+    foreach leaf [restitch_tour [lsearch -all -inline -not -exact -index 0 $group_items $last_leaf] $from] {
+        lappend leaves $leaf
+    }
+    lappend leaves $last_leaf
     set order {}
-    foreach leaf [restitch_tour $group_items $from] {
+    foreach leaf $leaves {
         set items {}
         foreach inst [dict get $groups $leaf] {
             lappend items [list $inst {*}[restitch_centre $inst]]
         }
-        set part [restitch_tour $items $from]
+        if {$leaf eq $last_leaf} {
+            set part [lreverse [restitch_tour $items $tail_at]]
+        } else {
+            set part [restitch_tour $items $from]
+        }
         set from [restitch_centre [lindex $part end]]
         lappend order {*}$part
     }
