@@ -201,7 +201,10 @@ Even bits use M5 and odd bits M7, each layer at 0.192 um, so the bus spans
 152.96 to 204.52 um of the spine. ``clk`` (M7) sits at the spine centre
 (178.77 um) with ``rst_n`` beside it. The ``llr_*`` run lies west of the bus
 on the north edge, ``dec_*`` west and the test ports east of it on the south
-edge, all on M5 at 0.192 um. The AHB-Lite ports, ``hclk`` and ``hresetn``
+edge, all on M5 at 0.192 um. The scan ports of chains 0 to 3 and 12 to 15,
+which run inside the northern engines, lie east of the bus on the north
+edge. The south runs sit half a pitch (0.096 um) off the north runs, so
+that no north pin of one tile meets a south pin of the tile above. The AHB-Lite ports, ``hclk`` and ``hresetn``
 are centred on the west channel, alternating M4 and M6.
 
 3. Placed flops
@@ -232,7 +235,7 @@ straps (0.544 um at 21.6 um), which leave most M7 tracks to the bus.
 Every input is driven by BUFx4_ASAP7_75t_R and every output carries 5 fF,
 as at the engine. In mode ``func``, ``test_mode`` and ``scan_en`` are held at
 0 by case analysis, so the scan-enable tree is timed in mode ``shift`` only.
-The scan ports take the 445 ps budget of the south edge, and ``hresetn``
+The scan ports take the 445 ps budget of the decoded output, and ``hresetn``
 arrives 400 ps after ``hclk``, which leaves its combinational path to
 ``ahb_readyout`` 575 ps. The clock crossings and ``rst_n`` are bounded to one
 ``clk`` period by set_max_delay, with hold checks removed between the

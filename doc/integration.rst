@@ -73,10 +73,11 @@ north  M7            x 178.768                   ``clk``
 north  M5 and M7     x 152.988 to 204.432        ``tx_in[511:0]``, even bits on M5 and odd bits on M7
 south  M5 and M7     x 152.988 to 204.432        ``tx_out[511:0]``, each bit at the x and on the layer of
                                                  ``tx_in``
-south  M5            x 146.028 to 152.604        ``dec_data[31:0]``, ``dec_first``, ``dec_ready``,
+north  M5            x 204.876 to 207.804        ``scan_in``, ``scan_out`` of chains 0 to 3 and 12 to 15
+south  M5            x 145.932 to 152.508        ``dec_data[31:0]``, ``dec_first``, ``dec_ready``,
                                                  ``dec_valid``
-south  M5            x 204.876 to 212.796        ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
-                                                 ``scan_out[19:0]``
+south  M5            x 204.972 to 209.820        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+                                                 of chains 4 to 11 and 16 to 19
 west   M4 and M6     y 175.632 to 181.884        ``hclk``, ``hresetn``, ``ahb_*``
 ====== ============= =========================== ===========================================================
 
@@ -129,15 +130,11 @@ and the channels between the engines carry a hard placement blockage.
 
 Tiles are stacked north to south, and bit i of the pass-through bus leaves
 one tile and enters the next at the same x and on the same layer, so the bus
-crosses between them as straight wires on M5 and M7. The tiles cannot
-abut without a gap between them, for two reasons:
-
-* the decoded-output pins of the upper tile (``dec_data[31:0]``,
-  ``dec_first``, ``dec_ready``, ``dec_valid``) stand at the same x and on
-  the same layer as ``llr_data[31:0]``, ``llr_first``, ``llr_ready`` and
-  ``llr_valid`` of the lower tile, so abutted pins would short
-* the lower tile's ``clk``, ``rst_n`` and ``llr_*`` pins face the upper
-  tile, whose abstract blocks every layer
+crosses between them as straight wires on M5 and M7. Every other south
+pin stands half a pitch (0.096 um) off the north pins, so no pin of one
+tile meets a foreign pin of the next. The tiles still cannot abut without
+a gap, since the lower tile's ``clk``, ``rst_n``, ``llr_*`` and northern
+scan pins face the upper tile, whose abstract blocks every layer.
 
 A routing channel between the tiles is therefore required. The bus runs
 straight across it, and the stream, clock and reset pins escape east or

@@ -30,8 +30,8 @@ AHB-Lite            ``ahb_sel``, ``ahb_addr[11:0]``, ``ahb_trans[1:0]``,        
                     ``ahb_rdata[31:0]``
 decoder clock       ``clk``, ``rst_n``                                          north
 fabric clock        ``hclk``, ``hresetn``                                       west    hclk
-test                ``scan_en``, ``test_mode``, ``scan_in[19:0]``,              south   shift
-                    ``scan_out[19:0]``
+test                ``scan_en``, ``test_mode``, ``scan_in[19:0]``,              south,  shift
+                    ``scan_out[19:0]`` (chains 0 to 3 and 12 to 15 north)       north
 =================== =========================================================== ======= ======= ========
 
 1.1 Streams

@@ -464,12 +464,14 @@ write lands within 56 slots, this order gives the same reads as the hardware.
 ========================
 
 L is set once, after the first synthesis and placement, to bring the placed
-tile nearest the planned 120,000 cells. The counts are given below, where the tile at L = 8 adds the placed top
-of L = 6 to four engines. Both
-lengths are far above the plan, because every once-per-slot register of the
-check node and the variable node's one-node-a-cycle pipeline cost flops that
-ASAP7 maps without an enable, so L is 6, the accepted length nearest the
-plan.
+tile nearest the estimate of 120,000 cells. Both accepted lengths are far
+above it, because every once-per-slot register of the check node and the
+variable node's one-node-a-cycle pipeline cost flops that ASAP7 maps
+without an enable, so L is 6, the accepted length nearest the estimate.
+The planned size is therefore the measured one, about 192,000 cells
+placed and about 200,000 routed, clock trees and hold buffers included.
+The counts are given below. At L = 8 the tile adds the placed top of
+L = 6 to four engines.
 
 ====== =================== ================= ==========================
 L      Engine synthesized  Engine placed     Tile (four engines + top)
@@ -477,6 +479,17 @@ L      Engine synthesized  Engine placed     Tile (four engines + top)
 8      42,619              44,272            about 199,700 (estimate)
 6      40,168              42,327            191,930 (placed)
 ====== =================== ================= ==========================
+
+The routed counts of the runs that are signed off, or nearest to it, are
+listed below (Implementation runs).
+
+=================== ============== ==============
+Item                Runs E7, T3    Runs E9, T5
+=================== ============== ==============
+engine, routed      46,897         41,540
+tile top, routed    31,624         TILE_TOP_ROUTED
+tile, routed        219,212        TILE_ROUTED
+=================== ============== ==============
 
 11. Floorplan and clocking
 ==========================
@@ -503,4 +516,4 @@ at the middle of each engine's spine-facing edge. The spine's tree is
 balanced at each corner to the routed engine's insertion delay, read from
 the engine's timing views, because every link hop launches on one tree and
 captures on the other. ``hclk`` has its own small tree in the register
-region. The clock trees are not built yet.
+region.

@@ -60,3 +60,46 @@ check node's gated output clock), 10 at FF and TT. The tree builder had
 left branch buffers of BUFx8 and BUFx12f with up to 15 leaf buffers on a
 long net. A repair step after the tree now sizes such drivers up and
 splits their loads until the estimate reads at most 64 ps.
+
+3. Run E9
+=========
+
+Run E9 is run E8's flow with those fixes, rebuilt from synthesis
+(``make engine-final``). The flow's final report reads +23.2 ps of setup
+at SS and +5.8 ps of hold at FF, with 41,540 cells and 1.2% SLVT. The
+repair stage found every slack met and passed the routed database on::
+
+    [INFO FLW-0970] clock slew: 18 changes (5 split nets), 0 drivers still above 64 ps
+    [INFO FLW-0957] scan chains reordered: 4 chains, leaf steps 4291 before, 620 after, 0 buffers removed
+    [INFO RSZ-0032] Inserted 1661 hold buffers.
+
+The hold buffers of the routed engine, by class (Hold buffers record for
+the method), were:
+
+========== ======== ========
+Class      Run E7   Run E9
+========== ======== ========
+scan       5,310    334
+link       374      328
+sram       186      197
+other      522      879
+total      6,392    1,738
+========== ======== ========
+
+``make clock-slew`` on run E9 with the sign-off's extraction passed in
+all six sessions, the worst pin at 61.2 ps at SS, 44.9 ps at FF and
+48.4 ps at TT, against 80 ps. The engine's four chains flush on the
+routed netlist (``make scan-flush`` with the final database).
+
+The routed utilization fell to 49.2% of the freeze outline, below the
+project's band of 52 +- 2%, because the repair now places a quarter of
+the hold buffers it placed before. A smaller outline needs a new
+floorplan of both levels and is left open (``engine_utilization`` in
+``signoff/pending``).
+
+The first whole sign-off run of run E9 passed 27 checks and failed only
+``rtl``, on the pending row that no longer has a failure behind it::
+
+    fail pending/registers: nothing fails under the pending row engine:rtl:registers: remove the row
+
+With the row removed, the run was repeated with ``--record``.
