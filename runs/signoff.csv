@@ -1,15 +1,15 @@
 name,figure,value
 engine,bench_coded_bits_per_kcycle,2667
 engine,bench_cycles,17666
-engine,cell_area_um2,7203.7
+engine,cell_area_um2,6654.68
 engine,core_area_um2,22336.1
 engine,die_area_um2,22992.1
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.005409
+engine,hold_slack_ns,0.00485
 engine,period_ns,0.8888
-engine,power_mw,51.4593
-engine,setup_slack_ns,0.01487
-engine,synth_cells,40171
+engine,power_mw,51.1408
+engine,setup_slack_ns,0.025967
+engine,synth_cells,39379
 engine,timed_endpoints,44895
-engine,wire_length_um,265354
+engine,wire_length_um,261765
