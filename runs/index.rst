@@ -29,6 +29,8 @@ E6     engine  6     133.056 x 172.8    cts fail                      -17.7
 E7     engine  6     133.056 x 172.8    routed    +16.8     0         +5.4     0        0     51.7% 46,897   7,204
 T3     tile    6     357.48 x 357.48    routed    +2.7      0         -11.1    0        0     77.4% 31,624   4,396
 T4     tile    6     357.48 x 357.48    placed    +43.0                                             22,755
+E8     engine  6     133.056 x 172.8    routed    +3.1      0         +5.0     0        0           41,520
+E9     engine  6     133.056 x 172.8    routed    +23.2     0         +5.8     0        0     49.2% 41,540   6,655
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -40,7 +42,9 @@ extracted parasitics at SS (setup) and FF (hold); its DRC column is the
 router's count. Run E5's DRC column is the sign-off deck's. Run T3's hold
 is the worse of SS (-11.1 ps) and FF (+3.5 ps), and its utilization counts
 the engines as macros. Run T4 is run T3's flow with a scan-enable tree,
-taken through placement only.
+taken through placement only. Run E8's scan ports were left unread by the
+chain reordering, and its whole sign-off run was stopped; run E9 is signed
+off (SIGNOFF PASS).
 
 Run records:
 
@@ -51,3 +55,6 @@ Run records:
 * flat_timing.rst covers flat timing of both levels and the final layout checks
 * freeze.rst records the RTL freeze and the outlines
 * verification.rst covers the testbench and mutant runs
+* closure.rst covers runs E8, E9 and T5, and hold.rst, power_grid.rst,
+  eco_stage.rst and views.rst the hold buffers, the tile's static drop,
+  the repair stage and the hand-off views
