@@ -27,7 +27,10 @@ steps:
   moved or changed footprint, then ``global_route -end_incremental``
 * pin access in a side session, then ``detailed_route`` in another side
   session with every unchanged routed net held as fixed metal
-* fill, ``global_connect``, write the database and the SDC
+* fill, ``global_connect``
+* check the rerouted nets with the router's checker and every net
+  ordinary, and route the nets that each marker names again (section 5)
+* write the database and the SDC
 * extract the result in a side session and report its slack
 
 No session that writes a database has run ``extract_parasitics``.
@@ -110,61 +113,22 @@ The stage keeps the routed wires out of the router's reach:
 * The stage stops if the router leaves a marker or a net unrouted.
 
 This keeps the untouched routing exact and the run small, but the router
-does not judge corner spacing against the held metal, so the result is not
-yet clean (section 5).
+does not judge corner spacing against the held metal, which the cleanup of
+section 5 makes up for.
 
-With this, the demonstration's router run took 1 minute 24 seconds at
+With this, the router run of run eco_p2 took 1 minute 24 seconds at
 4 threads and peaked at 3.8 GB, after 5 minutes of pin access. In the DEF
 of the result, 47,130 of the 47,168 nets are identical to the routed file,
 37 driver nets and 37 new buffer nets are routed anew, and the planted
 buffer's output net is gone. The result holds 72,376 patches.
 
-5. Demonstration
-================
+5. Corner-spacing markers at held metal
+=======================================
 
-``make eco-demo`` copies the routed engine of run E7 and its sign-off SPEF
-files to ``build/eco_p2/demo`` and runs the stage with a planted edit
-(``flow/scripts/eco_plant_hold.tcl``). The edit removes hold buffer
-``hold4125`` (HB4xp67) from the scan link between
-``u_cnu.out_lists[285]`` QN and ``u_cnu.merge4_wait[6][11]`` SI, which also
-fed ``_54785_/A``. The copy then goes through the flow's final stage and
-GDS, and ``signoff run build/eco_p2/engine_eco.toml --only routing,drc
---out build/signoff/eco_p2 -j 4``, whose configuration is
-``signoff/engine.toml`` with ``[files]`` pointing at the copy. The stage's
-slack is given below for each step. Before and after repair the nets
-are timed with sign-off's SPEF (new nets without wire load), and after
-routing with the flow's own extraction of the result.
-
-=================== ========= ========= ========= ========= ==========
-Step                SS setup  SS hold   FF setup  FF hold   FF hold TNS
-=================== ========= ========= ========= ========= ==========
-routed (run E7)     +28.2     +28.1     +160.8    +5.1      0
-planted             +28.2     -27.4     +160.8    -31.9     -46.9
-repaired            +28.2     +28.1     +160.8    +10.1     0
-routed and filled   +28.2     +27.9     +160.8    +10.1     0
-=================== ========= ========= ========= ========= ==========
-
-Slack is in ps. The planted link read -31.9 ps at FF::
-
-    u_cnu.out_lists[285]$_DFF_P_/QN -> u_cnu.merge4_wait[6][11]$_DFF_P_/SI
-    -31.9   slack (VIOLATED)
-
-Hold repair found 38 endpoints under its margin and inserted 37 hold
-buffers. The router's passes are listed below.
-
-=============== ========== ===========================
-Router pass     Violations Peak memory
-=============== ========== ===========================
-first           5          3.5 GB
-second          0          3.8 GB
-=============== ========== ===========================
-
-The flow's final report on the copy reads the same slack as the last row of
-the first table, with 46,933 cells, 0.9% SLVT and 51.7% utilization. The
-stage and the final stage took 13 minutes together.
-
-The sign-off run on the copy failed both checks (``build/signoff/eco_p2``,
-routing in 560 s, drc in 908 s)::
+Run eco_p2 (the demonstration of section 6 before the cleanup existed)
+routed with 0 router violations and failed sign-off's ``routing`` check on
+four corner-spacing markers (one on M2, three on M3) and its ``drc`` check
+on two M3.S.6 markers at two of the same places::
 
     FAIL  routing      5 of 7 items passed, 560 s
         fail rules/Corner_Spacing/M2: 1 ... feed_data[120] and feed_data[121] at 129.984 73.341 um
@@ -173,34 +137,175 @@ routing in 560 s, drc in 908 s)::
              v2c_in_data[22] and v2c_in_data[24] at 131.319 135.637 um
     FAIL  drc          3 of 4 items passed, 908 s
         fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm'
-             at (131.32, 135.64), (128.69, 96.32)
 
-Opens, shorts and the other routing items passed. In each of the four
-pairs one net was routed by the stage (``feed_data[121]``,
-``v2c_in_data[22]``, ``net9429`` and ``net9445``, the first two now driving
-new hold buffers) and the other is held metal. The router counted none of
-them, so it does not check corner spacing between its own wires and the
-special wires of the held nets. The two M3.S.6 markers of the deck are two
-of the same four places.
+The router's own checker (``drt::check_drc``), run on the same result with
+every net ordinary, marks exactly these four places and no other marker
+that names a rerouted net. In each place the corner of the new wire is a
+RECT patch that the router put at one of its vias, and it lies 18 to
+18.2 nm from a corner of held metal, under the 20 nm rule. The router's
+count over the special wires of the held nets did not include them. The
+four places are listed in the following table (DEF of run eco_p2), with
+the size of each marker box as the offset.
 
-6. Open and not checked
+=============== ===== =========================== ======================== ===========
+Rerouted net    Layer Held net and shape          Patch of new wire        Offset (nm)
+=============== ===== =========================== ======================== ===========
+feed_data[121]  M2    feed_data[120], VIA23       VIA12 at 130.005 73.323  3 x 18
+net9429         M3    _08036_, VIA34              VIA23 at 128.709 96.345  18 x 0
+net9445         M3    scan_enable_0_202_net, wire VIA23 at 45.441 135.081  18 x 0
+v2c_in_data[22] M3    v2c_in_data[24], VIA23      VIA34 at 131.337 135.660 18 x 3
+=============== ===== =========================== ======================== ===========
+
+The stage now checks and repairs its route in side sessions after the
+route (``flow/scripts/eco_cleanup.tcl``):
+
+* Check. ``drt::check_drc`` runs over one box for each rerouted net, half
+  a micron around its wire (one box for each shape on a net whose box
+  exceeds 100 um2), with boxes merged up to 400 um2. A marker counts
+  against the stage when it names a rerouted net. Markers between
+  unchanged nets are counted apart. They are the routed database's own
+  (14 on run eco_p2, none of them marked by sign-off).
+* Repair. Every net that a marker names is released, except a clock net
+  that the stage has not routed. A released net that was held gets guides
+  over the gcells around its own wire, one gcell wider on each side, so
+  that it keeps close to its old path. All other routed nets, including the
+  rerouted nets away from the markers, are held as in the route, and
+  ``detailed_route`` runs again.
+* The next check covers only the nets of that repair, because the metal of
+  every other net is unchanged since it was checked.
+* After at most three rounds (``ECO_CLEANUP_ROUNDS``) the stage stops with
+  FLW-1343 if any marker is left.
+
+A wider release was tried first, on run eco_p2's router output. Releasing
+every net with metal within 1 um of a marker took 189 nets, and their
+reroute ran 9 minutes 51 seconds at 2 threads with a 7.1 GB peak. The
+check after it found 27 markers on the rerouted nets, against held metal
+as before, and its six merged boxes (8,032 um2) took 24 GB. This is why the
+release is kept to the named nets by default (``ECO_CLEANUP_RADIUS`` of 0)
+and the check boxes are capped.
+
+6. Demonstration
+================
+
+``make eco-demo`` copies the routed engine of run E7 and its sign-off SPEF
+files to ``build/eco_p2/demo`` and runs the stage with a planted edit
+(``flow/scripts/eco_plant_hold.tcl``). The edit removes hold buffer
+``hold4125`` (HB4xp67) from the scan link between
+``u_cnu.out_lists[285]`` QN and ``u_cnu.merge4_wait[6][11]`` SI, which also
+fed ``_54785_/A``. The copy then goes through the flow's final stage and
+GDS, and ``signoff run build/eco_p2/engine_eco.toml --only routing,drc``,
+whose configuration is ``signoff/engine.toml`` with ``[files]`` pointing at
+the copy. Run eco_p2 was made at 4 threads without the cleanup (sign-off
+output ``build/signoff/eco_p2``). Run eco_p2b is the same target at
+2 threads with the cleanup (sign-off output ``build/signoff/eco_p2b``).
+
+The stage's slack for run eco_p2b is given below for each step. Before and
+after repair the nets are timed with sign-off's SPEF (new nets without
+wire load), and after routing and cleanup with the flow's own extraction
+of the result. Run eco_p2 read the same figures.
+
+=================== ========= ========= ========= ========= ==========
+Step                SS setup  SS hold   FF setup  FF hold   FF hold TNS
+=================== ========= ========= ========= ========= ==========
+routed (run E7)     +28.2     +28.1     +160.8    +5.1      0
+planted             +28.2     -27.4     +160.8    -31.9     -46.9
+repaired            +28.2     +28.1     +160.8    +10.1     0
+routed and cleaned  +28.2     +27.9     +160.8    +10.1     0
+=================== ========= ========= ========= ========= ==========
+
+Slack is in ps. The planted link read -31.9 ps at FF::
+
+    u_cnu.out_lists[285]$_DFF_P_/QN -> u_cnu.merge4_wait[6][11]$_DFF_P_/SI
+    -31.9   slack (VIOLATED)
+
+Hold repair found 38 endpoints under its margin and inserted 37 hold
+buffers, so 74 nets were routed. The steps of run eco_p2b after the
+repair are listed in the following table.
+
+======================== ============ ============ =====================
+Step                     Elapsed      Peak memory  Result
+======================== ============ ============ =====================
+pin access               10 min 9 s   2.3 GB       access points
+route, 74 nets           2 min 54 s   3.3 GB       5, then 0 violations
+check, 74 nets           not logged   not logged   4 markers, 341 um2
+repair, 8 nets           1 min 1 s    3.2 GB       8, then 0 violations
+check, 8 nets            not logged   not logged   0 markers, 72 um2
+======================== ============ ============ =====================
+
+The repair round released the four rerouted nets and the four held nets
+that the markers name (157 guides made for the held ones). In run
+eco_p2's router output, checked the same way during development, the
+first check took 47 s and the second 16 s at 1.1 GB.
+
+The results of both runs are compared in the following table.
+
+================================== ============== ==============
+Item                               Run eco_p2     Run eco_p2b
+================================== ============== ==============
+router violations, own count       0              0
+stage check, markers on new wires  not run        4, then 0
+sign-off routing                   FAIL (4)       PASS
+sign-off drc                       FAIL (2)       PASS
+================================== ============== ==============
+
+Sign-off's run on the copy of run eco_p2b (``build/signoff/eco_p2b``,
+at 2 threads) passed both checks::
+
+    PASS  routing      6 of 6 items passed, 511 s
+    PASS  drc          3 of 3 items passed, 1278 s
+        note: the deck ran on 51 of the die's 252 windows; --seed draws others
+
+The same pair of checks also passed on a development copy, made by running
+the cleanup and the final stage on run eco_p2's router output
+(``build/signoff/eco_p2b_dev``, routing in 524 s, drc in 1304 s).
+
+The flow's final report on the copy of run eco_p2b reads the same slack as
+the last row of the first table, with 46,933 cells, 0.9% SLVT and 51.7%
+utilization, as in run eco_p2. The stage of run eco_p2b took about
+19 minutes at 2 threads.
+
+The stage's own stop was seen to fail on a bad input. ``make eco-demo-bad``
+runs the cleanup on the demonstration's router output
+(``5_eco_routed.odb``, before the cleanup) with no repair round allowed,
+and requires the stop FLW-1343 and no written result::
+
+    [ERROR FLW-1343] 4 markers left on routed nets after 0 cleanup rounds, see .../bad/markers_0.txt
+    [INFO FLW-1337] marker Corner Spacing on M2 at 129.9830 73.3320 um: net:feed_data[121] net:feed_data[120]
+    eco-demo-bad: the repair stage stopped on its router output, as it must
+
+The check found the same four markers there as in run eco_p2, in 35 s.
+
+7. Open and not checked
 =======================
 
-* Open: the four corner-spacing markers of section 5. A cure must let the
-  router judge the new wires against held metal, for example a last
-  search-and-repair pass with every net ordinary in the places that
-  ``drt::check_drc`` marks. Until then the stage's repair path does not
-  give a database that passes sign-off's routing and drc checks.
-* The stage's own stops (FLW-1305 for router markers, FLW-1306 for
-  unrouted nets, FLW-1308 for changed nets without guides) have not been
-  seen to fail on a bad input, and FLW-1305 trusts the router's count,
-  which missed the markers above.
-
-* Slack of the copy was not judged by sign-off. The figures above are the
-  flow's, with its own extraction after routing.
+* The stops FLW-1305 (router markers), FLW-1306 and FLW-1342 (unrouted
+  nets) and FLW-1308 (changed nets without guides) have not been seen to
+  fail on a bad input. FLW-1305 trusts the router's count, which missed the
+  markers of section 5, and the cleanup's check is the stage's real test.
+* The cleanup counts only markers whose sources name a rerouted net. A
+  marker between held metal and the pins or obstructions of a new or moved
+  cell names no net of the stage and would be counted as the database's
+  own. None occurred here.
+* A marker between a rerouted net and a clock net that the stage did not
+  route releases only the rerouted net, which can route the same way
+  again. The stage then stops with FLW-1343 after three rounds. This case
+  was not met.
+* Released held nets are routed again over their whole length, so their
+  slack is not the same as before. The stage's slack after the cleanup is
+  the flow's own extraction, not sign-off's.
+* The stage's input list in ``flow/engine.mk`` holds ``eco.tcl`` but not
+  the scripts it runs (``eco_route.tcl``, ``eco_hold_wires.tcl``,
+  ``eco_cleanup.tcl``), so a change to one of them alone does not rerun the
+  stage.
+* Sign-off ran only its routing and drc checks on the copy, so the run
+  reads PARTIAL and the copy is not signed off. Its slack was not judged by
+  sign-off.
+* The drc deck ran on 51 of the die's 252 windows (its default draw). The
+  routing check, which found the corner-spacing markers of run eco_p2,
+  covers the whole die.
 * The hold margin was 10 ps as set in the engine's late settings at the
   time of the run. An earlier attempt of the stage at 15 ps found 362
-  endpoints under the margin and added about 350 buffers; it was stopped
+  endpoints under the margin and added about 350 buffers. It was stopped
   before routing, so that size of change has not been routed.
 * Resized cells with another footprint and moved cells take the
   ``dbWire_destroy`` path, which the demonstration did not exercise, and
