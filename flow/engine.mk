@@ -54,7 +54,8 @@ ENGINE_CTS_INPUTS       = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/placed.sha256 fl
                           flow/engine/cts_pre.tcl flow/engine/cts_post.tcl
 ENGINE_ROUTE_INPUTS     = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/cts.sha256
 ENGINE_ECO_INPUTS       = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/routed.sha256 \
-                          flow/engine/eco.tcl
+                          flow/engine/eco.tcl \
+                          $(wildcard flow/scripts/eco_*.tcl)
 ENGINE_FINAL_INPUTS     = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/eco.sha256 \
                           flow/engine/final_report.tcl
 

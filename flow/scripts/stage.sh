@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # stage.sh               Rerun a flow stage when its inputs' content changes
 # ----------------------------------------------------------------------------
-# stage.sh STAMP INPUT... -- COMMAND...    (the stage writes STAMP.odb)
+# stage.sh STAMP INPUT... -- COMMAND...    (the stage writes STAMP.odb or STAMP.content)
 set -eu
 
 stamp=$1
@@ -28,9 +28,15 @@ for file in $inputs; do
 done
 hash=$( (for file in $inputs; do echo "$file"; cat "$file"; done) | sha256sum | cut -d' ' -f1)
 
+# A stage leaves STAMP.odb, or STAMP.content where it writes no database
+# (the engine's views).
 name=$(basename "$stamp")
-if [ -f "$stamp.sha256" ] && [ -f "$stamp.odb" ] && [ "$(cat "$stamp.sha256")" = "$hash" ]; then
-    echo "$name: inputs unchanged, kept $stamp.odb"
+output=$stamp.odb
+if [ ! -f "$output" ] && [ -f "$stamp.content" ]; then
+    output=$stamp.content
+fi
+if [ -f "$stamp.sha256" ] && [ -f "$output" ] && [ "$(cat "$stamp.sha256")" = "$hash" ]; then
+    echo "$name: inputs unchanged, kept $output"
     exit 0
 fi
 
