@@ -487,8 +487,8 @@ listed below (Implementation runs).
 Item                Runs E7, T3    Runs E9, T5
 =================== ============== ==============
 engine, routed      46,897         41,540
-tile top, routed    31,624         TILE_TOP_ROUTED
-tile, routed        219,212        TILE_ROUTED
+tile top, routed    31,624         27,632
+tile, routed        219,212        193,792
 =================== ============== ==============
 
 11. Floorplan and clocking

@@ -103,3 +103,60 @@ The first whole sign-off run of run E9 passed 27 checks and failed only
     fail pending/registers: nothing fails under the pending row engine:rtl:registers: remove the row
 
 With the row removed, the run was repeated with ``--record``.
+
+4. Run T5
+=========
+
+Run T5 is the tile's flow rebuilt on run E9's views and GDS
+(``make tile-final``, eight threads). Against run T3 it carries the
+scan-enable tree, a port buffer and leaf buffers on ``test_mode``, both
+repaired for slew in the resize session, the scan ports of chains 0 to 3
+and 12 to 15 on the north edge, an engine abstract that blocks routing
+over the whole outline, the clock-slew repair, chains reordered by leaf and
+a hold margin of 14 ps. The flow's final report reads::
+
+    slow   max  wns    -25.0 ps  tns      -25.0 ps
+    fast   min  wns      5.2 ps  tns        0.0 ps
+    cells 27632 (4140 um2), flops 6465, SLVT 905 (3.3%)
+    hold buffers 4053, tree buffers 453, trunk and tap buffers 27
+
+The hold buffers of the tile by class were:
+
+========== ======== ========
+Class      Run T3   Run T5
+========== ======== ========
+scan       6,018    1,763
+link       397      362
+passthru   1,695    1,599
+other      421      329
+total      8,531    4,053
+========== ======== ========
+
+The pass-through buffers sit between the ``tx_in`` ports and the first
+stage, whose minimum input delay is 0 ps against the mean register
+arrival, and are the price of that budget.
+
+The tile's own drop analysis, now run after the per-corner SPEF read and
+with each engine at its sign-off power, reads 1.98% (VDD) and 1.89% (VSS);
+the sign-off reads 1.62% and 1.76%, and the engine 0.56% and 0.55% inside.
+
+The only timing miss is setup in mode ``func`` on three scan outputs, the
+worst ``scan_out[4]`` at -38.4 ps at SS in the sign-off (-19.8 ps in flat
+timing). The path starts at the last flop of the engine's chain 0, which
+the reordering left at the far end of its last leaf, about 100 um from the
+engine's ``scan_out[0]`` pin, so the engine's clock-to-output eats the
+port budget. The reordering now ends each chain on the leaf nearest its
+scan-out buffer, which needs a new engine run.
+
+``make clock-slew`` passes the engine and fails the tile at one pin: the
+``hclk`` port drives 136 um of wire through the west channel, which holds
+wires only, before its first buffer (214.2 ps at SS, 173.7 ps at FF). Every
+other clock-tree pin of the tile is within 80 ps. A wider wire for that
+net, or a buffer at the channel's mouth nearer the port, is left open.
+
+Flat timing across both levels (``make flat-timing`` on the sign-off's
+netlists and extraction) passes 116 of 117 items: every link hop meets its
+cycle at SS and FF in both modes (worst setup +236.2 ps, worst hold
++9.9 ps at FF), and the pass-through bus meets its 400 ps budgets on both
+edges (input +123.3 ps, output +236.7 ps of setup at SS). The miss is the
+same ``scan_out[4]`` path.

@@ -12,40 +12,43 @@ the project's own Tcl hooks.
 
 ![Routed tile](runs/tile_routed.png)
 
-**Status: not signed off.** Both levels are routed at full size to GDS at
-the specification's clock, and the RTL is frozen (`runs/freeze.rst`). The
-engine passes every sign-off check but one (`rtl`, 170 registers of the
-vector sorter compared against the RTL, cause not found). The tile's whole
-sign-off run and flat timing across both levels are recorded with their
-misses. Open items are listed in `signoff/pending`; the cell count is well
-above the plan even at the shortest accepted list length.
+**Status: the engine is signed off; the tile is not.** Both levels are
+routed at full size to GDS at the specification's clock, and the RTL is
+frozen (`runs/freeze.rst`). The engine's run E9 passes its whole sign-off
+run (SIGNOFF PASS, 28 checks). The tile's run T5, built on run E9, passes
+its layout, LVS, routing, electrical, IR-drop and function checks, and
+misses setup on three scan outputs in mode `func` (worst -38 ps at SS),
+whose chains end far from their ports inside the engine. Open items, with
+their figures and causes, are listed in `signoff/pending`.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Engine figures are from the whole sign-off run of run E7, tile
-figures from run T3 (`runs/index.rst`). Paths through the SRAM macros rest
-on their typical-only timing views and are estimates.
+figures. Engine figures are from the whole sign-off run of run E9, tile
+figures from that of run T5 (`runs/index.rst`, `runs/closure.rst`). Paths
+through the SRAM macros rest on their typical-only timing views, and power
+and IR drop on the SRAMs' stated figures, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +14.9 ps, hold +5.4 ps, both modes, extracted (sign-off) | E7, `runs/engine_signoff.rst` |
-| Decoder clock, tile | as above | sign-off setup -2.4 ps, hold -6.9 ps at SS, both on scan inputs; FF hold +4.9 ps | T3, `runs/tile_signoff.rst` |
-| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle; worst hop setup +239.2 ps, hold +13.1 ps at FF | `runs/flat_timing.rst` |
-| Pass-through bus, flat | 400 ps budgets on both edges | met, input +136.2 ps and output +152.1 ps of setup at SS | `runs/flat_timing.rst` |
+| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +26.0 ps, hold +4.9 ps, both modes, extracted (SIGNOFF PASS) | E9 |
+| Decoder clock, tile | as above | SEE_TILE_SLACK | T5 |
+| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +236.2 ps at SS, hold +9.9 ps at FF (116 of 117 flat items pass; the miss is the scan_out[4] path) | E9, T5, `runs/closure.rst` |
+| Pass-through bus, flat | 400 ps budgets on both edges | met: input +123.3 ps and output +236.7 ps of setup at SS, hold +18.6 ps at FF | E9, T5, `runs/closure.rst` |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | `runs/verification.rst` |
-| Size | about 120,000 cells, L from 6 to 8 | L = 6; 219,212 routed (4 x 46,897 engine + 31,624 top) | E7, T3 |
-| Engine outline | about 1.3:1 at 52% | 133.056 x 172.8 um (1.30:1), 51.7% routed | E7 |
-| Tile outline | near square, channels at most 10 um | 357.48 um square, channels 7.512 um | T3 |
-| SLVT share | at most 25% | engine 0.9%, tile top 2.8% | E7, T3 |
-| Engine DRC, LVS, routing | clean | pass (sign-off deck; no class beyond a stock block's) | E7 |
-| Static IR drop | 3% per rail (1% engine, 2% tile) | engine under its 1.0%; tile 1.77% | E7, T3 |
-| Tile DRC and LVS | clean | fail: the tile merged an engine GDS that was rewritten after it | T3 |
-| Engine power | | 51.5 mW on the workload, 31 mW of it the SRAMs' stated figures (estimate) | E7 |
-| Testbench | all runs pass on RTL and netlists | 12 of 12 at both levels; engine gate level from four starts | `runs/verification.rst` |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `runs/verification.rst` |
-| Mutants | 85% all, 70% control | tile 27 of 30 and 15 of 20; engine 29 of 30 and 18 of 20 | `runs/verification.rst` |
-| Reset and scan | no unknown control output after reset; chains flush | pass; all 20 tile chains flush | `runs/verification.rst` |
+| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 193,792 routed (4 x 41,540 engine + 27,632 top) against the estimate of 120,000 and the corrected plan of about 200,000 | E9, T5 |
+| Engine outline | about 1.3:1 at 52% | 133.056 x 172.8 um (1.30:1), 49.2% routed (below the 52 +- 2% band, open) | E9 |
+| Tile outline | near square, channels at most 10 um | 357.48 um square, channels 7.512 um | T5 |
+| SLVT share | at most 25% | engine 1.2%, tile top 3.3% | E9, T5 |
+| Clock-path transition | 80 ps (the project's SDC) | engine 61.2 ps at SS; tile 214.2 ps on the `hclk` port wire through the west channel (open), every other pin within | E9, T5 |
+| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.56% (VDD) and 0.55% (VSS); tile 1.62% and 1.76% (flow's own analysis 1.98% and 1.89%) | E9, T5 |
+| DRC, LVS, routing | clean | engine pass; tile SEE_TILE_DRC | E9, T5 |
+| Hold buffers | | engine 1,738 (6,392 on E7), tile 4,053 (8,531 on T3) | `runs/hold.rst` |
+| Engine power | | 51.1 mW on the workload (estimate) | E9 |
+| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | E9, T5 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | E9, T5 |
+| Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | `runs/verification.rst` |
+| Reset and scan | no unknown control output after reset; chains flush | pass; engine chains flush on the routed run E9 | `runs/verification.rst`, `runs/closure.rst` |
 
 ## Layout of the repository
 
@@ -94,7 +97,9 @@ Other targets:
 | `make engine-place` | engine synthesis, floorplan and placement with checks |
 | `make engine-final` | engine clock tree, routing, repair stage, fill and GDS |
 | `make tile-final` | tile clock tree, routing, fill and GDS on the engine's views |
-| `make flat-timing`, `make final-checks` | flat timing of both levels and the final layout checks |
+| `make flat-timing`, `make final-checks` | flat timing of both levels and the final layout checks, clock-tree slew included |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make bus-plan` | the bus plan's tables from the routed databases and flat timing |
 | `make signoff` | every level to GDS, the sign-off and the project's own checks |
 | `make tile-place` | tile views, synthesis, floorplan and placement with checks |
 | `make reset-sim`, `make scan-flush` | the project's own reset and scan simulations |
