@@ -207,7 +207,7 @@ finding below names the run or test that shows its fix.
        extraction, and the margins follow from the measured loss: 10 ps in
        the engine, 14 ps in the tile.
      - hold buffers by class before and after (Hold buffers record),
-       runs E7 and E9, T3 and T5
+       runs E7 and E9 (6,392 and 1,738), T3 and T5 (8,531 and 4,053)
    * - P2
      - The post-route repair stage broke a routed engine. Its database,
        written after extraction in the same session, lost minimum-area
@@ -216,8 +216,9 @@ finding below names the run or test that shows its fix.
      - serious
      - Extraction runs in a side session, and only the changed nets are
        rerouted after an incremental global route.
-     - the stage on a copy with a planted hold miss, routed clean with
-       ``routing`` and ``drc`` passing (Repair stage record)
+     - ``make eco-demo``: a hold buffer removed from a scan link of run E7
+       is repaired and routed clean, and ``routing`` and ``drc`` pass
+       (Repair stage record)
    * - P3
      - The tile merged an engine GDS that was rewritten after the tile's
        build, so ``lvs`` and ``drc`` failed on a stale copy.

@@ -31,6 +31,7 @@ T3     tile    6     357.48 x 357.48    routed    +2.7      0         -11.1    0
 T4     tile    6     357.48 x 357.48    placed    +43.0                                             22,755
 E8     engine  6     133.056 x 172.8    routed    +3.1      0         +5.0     0        0           41,520
 E9     engine  6     133.056 x 172.8    routed    +23.2     0         +5.8     0        0     49.2% 41,540   6,655
+T5     tile    6     357.48 x 357.48    routed    -25.0     -25.0     +5.2     0        0           27,632   4,140
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -44,7 +45,8 @@ is the worse of SS (-11.1 ps) and FF (+3.5 ps), and its utilization counts
 the engines as macros. Run T4 is run T3's flow with a scan-enable tree,
 taken through placement only. Run E8's scan ports were left unread by the
 chain reordering, and its whole sign-off run was stopped; run E9 is signed
-off (SIGNOFF PASS).
+off (SIGNOFF PASS). Run T5's setup miss is one scan output in mode func;
+its sign-off reads three scan outputs, worst -38.4 ps.
 
 Run records:
 

@@ -32,7 +32,7 @@ and IR drop on the SRAMs' stated figures, so those are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +26.0 ps, hold +4.9 ps, both modes, extracted (SIGNOFF PASS) | E9 |
-| Decoder clock, tile | as above | SEE_TILE_SLACK | T5 |
+| Decoder clock, tile | as above | sign-off misses setup on three scan outputs in `func` at SS (worst -38.4 ps, `scan_out[4]`); every other path met in both modes, hold at FF met | T5 |
 | Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +236.2 ps at SS, hold +9.9 ps at FF (116 of 117 flat items pass; the miss is the scan_out[4] path) | E9, T5, `runs/closure.rst` |
 | Pass-through bus, flat | 400 ps budgets on both edges | met: input +123.3 ps and output +236.7 ps of setup at SS, hold +18.6 ps at FF | E9, T5, `runs/closure.rst` |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | `runs/verification.rst` |
@@ -42,7 +42,7 @@ and IR drop on the SRAMs' stated figures, so those are estimates.
 | SLVT share | at most 25% | engine 1.2%, tile top 3.3% | E9, T5 |
 | Clock-path transition | 80 ps (the project's SDC) | engine 61.2 ps at SS; tile 214.2 ps on the `hclk` port wire through the west channel (open), every other pin within | E9, T5 |
 | Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.56% (VDD) and 0.55% (VSS); tile 1.62% and 1.76% (flow's own analysis 1.98% and 1.89%) | E9, T5 |
-| DRC, LVS, routing | clean | engine pass; tile SEE_TILE_DRC | E9, T5 |
+| DRC, LVS, routing | clean | both levels pass (sign-off deck; no class beyond a stock block's); the tile merges run E9's engine GDS | E9, T5 |
 | Hold buffers | | engine 1,738 (6,392 on E7), tile 4,053 (8,531 on T3) | `runs/hold.rst` |
 | Engine power | | 51.1 mW on the workload (estimate) | E9 |
 | Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | E9, T5 |
