@@ -334,7 +334,7 @@ if {![llength $limits]} {
     fail "clock slew limit at [join $limits {, }] has no measurement (CLOCK_SLEW_REPORT)"
 } else {
     set handle [open $::env(CLOCK_SLEW_REPORT)]
-    set verdict [lsearch -inline -regexp [split [read $handle] \n] {^clock_slew: (PASS|FAIL)}]
+    set verdict [lindex [lsearch -all -inline -regexp [split [read $handle] \n] {^clock_slew: (PASS|FAIL)}] end]
     close $handle
     if {$verdict eq ""} {
         fail "clock slew report $::env(CLOCK_SLEW_REPORT) holds no verdict"
