@@ -32,6 +32,8 @@ signoff:
 	    flat-timing      'make --no-print-directory flat-timing' \
 	    final-checks     'make --no-print-directory final-checks' \
 	    clock-slew-bad   'make --no-print-directory clock-slew-bad' \
+	    final-checks-bad 'make --no-print-directory final-checks-bad' \
+	    flat-timing-bad  'make --no-print-directory flat-timing-bad' \
 	    scan-flush       'make --no-print-directory scan-flush SCAN_ENGINE_DB=build/engine/final.odb' \
 	    scan-flush-tile  'make --no-print-directory scan-flush-tile SCAN_ENGINE_DB=build/engine/final.odb SCAN_TILE_DB=build/tile/final.odb' \
 	    reset-sim        'make --no-print-directory reset-sim'

@@ -160,3 +160,14 @@ cycle at SS and FF in both modes (worst setup +236.2 ps, worst hold
 +9.9 ps at FF), and the pass-through bus meets its 400 ps budgets on both
 edges (input +123.3 ps, output +236.7 ps of setup at SS). The miss is the
 same ``scan_out[4]`` path.
+
+5. Checks of the build itself
+=============================
+
+``make tile-current-bad`` passes: a copy of run E9's GDS with one byte
+added makes the views and the merge of the tile run again, while the
+database stages stay current. ``make tile-current`` on run T5 passed until
+the chain reordering was changed for the scan-output miss. It now reports
+the clock-tree stage of both levels as stale, which is correct: runs E9
+and T5 were built from the flow files of commit b4482db, and the next
+``make signoff`` rebuilds both levels from the clock tree on.
