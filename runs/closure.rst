@@ -168,6 +168,6 @@ same ``scan_out[4]`` path.
 added makes the views and the merge of the tile run again, while the
 database stages stay current. ``make tile-current`` on run T5 passed until
 the chain reordering was changed for the scan-output miss. It now reports
-the clock-tree stage of both levels as stale, which is correct: runs E9
-and T5 were built from the flow files of commit b4482db, and the next
-``make signoff`` rebuilds both levels from the clock tree on.
+stale stages at both levels, which is correct: runs E9 and T5 were built
+from the flow files of commit b4482db, and the next ``make signoff``
+rebuilds both levels.
