@@ -161,6 +161,18 @@ cycle at SS and FF in both modes (worst setup +236.2 ps, worst hold
 edges (input +123.3 ps, output +236.7 ps of setup at SS). The miss is the
 same ``scan_out[4]`` path.
 
+The whole sign-off run of run T5 (``signoff run signoff/tile.toml -j 12
+--record``, after the pending rows that no longer had a failure behind
+them were removed) ends::
+
+    OPEN  slack        29 of 30 items passed, 69 s
+            fail output_setup/func/SS: -0.038408 ns (at least 0), u_engine1/scan_out[0] to scan_out[4]; 3 of 601 endpoints miss, by 0.05139 ns in all
+    SIGNOFF OPEN tile (not signed off): 28 passed; open: slack
+
+Hold at FF is +2.9 ps, the tile draws 224.8 mW on the workload (an
+estimate, with the SRAMs' stated figures), and ``levels`` passes on run
+E9's SIGNOFF PASS.
+
 5. Checks of the build itself
 =============================
 

@@ -15,10 +15,11 @@ the project's own Tcl hooks.
 **Status: the engine is signed off; the tile is not.** Both levels are
 routed at full size to GDS at the specification's clock, and the RTL is
 frozen (`runs/freeze.rst`). The engine's run E9 passes its whole sign-off
-run (SIGNOFF PASS, 28 checks). The tile's run T5, built on run E9, passes
-its layout, LVS, routing, electrical, IR-drop and function checks, and
-misses setup on three scan outputs in mode `func` (worst -38 ps at SS),
-whose chains end far from their ports inside the engine. Open items, with
+run (SIGNOFF PASS, 28 checks). The tile's run T5, built on run E9, is
+SIGNOFF OPEN: 28 checks pass, among them DRC, LVS, routing, electrical,
+IR drop, levels and every function check, and `slack` stays open on
+three scan outputs in mode `func` (worst -38.4 ps at SS), whose chains end
+far from their ports inside the engine. Open items, with
 their figures and causes, are listed in `signoff/pending`.
 
 ## Targets and results
