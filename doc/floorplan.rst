@@ -11,32 +11,39 @@ Part A. Engine
 
 1. Outline
 ----------
-The engine die is 133.056 um wide and 172.8 um tall (1.30:1), with the core
+The engine die is 127.872 um wide and 172.8 um tall (1.35:1), with the core
 1.08 um (four rows) inside it on every side. The width is a multiple of
 1.728 um and the height a multiple of 4.32 um, the smallest lengths that
 hold a whole number of sites, rows and M4 to M7 track pitches, so every
 mirrored copy in the tile stays on the same grids.
 
-The outline is sized from placed runs, not from synthesis. Placed
-standard-cell area came out 11 to 12% above the synthesized area (scan
-flops, port buffers and repair). The clock tree, the hold buffers on the 568
-macro inputs and later repair are expected to add about 13% more, so the
-core is sized as::
+The height is set by the column of channel banks (two macros of 84 um and
+a gap of 2.16 um) and cannot shrink. The width is sized from routed runs,
+not from synthesis. Placed standard-cell area came out 11 to 12% above the
+synthesized area (scan flops, port buffers and repair), and the clock
+tree, the hold buffers and later repair add about 6% more on the routed
+engine, so the core is sized as::
 
-    core area = (1.13 x placed cell area + macro area) / 0.52
+    core area = (1.06 x placed cell area + macro area) / 0.52
 
 with 4,254 um2 of macros. The runs that set it are listed below::
 
-    run  list  die (um)            placed cells  placed area  utilization
-    1    8     115.776 x 151.2     44,023        6,999 um2    66.5%
-    2    8     136.512 x 177.12    44,272        6,996 um2    47.9%
-    3    6     133.056 x 172.8     42,327        6,382 um2    47.6%
+    run  list  die (um)             cells            cell area    utilization
+    1    8     115.776 x 151.2      44,023 placed    6,999 um2    66.5% placed
+    2    8     136.512 x 177.12     44,272 placed    6,996 um2    47.9% placed
+    3    6     133.056 x 172.8      42,327 placed    6,382 um2    47.6% placed
+    E9   6     133.056 x 172.8      41,540 routed    6,735 um2    49.2% routed
+    E10  6     127.872 x 172.8      38,520 placed    6,306 um2    49.2% placed
 
 Areas count standard cells only, and utilization counts cells, taps and
 macros over the core. Synthesis gave 42,619 cells (6,222 um2) at list
 length 8 and 40,168 cells (5,687 um2, 8,713 flops, 33 clock gates) at
 length 6. Run 1 used the first estimate of the outline, which the
-synthesized engine filled to 66.5%.
+synthesized engine filled to 66.5%. The outline of runs 3 to E9 was sized
+for the hold buffers of the first routed runs. Once the scan chains were
+reordered by clock leaf, the routed engine held a quarter of those
+buffers and filled only 49.2%, so run E10 takes three width steps
+(5.184 um) off the die.
 
 2. Macros
 ---------
@@ -175,11 +182,12 @@ Part B. Tile
 ----------
 The tile is sized from the engine abstract, so a new engine outline moves
 the die without an edit. flow/tile/outline.tcl stacks two engines and a
-channel of 7.56 um (28 rows) into the core height, makes the core square
-and leaves the rest of its width to the spine. With the engine at
-133.056 x 172.8 um the die is 357.48 um square and the spine is 87.05 um
-wide, against the plan's 316 um and 78 um, because the engine grew (Part A,
-section 1). Engines sit flush with the core, 2.16 um inside the die.
+channel of 7.56 um (28 rows) into the core height and puts a spine of
+87.048 um between the engine columns. The spine's width is the one that
+the first, square tile left it, and it holds the north and south pin runs
+with room. With the engine at 127.872 x 172.8 um the die is 347.112 um wide
+and 357.48 um tall, within 3% of square. Engines sit flush with the core,
+2.16 um inside the die.
 
 The engines are placed as below, lower-left corners in um, so that every
 engine's pin edge faces the spine::
@@ -187,8 +195,8 @@ engine's pin edge faces the spine::
     instance    place        orientation  x         y
     u_engine0   north-west   R0           2.16      182.52
     u_engine1   south-west   MX           2.16      2.16
-    u_engine2   south-east   R180         222.264   2.16
-    u_engine3   north-east   MY           222.264   182.52
+    u_engine2   south-east   R180         217.08    2.16
+    u_engine3   north-east   MY           217.08    182.52
 
 The channels between the engines hold no rows (a vertical row halo of
 4.32 um) and carry a hard placement blockage, so they take only the AHB-Lite
@@ -204,8 +212,13 @@ on the north edge, ``dec_*`` west and the test ports east of it on the south
 edge, all on M5 at 0.192 um. The scan ports of chains 0 to 3 and 12 to 15,
 which run inside the northern engines, lie east of the bus on the north
 edge. The south runs sit half a pitch (0.096 um) off the north runs, so
-that no north pin of one tile meets a south pin of the tile above. The AHB-Lite ports, ``hclk`` and ``hresetn``
-are centred on the west channel, alternating M4 and M6.
+that no north pin of one tile meets a south pin of the tile above. The AHB-Lite ports and ``hresetn``
+are centred on the west channel, alternating M4 and M6. ``hclk`` lies on
+M6 at the south end of that run, two empty slots beyond the last output,
+and its wire through the channel is routed at double width and five times
+the spacing, because the channel holds no buffer and the wire's coupling to
+the AHB-Lite wires beside it broke the clock-path transition limit on run
+T5.
 
 3. Placed flops
 ---------------

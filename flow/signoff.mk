@@ -4,6 +4,10 @@
 
 SIGNOFF_LOGS  := build/signoff_logs
 SIGNOFF_CORES ?= 8
+# Beside the tile's flow, which takes eight threads
+SIGNOFF_SIDE_CORES ?= 6
+# --record on a release build
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff engine-signoff tile-signoff
 
@@ -11,29 +15,54 @@ SIGNOFF_CORES ?= 8
 # the level above and for flat timing.
 engine-signoff:
 	mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/engine.toml -j $(SIGNOFF_CORES) | tee $(SIGNOFF_LOGS)/engine.out
+	signoff run signoff/engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOGS)/engine.out
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/engine.out
 
 tile-signoff:
 	mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) | tee $(SIGNOFF_LOGS)/tile.out
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOGS)/tile.out
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/tile.out
 
-# Every step runs, in order, even after a failure, so one pass shows every
-# open item. The engine must be signed off before the tile reads its run.
+# Every step runs even after a failure, so one pass shows every open item.
+# The tile is built while the engine is signed off, and the tile's own run
+# waits for the engine's, whose report it reads. Views come from the final
+# databases, and their check compares them with both sign-off runs.
+SIGNOFF_MAKE = make --no-print-directory
+
 signoff:
-	scripts/run_checks.sh $(SIGNOFF_LOGS) \
-	    engine-build     'make --no-print-directory engine-final' \
-	    engine-signoff   'make --no-print-directory engine-signoff' \
-	    tile-build       'make --no-print-directory tile-final' \
-	    tile-current     'make --no-print-directory tile-current' \
-	    tile-current-bad 'make --no-print-directory tile-current-bad' \
-	    tile-signoff     'make --no-print-directory tile-signoff' \
-	    flat-timing      'make --no-print-directory flat-timing' \
-	    final-checks     'make --no-print-directory final-checks' \
-	    clock-slew-bad   'make --no-print-directory clock-slew-bad' \
-	    final-checks-bad 'make --no-print-directory final-checks-bad' \
-	    flat-timing-bad  'make --no-print-directory flat-timing-bad' \
-	    scan-flush       'make --no-print-directory scan-flush SCAN_ENGINE_DB=build/engine/final.odb' \
-	    scan-flush-tile  'make --no-print-directory scan-flush-tile SCAN_ENGINE_DB=build/engine/final.odb SCAN_TILE_DB=build/tile/final.odb' \
-	    reset-sim        'make --no-print-directory reset-sim'
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
+	    engine-build     '$(SIGNOFF_MAKE) engine-final' || status=1; \
+	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
+	    engine-views     '$(SIGNOFF_MAKE) -j 3 views-engine' \
+	    engine-signoff   '$(SIGNOFF_MAKE) engine-signoff SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES)' \
+	    > $(SIGNOFF_LOGS)/engine_steps.out 2>&1 & engine=$$!; \
+	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
+	    tile-build       '$(SIGNOFF_MAKE) tile-final' \
+	    tile-current     '$(SIGNOFF_MAKE) tile-current' \
+	    tile-current-bad '$(SIGNOFF_MAKE) tile-current-bad' \
+	    || status=1; \
+	wait $$engine || status=1; \
+	cat $(SIGNOFF_LOGS)/engine_steps.out; \
+	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
+	    tile-views       '$(SIGNOFF_MAKE) -j 3 views-tile' \
+	    tile-signoff     '$(SIGNOFF_MAKE) tile-signoff SIGNOFF_CORES=12' \
+	    || status=1; \
+	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
+	    flat-timing      '$(SIGNOFF_MAKE) flat-timing' \
+	    flat-timing-bad  '$(SIGNOFF_MAKE) flat-timing-bad' \
+	    views-check      '$(SIGNOFF_MAKE) -j 4 views-check' \
+	    views-engines    '$(SIGNOFF_MAKE) views-engines' \
+	    > $(SIGNOFF_LOGS)/timing_steps.out 2>&1 & timing=$$!; \
+	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
+	    final-checks     '$(SIGNOFF_MAKE) final-checks' \
+	    clock-slew-bad   '$(SIGNOFF_MAKE) clock-slew-bad' \
+	    final-checks-bad '$(SIGNOFF_MAKE) final-checks-bad' \
+	    scan-flush       '$(SIGNOFF_MAKE) scan-flush SCAN_ENGINE_DB=build/engine/final.odb' \
+	    scan-flush-tile  '$(SIGNOFF_MAKE) scan-flush-tile SCAN_ENGINE_DB=build/engine/final.odb SCAN_TILE_DB=build/tile/final.odb' \
+	    reset-sim        '$(SIGNOFF_MAKE) reset-sim' \
+	    || status=1; \
+	wait $$timing || status=1; \
+	cat $(SIGNOFF_LOGS)/timing_steps.out; \
+	exit $$status

@@ -62,7 +62,7 @@ TILE_PLACE_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/floorplan.sha256 \
 TILE_LATE_INPUTS      = $(TILE_COMMON_INPUTS) flow/tile/late.mk
 TILE_CTS_INPUTS       = $(TILE_LATE_INPUTS) $(TILE_BUILD)/placed.sha256 flow/scripts/scan_restitch.tcl flow/scripts/clock_slew_repair.tcl \
                         flow/tile/cts_pre.tcl flow/tile/cts_post.tcl flow/tile/clock_procs.tcl
-TILE_ROUTE_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/cts.sha256
+TILE_ROUTE_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/cts.sha256 flow/tile/route_pre.tcl
 TILE_FINAL_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/routed.sha256 $(ENGINE_GDS) \
                         flow/tile/final_pre.tcl flow/tile/final_report.tcl flow/tile/clock_procs.tcl
 

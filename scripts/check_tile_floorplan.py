@@ -17,12 +17,12 @@ ENGINES = {
     "u_engine2": ("R180", "south", "east"),
     "u_engine3": ("MY", "north", "east"),
 }
-# The spine takes what a square core leaves beside the engines. It must
-# hold the pin runs of the north and south edges, and no more than that
-# with some room.
+# The spine must hold the pin runs of the north and south edges, and no
+# more than that with some room. The tile stays near square, its width
+# set by the engines and the spine and its height by the engine columns.
 CHANNEL_MAX_UM = 10.0
 SPINE_UM = (70.0, 90.0)
-SQUARE_TOLERANCE = 0.01
+SQUARE_TOLERANCE = 0.03
 
 STAGE_HEIGHTS = {1: 0.75, 2: 0.50, 3: 0.25}
 STAGE_BAND_UM = 4.5

@@ -40,8 +40,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ============================================================ floorplan
-export DIE_AREA          = 0 0 133.056 172.8
-export CORE_AREA         = 1.08 1.08 131.976 171.72
+# The bank column (two 84 um macros) sets the height. The width, in steps
+# of 1.728 um, brings the routed engine to the specification's 52% within
+# the project's band: run E9 filled 49.2% of a core 5.184 um wider
+# (runs/closure.rst).
+export DIE_AREA          = 0 0 127.872 172.8
+export CORE_AREA         = 1.08 1.08 126.792 171.72
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -28,6 +28,9 @@ export HOLD_SLACK_MARGIN = 14
 # and E8, so setup repair keeps 5 ps in hand.
 export SETUP_SLACK_MARGIN = 5
 
+# ============================================================ routing
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_pre.tcl
+
 # ============================================================ finish
 # The stock report's drop analysis runs before the SPEF is read for each
 # corner, which inflated the flops' power six times on run T3, and the

@@ -27,18 +27,21 @@ if {$width eq {}} {
 }
 
 # ------------------------------------------------------------------ tile
-# Two engines and a channel of 28 rows make the core height. A square core
-# leaves the rest of its width to the spine. Engines sit flush with the
-# core, 8 rows inside the die.
+# Two engines and a channel of 28 rows make the core height. The spine
+# keeps the width that the first square tile gave it (87.048 um), so a
+# narrower engine narrows the tile and leaves the spine's logic as it was.
+# Engines sit flush with the core, 8 rows inside the die.
 set channel 7.56
 set edge    2.16
-set side    [expr {2 * $height + $channel}]
-set spine   [expr {$side - 2 * $width}]
-set die     [expr {$side + 2 * $edge}]
+set spine   87.048
+set core_x  [expr {2 * $width + $spine}]
+set core_y  [expr {2 * $height + $channel}]
+set die_x   [expr {$core_x + 2 * $edge}]
+set die_y   [expr {$core_y + 2 * $edge}]
 
 switch -- $what {
-    die   { puts [format "0 0 %.3f %.3f" $die $die] }
-    core  { puts [format "%.3f %.3f %.3f %.3f" $edge $edge [expr {$edge + $side}] [expr {$edge + $side}]] }
+    die   { puts [format "0 0 %.3f %.3f" $die_x $die_y] }
+    core  { puts [format "%.3f %.3f %.3f %.3f" $edge $edge [expr {$edge + $core_x}] [expr {$edge + $core_y}]] }
     spine { puts [format "%.3f" $spine] }
     default {
         puts stderr "outline.tcl: die, core or spine"

@@ -130,15 +130,18 @@ put rst_n M5 [snap M5 [expr {$centre_x - $bus_pitch}]] $die_y1
 
 # ------------------------------------------------------------------ west channel
 # Centred on the channel, M4 and M6 alternating, each layer three M4
-# tracks apart. hclk and hresetn sit between the inputs and the outputs.
+# tracks apart. hresetn sits between the inputs and the outputs. hclk
+# takes the south end on M6, two empty slots beyond the outputs, so that
+# its wide rule (route_pre.tcl) clears the pins beside it.
 set fabric {}
 foreach base {ahb_sel ahb_addr ahb_trans ahb_write ahb_size ahb_wdata ahb_ready} {
     lappend fabric {*}[bits_of $base]
 }
-lappend fabric hresetn hclk
+lappend fabric hresetn
 foreach base {ahb_readyout ahb_resp ahb_rdata} {
     lappend fabric {*}[bits_of $base]
 }
+lappend fabric {} {} hclk
 
 set row_pitch   0.144
 set channel_mid [expr {($channel_y0 + $channel_y1) / 2.0}]
@@ -147,7 +150,12 @@ set index 0
 foreach name $fabric {
     set y [expr {$y_first - $index * $row_pitch / 2.0}]
     set layer [expr {$index % 2 ? "M6" : "M4"}]
-    put $name $layer $die_x0 [snap $layer $y]
+    if {$name eq "hclk" && $layer ne "M6"} {
+        utl::error FLW 1117 "hclk falls on $layer, not M6"
+    }
+    if {$name ne ""} {
+        put $name $layer $die_x0 [snap $layer $y]
+    }
     incr index
 }
 
