@@ -52,7 +52,7 @@ TILE_COMMON_INPUTS    = flow/tile.mk flow/tile/config.mk constraints/tile_func.s
 # The engine's ORFS settings only lend the corner Liberty lists to the
 # views, so their edits alone do not rebuild the tile.
 # A placed engine, as in CI, has no GDS yet. The merge itself insists on it.
-TILE_VIEWS_INPUTS     = flow/tile.mk flow/tile/views.tcl $(ENGINE_SDC) $(ENGINE_DB) $(wildcard $(ENGINE_GDS))
+TILE_VIEWS_INPUTS     = flow/tile.mk flow/tile/views.tcl scripts/views/outline_obstructions.tcl $(ENGINE_SDC) $(ENGINE_DB) $(wildcard $(ENGINE_GDS))
 TILE_SYNTH_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/views.sha256 $(TILE_BUILD)/views.content $(TILE_RTL)
 TILE_FLOORPLAN_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/synth.sha256 \
                         flow/tile/outline.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/pdn.tcl \

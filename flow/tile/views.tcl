@@ -6,6 +6,7 @@
 # write_timing_model gives every view the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
+source [file join [file dirname [file normalize [info script]]] .. .. scripts views outline_obstructions.tcl]
 
 switch -- $corner {
     slow    { set libs $::env(SLOW_LIB_FILES) }
@@ -91,45 +92,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ldpc_engine_$corner -cell_name ldpc_engine $views/ldpc_engine_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/ldpc_engine.lef
-
-    # The bloated obstruction stops at the core, which left the tile free to
-    # route in the band between core and outline on three sides. Every
-    # obstruction that spans the core is widened to the whole outline.
-    set dbu  [$block getDbUnitsPerMicron]
-    set die  [$block getDieArea]
-    set core [$block getCoreArea]
-    set die_x0 [expr {[$die xMin] / double($dbu)}]
-    set die_y0 [expr {[$die yMin] / double($dbu)}]
-    set die_x1 [expr {[$die xMax] / double($dbu)}]
-    set die_y1 [expr {[$die yMax] / double($dbu)}]
-    set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-    set handle [open $views/ldpc_engine.lef]
-    set lines  [split [read $handle] \n]
-    close $handle
-    set in_obs  0
-    set widened 0
-    set out {}
-    foreach line $lines {
-        if {[regexp {^\s*OBS\s*$} $line]} {
-            set in_obs 1
-        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
-            set in_obs 0
-        }
-        if {$in_obs && [regexp {^(\s*RECT\s+)([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)(\s*;.*)$} $line -> lead x0 y0 x1 y1 tail]
-            && $x1 - $x0 >= 0.9 * $core_width} {
-            set line [format "%s%.3f %.3f %.3f %.3f%s" $lead \
-                [expr {min($x0, $die_x0)}] [expr {min($y0, $die_y0)}] \
-                [expr {max($x1, $die_x1)}] [expr {max($y1, $die_y1)}] $tail]
-            incr widened
-        }
-        lappend out $line
-    }
-    if {!$widened} {
-        utl::error FLW 1125 "no core-wide obstruction found in the engine abstract"
-    }
-    set handle [open $views/ldpc_engine.lef w]
-    puts -nonewline $handle [join $out \n]
-    close $handle
+    set widened [widen_obstructions $views/ldpc_engine.lef $block]
     utl::info FLW 1126 "widened $widened obstructions of the engine abstract to its outline"
 }
 utl::info FLW 1124 "wrote $corner view of [file tail $::env(ENGINE_DB)] with $parasitics, $dropped set_driving_cell dropped"
