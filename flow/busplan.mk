@@ -23,11 +23,13 @@ BUSPLAN_ENGINE_PARASITICS ?= build/engine_e7/signoff_parasitics
 BUSPLAN_FLAT_TIMING       ?= build/flat_t3/timing
 
 BUSPLAN_OUT = $(BUSPLAN_BUILD)/$(BUSPLAN_TILE_RUN)_$(BUSPLAN_ENGINE_RUN)
+# Sequential views without the clock-gate condition, shared by every run
+BUSPLAN_LIBERTY = $(BUSPLAN_BUILD)/liberty
 
 BUSPLAN_LAYOUT = timeout 1200 openroad -python -exit -threads $(BUSPLAN_THREADS) scripts/bus_plan/layout.py
 BUSPLAN_TIMING = BUSPLAN_TILE_NETLIST=$(BUSPLAN_TILE_NETLIST) BUSPLAN_ENGINE_NETLIST=$(BUSPLAN_ENGINE_NETLIST) \
                  BUSPLAN_TILE_PARASITICS=$(BUSPLAN_TILE_PARASITICS) BUSPLAN_ENGINE_PARASITICS=$(BUSPLAN_ENGINE_PARASITICS) \
-                 BUSPLAN_THREADS=$(BUSPLAN_THREADS) scripts/bus_plan/timing.sh
+                 BUSPLAN_LIBERTY=$(BUSPLAN_LIBERTY) BUSPLAN_THREADS=$(BUSPLAN_THREADS) scripts/bus_plan/timing.sh
 
 .PHONY: bus-plan bus-plan-layout bus-plan-timing bus-plan-tables bus-plan-bad
 
