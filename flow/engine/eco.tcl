@@ -180,6 +180,11 @@ foreach net [$block getNets] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_list $net]} {
         dict set touched $name 1
     }
+    # Hold repair can take a net apart and join it again with the same
+    # pins, which drops its wire (run E10, a scan link of feed_addr_q[3]).
+    if {[dict exists $wired_before $name] && [$net getWire] eq "NULL"} {
+        dict set touched $name 1
+    }
 }
 set rewired 0
 set wired_then 0
