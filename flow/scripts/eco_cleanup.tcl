@@ -36,6 +36,18 @@ if {$::env(ECO_CLEANUP_STEP) eq "rounds"} {
         return $count
     }
 
+    # Each round releases the nets within a wider radius of its markers. On
+    # run E10 the markers of one spot moved between held neighbours for
+    # three rounds at a radius of 0.
+    set radius_start 0.0
+    if {[info exists ::env(ECO_CLEANUP_RADIUS)] && $::env(ECO_CLEANUP_RADIUS) ne ""} {
+        set radius_start $::env(ECO_CLEANUP_RADIUS)
+    }
+    set radius_step 0.3
+    if {[info exists ::env(ECO_CLEANUP_RADIUS_STEP)] && $::env(ECO_CLEANUP_RADIUS_STEP) ne ""} {
+        set radius_step $::env(ECO_CLEANUP_RADIUS_STEP)
+    }
+
     set current $::env(ECO_CLEANUP_IN)
     set nets    $dir/nets_0.txt
     file delete -force $nets
@@ -46,9 +58,10 @@ if {$::env(ECO_CLEANUP_STEP) eq "rounds"} {
         incr round
         set previous [expr {$round - 1}]
         set routed $dir/eco_clean_$round.odb
+        set radius [expr {$radius_start + $previous * $radius_step}]
         side_step repair $current ECO_CLEANUP_OUT=$routed \
             ECO_CLEANUP_NETS=$nets ECO_CLEANUP_NEXT=$dir/nets_$round.txt \
-            ECO_CLEANUP_MARKERS=$dir/markers_$previous.txt
+            ECO_CLEANUP_MARKERS=$dir/markers_$previous.txt ECO_CLEANUP_RADIUS=$radius
         set current $routed
         set nets    $dir/nets_$round.txt
         side_step check $current ECO_CLEANUP_NETS=$nets ECO_CLEANUP_MARKERS=$dir/markers_$round.txt
