@@ -53,6 +53,7 @@ if {$::env(ECO_CLEANUP_STEP) eq "rounds"} {
     file delete -force $nets
     side_step check $current ECO_CLEANUP_NETS=$nets ECO_CLEANUP_MARKERS=$dir/markers_0.txt
     set count [marker_count $dir/markers_0.txt]
+    set best [list $count 0 $current]
     set round 0
     while {$count > 0 && $round < $rounds} {
         incr round
@@ -67,13 +68,35 @@ if {$::env(ECO_CLEANUP_STEP) eq "rounds"} {
         side_step check $current ECO_CLEANUP_NETS=$nets ECO_CLEANUP_MARKERS=$dir/markers_$round.txt
         set count [marker_count $dir/markers_$round.txt]
         utl::info FLW 1345 "cleanup round $round leaves $count markers"
+        if {$count < [lindex $best 0]} {
+            set best [list $count $round $current]
+        }
     }
-    if {$count > 0} {
-        utl::error FLW 1343 "$count markers left on routed nets after $round cleanup rounds,\
-            see $dir/markers_$round.txt"
+    if {$count == 0} {
+        file copy -force $current $::env(ECO_CLEANUP_OUT)
+        utl::info FLW 1346 "routed nets clean after $round cleanup rounds"
+        exit
+    }
+
+    # check_drc also marks a route that the sign-off's deck passes: on run
+    # E9's final database it found 62 markers in four boxes of 25 um
+    # (corner spacing, end-of-line and metal spacing), and that database
+    # passed the sign-off's drc. Markers of those types that survive every
+    # round are left to the sign-off's drc; any other type stops the stage.
+    lassign $best count round current
+    set judged {{Corner Spacing} Lef58EolKeepOut Lef58SpacingEndOfLine {Metal Spacing}}
+    set stream [open $dir/markers_$round.txt]
+    set lines [split [string trim [read $stream]] "\n"]
+    close $stream
+    foreach line $lines {
+        if {[lindex $line 0] ni $judged} {
+            utl::error FLW 1343 "$count markers left on routed nets after $rounds cleanup rounds,\
+                one of type [lindex $line 0], see $dir/markers_$round.txt"
+        }
     }
     file copy -force $current $::env(ECO_CLEANUP_OUT)
-    utl::info FLW 1346 "routed nets clean after $round cleanup rounds"
+    utl::warn FLW 1347 "$count markers of round $round left to the sign-off's drc\
+        ([join [lsort -unique [lmap line $lines {lindex $line 0}]] {, }]), see $dir/markers_$round.txt"
     exit
 }
 
@@ -309,8 +332,38 @@ set radius 0
 if {[info exists ::env(ECO_CLEANUP_RADIUS)]} {
     set radius [expr {round($::env(ECO_CLEANUP_RADIUS) * $dbu)}]
 }
+# A long net that the stage has not routed stays held, and the short nets
+# beside it move instead. On run E10 a held net of 25 um, released for
+# a marker, came back with new markers along its whole length.
+set long_span [expr {15 * $dbu}]
+proc wire_span {shapes} {
+    if {![llength $shapes]} {
+        return 0
+    }
+    lassign [lrange [lindex $shapes 0] 1 4] x0 y0 x1 y1
+    foreach shape $shapes {
+        lassign [lrange $shape 1 4] sx0 sy0 sx1 sy1
+        set x0 [expr {min($x0, $sx0)}]
+        set y0 [expr {min($y0, $sy0)}]
+        set x1 [expr {max($x1, $sx1)}]
+        set y1 [expr {max($y1, $sy1)}]
+    }
+    return [expr {($x1 - $x0) + ($y1 - $y0)}]
+}
+proc is_long {name} {
+    if {[dict exists $::routed $name]} {
+        return 0
+    }
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    return [expr {[wire_span [wire_boxes $net]] > $::long_span}]
+}
+
 set areas {}
 set named {}
+set long_nets {}
 set stream [open $marker_file]
 foreach line [split [read $stream] "\n"] {
     if {$line eq ""} {
@@ -319,10 +372,19 @@ foreach line [split [read $stream] "\n"] {
     lassign $line type layer mx0 my0 mx1 my1 sources
     lappend areas [grow [list [expr {round($mx0 * $dbu)}] [expr {round($my0 * $dbu)}] \
                               [expr {round($mx1 * $dbu)}] [expr {round($my1 * $dbu)}]] $radius]
+    set short {}
+    set long {}
     foreach source $sources {
         if {[regexp {^net:(.*)$} $source -> name]} {
-            dict set named $name 1
+            if {[is_long $name]} {
+                lappend long $name
+            } else {
+                lappend short $name
+            }
         }
+    }
+    foreach name [expr {[llength $short] ? $short : $long}] {
+        dict set named $name 1
     }
 }
 close $stream
@@ -341,6 +403,9 @@ foreach net [$block getNets] {
     set near [dict exists $named $name]
     # A clock net keeps its metal unless the stage routed it already.
     if {[$net getSigType] eq "CLOCK" && ![dict exists $routed $name]} {
+        continue
+    }
+    if {!$near && ![dict exists $routed $name] && [wire_span $shapes] > $long_span} {
         continue
     }
     foreach shape $shapes {
