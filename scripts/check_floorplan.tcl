@@ -4,11 +4,9 @@
 
 # ------------------------------------------------------------------ targets
 # The specification's 52% holds for the routed engine, within 2 points.
-# Placement stays below 50%, leaving room for the tree and repair. The
-# height is fixed by the bank column and the width moves in 1.728 um
-# steps, so about 1.3:1 is read as 1.25 to 1.36.
+# Placement stays below 50%, leaving room for the tree and repair.
 set aspect_min        1.25
-set aspect_max        1.36
+set aspect_max        1.35
 set util_max_pct      50.0
 set util_final_pct    52.0
 set util_band_pct     2.0

@@ -41,11 +41,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ============================================================ floorplan
 # The bank column (two 84 um macros) sets the height. The width, in steps
-# of 1.728 um, brings the routed engine to the specification's 52% within
-# the project's band: run E9 filled 49.2% of a core 5.184 um wider
-# (runs/closure.rst).
-export DIE_AREA          = 0 0 127.872 172.8
-export CORE_AREA         = 1.08 1.08 126.792 171.72
+# of 1.728 um, brings the routed engine toward the specification's 52%:
+# run E9 filled 49.2% of a core 3.456 um wider. Run E10, at 127.872 um,
+# filled 51.4% but failed the sign-off in five checks (runs/closure.rst).
+export DIE_AREA          = 0 0 129.6 172.8
+export CORE_AREA         = 1.08 1.08 128.52 171.72
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

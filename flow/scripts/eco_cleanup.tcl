@@ -78,11 +78,13 @@ if {$::env(ECO_CLEANUP_STEP) eq "rounds"} {
         exit
     }
 
-    # check_drc also marks a route that the sign-off's deck passes: on run
-    # E9's final database it found 62 markers in four boxes of 25 um
-    # (corner spacing, end-of-line and metal spacing), and that database
-    # passed the sign-off's drc. Markers of those types that survive every
-    # round are left to the sign-off's drc; any other type stops the stage.
+    # check_drc also marks routes that the sign-off passes: on run E9's final
+    # database it found 62 markers in four boxes of 25 um (corner spacing,
+    # end-of-line and metal spacing), and that database passed the
+    # sign-off's routing and drc. Markers of those types that survive every
+    # round are left to the sign-off, whose routing check judges them (on
+    # run E10 it failed the four corner-spacing markers left). Any other
+    # type stops the stage.
     lassign $best count round current
     set judged {{Corner Spacing} Lef58EolKeepOut Lef58SpacingEndOfLine {Metal Spacing}}
     set stream [open $dir/markers_$round.txt]
