@@ -72,33 +72,16 @@ if {$::env(ECO_CLEANUP_STEP) eq "rounds"} {
             set best [list $count $round $current]
         }
     }
-    if {$count == 0} {
-        file copy -force $current $::env(ECO_CLEANUP_OUT)
-        utl::info FLW 1346 "routed nets clean after $round cleanup rounds"
-        exit
-    }
-
-    # check_drc also marks routes that the sign-off passes: on run E9's final
-    # database it found 62 markers in four boxes of 25 um (corner spacing,
-    # end-of-line and metal spacing), and that database passed the
-    # sign-off's routing and drc. Markers of those types that survive every
-    # round are left to the sign-off, whose routing check judges them (on
-    # run E10 it failed the four corner-spacing markers left). Any other
-    # type stops the stage.
-    lassign $best count round current
-    set judged {{Corner Spacing} Lef58EolKeepOut Lef58SpacingEndOfLine {Metal Spacing}}
-    set stream [open $dir/markers_$round.txt]
-    set lines [split [string trim [read $stream]] "\n"]
-    close $stream
-    foreach line $lines {
-        if {[lindex $line 0] ni $judged} {
-            utl::error FLW 1343 "$count markers left on routed nets after $rounds cleanup rounds,\
-                one of type [lindex $line 0], see $dir/markers_$round.txt"
-        }
+    # Markers left after the last round stop the stage. On run E10 the four
+    # corner-spacing markers left to the sign-off failed its routing check,
+    # and one of them the tile's drc (M3.S.6).
+    if {$count > 0} {
+        lassign $best count round current
+        utl::error FLW 1343 "$count markers left on routed nets after $rounds cleanup rounds,\
+            fewest after round $round, see $dir/markers_$round.txt"
     }
     file copy -force $current $::env(ECO_CLEANUP_OUT)
-    utl::warn FLW 1347 "$count markers of round $round left to the sign-off's drc\
-        ([join [lsort -unique [lmap line $lines {lindex $line 0}]] {, }]), see $dir/markers_$round.txt"
+    utl::info FLW 1346 "routed nets clean after $round cleanup rounds"
     exit
 }
 
