@@ -1,18 +1,18 @@
 name,figure,value
 engine,bench_coded_bits_per_kcycle,2667
 engine,bench_cycles,17666
-engine,cell_area_um2,6654.68
-engine,core_area_um2,22336.1
-engine,die_area_um2,22992.1
+engine,cell_area_um2,6692.53
+engine,core_area_um2,21746.4
+engine,die_area_um2,22394.9
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.00485
+engine,hold_slack_ns,0.001511
 engine,period_ns,0.8888
-engine,power_mw,51.1408
-engine,setup_slack_ns,0.025967
+engine,power_mw,51.2111
+engine,setup_slack_ns,0.015136
 engine,synth_cells,39379
 engine,timed_endpoints,44895
-engine,wire_length_um,261765
+engine,wire_length_um,262323
 tile,bench_coded_bits_per_kcycle,2667
 tile,bench_cycles,17666
 tile,cell_area_um2,4140.2

@@ -63,3 +63,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The committed text views equal the ones that make views writes from the
+# final database of the run being judged.
+[[rebuilt]]
+committed = "views/engine/*.lef"
+built     = "build/views/engine/*.lef"
+
+[[rebuilt]]
+committed = "views/engine/*.lib"
+built     = "build/views/engine/*.lib"
+
+[[rebuilt]]
+committed = "views/engine/*.sdc"
+built     = "build/views/engine/*.sdc"
