@@ -218,7 +218,9 @@ finding below names the run or test that shows its fix.
        rerouted after an incremental global route.
      - ``make eco-demo``: a hold buffer removed from a scan link of run E7
        is repaired and routed clean, and ``routing`` and ``drc`` pass
-       (Repair stage record)
+       (Repair stage record). On run E10 the stage lost one net's wire
+       and left four corner-spacing markers that failed the sign-off; the
+       first is fixed, the second is open (closure record, section 5)
    * - P3
      - The tile merged an engine GDS that was rewritten after the tile's
        build, so ``lvs`` and ``drc`` failed on a stale copy.
@@ -268,7 +270,9 @@ finding below names the run or test that shows its fix.
      - 80 ps in every SDC. The tree's drivers are sized and split until
        the estimate reads 64 ps.
      - ``make clock-slew`` at SS, FF and TT in both modes, in
-       ``make final-checks``; ``make clock-slew-bad``
+       ``make final-checks``; ``make clock-slew-bad``. Every engine pin
+       passes; the tile's ``hclk`` port wire reads 97.3 ps at SS on run
+       T6 (open, ``signoff/pending``)
    * - P9
      - Mutant survivors (tile 1, 7, 23, 91, 101, 103, 105, 110; engine 16,
        93, 101) were listed as hard to observe.

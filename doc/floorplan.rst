@@ -11,7 +11,7 @@ Part A. Engine
 
 1. Outline
 ----------
-The engine die is 127.872 um wide and 172.8 um tall (1.35:1), with the core
+The engine die is 129.6 um wide and 172.8 um tall (1.33:1), with the core
 1.08 um (four rows) inside it on every side. The width is a multiple of
 1.728 um and the height a multiple of 4.32 um, the smallest lengths that
 hold a whole number of sites, rows and M4 to M7 track pitches, so every
@@ -32,8 +32,9 @@ with 4,254 um2 of macros. The runs that set it are listed below::
     1    8     115.776 x 151.2      44,023 placed    6,999 um2    66.5% placed
     2    8     136.512 x 177.12     44,272 placed    6,996 um2    47.9% placed
     3    6     133.056 x 172.8      42,327 placed    6,382 um2    47.6% placed
-    E9   6     133.056 x 172.8      41,540 routed    6,735 um2    49.2% routed
-    E10  6     127.872 x 172.8      38,520 placed    6,306 um2    49.2% placed
+    E9   6     133.056 x 172.8      41,540 routed    6,655 um2    49.2% routed
+    E10  6     127.872 x 172.8      41,784 routed    6,681 um2    51.4% routed
+    E11  6     129.6 x 172.8        41,885 routed    @E11AREA@ um2    50.7% routed
 
 Areas count standard cells only, and utilization counts cells, taps and
 macros over the core. Synthesis gave 42,619 cells (6,222 um2) at list
@@ -42,8 +43,10 @@ length 6. Run 1 used the first estimate of the outline, which the
 synthesized engine filled to 66.5%. The outline of runs 3 to E9 was sized
 for the hold buffers of the first routed runs. Once the scan chains were
 reordered by clock leaf, the routed engine held a quarter of those
-buffers and filled only 49.2%, so run E10 takes three width steps
-(5.184 um) off the die.
+buffers and filled only 49.2%. Run E10 took three width steps (5.184 um)
+off the die and failed the sign-off in five checks, most of them from the
+repair stage's work in the denser core (run record of the closure,
+section 5). The die is now two steps (3.456 um) narrower than run E9's.
 
 2. Macros
 ---------
@@ -185,8 +188,8 @@ the die without an edit. flow/tile/outline.tcl stacks two engines and a
 channel of 7.56 um (28 rows) into the core height and puts a spine of
 87.048 um between the engine columns. The spine's width is the one that
 the first, square tile left it, and it holds the north and south pin runs
-with room. With the engine at 127.872 x 172.8 um the die is 347.112 um wide
-and 357.48 um tall, within 3% of square. Engines sit flush with the core,
+with room. With the engine at 129.6 x 172.8 um the die is 350.568 um wide
+and 357.48 um tall, within 2% of square. Engines sit flush with the core,
 2.16 um inside the die.
 
 The engines are placed as below, lower-left corners in um, so that every
@@ -195,8 +198,8 @@ engine's pin edge faces the spine::
     instance    place        orientation  x         y
     u_engine0   north-west   R0           2.16      182.52
     u_engine1   south-west   MX           2.16      2.16
-    u_engine2   south-east   R180         217.08    2.16
-    u_engine3   north-east   MY           217.08    182.52
+    u_engine2   south-east   R180         218.808   2.16
+    u_engine3   north-east   MY           218.808   182.52
 
 The channels between the engines hold no rows (a vertical row halo of
 4.32 um) and carry a hard placement blockage, so they take only the AHB-Lite

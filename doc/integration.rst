@@ -9,20 +9,22 @@ Integration notes
 1. Block
 ========
 
-The tile is a hard block of 357.48 um square that holds four engine
-partitions of 133.056 x 172.8 um around a north-south spine. It is placed
+The tile is a hard block of 350.568 x 357.48 um that holds four engine
+partitions of 129.6 x 172.8 um around a north-south spine. It is placed
 with its north edge toward the client framer, because the channel LLRs and
 the pass-through bus enter there, and its south edge toward the output, where
 the decoded symbols and the pass-through bus leave. The AHB-Lite port sits on
-the west edge. Figures in these notes are those of tile run T3 and engine run
-E7 unless a row names another source.
+the west edge. The outline is that of the current flow (engine run E11).
+Other figures in these notes are those of tile run T3 and engine run E7
+unless a row names another source, and have not been redone on the
+current outline.
 
 The two levels are summarized below.
 
 ====================== ============================== ==============================
 Item                   Tile (``ldpc_tile``)           Engine (``ldpc_engine``)
 ====================== ============================== ==============================
-outline                357.48 x 357.48 um             133.056 x 172.8 um
+outline                350.568 x 357.48 um            129.6 x 172.8 um
 core inset             2.16 um on every side          1.08 um on every side
 signal layers          M2 to M7                       M2 to M6
 supply pins            M9 straps                      M7 straps

@@ -500,11 +500,11 @@ given in the floorplan description. The main sizes follow.
 ================================ ============================================
 Item                             Value
 ================================ ============================================
-engine outline                   127.872 x 172.8 um (1.35:1)
+engine outline                   129.6 x 172.8 um (1.33:1)
 engine core sizing               (1.06 x placed cell area + 4,254 um2) / 0.52
 engine macros                    two columns at MY on the west edge
 engine signal pins               east edge, M4, 0.288 um pitch
-tile outline                     347.112 x 357.48 um, spine 87.048 um
+tile outline                     350.568 x 357.48 um, spine 87.048 um
 tile                             engines in the corners at R0, MX, R180, MY
 channels between engines         7.56 um, wires only
 pass-through bus                 even bits M5, odd bits M7, 0.192 um pitch

@@ -173,7 +173,175 @@ Hold at FF is +2.9 ps, the tile draws 224.8 mW on the workload (an
 estimate, with the SRAMs' stated figures), and ``levels`` passes on run
 E9's SIGNOFF PASS.
 
-5. Checks of the build itself
+5. Runs E10 and T6
+==================
+
+5.1 Changes
+-----------
+
+Runs E10 and T6 were the first release build: ``make signoff`` from a
+clean checkout into an empty build folder. Against runs E9 and T5 they
+carried:
+
+* an engine die of 127.872 x 172.8 um, three width steps (5.184 um)
+  narrower, because run E9 filled only 49.2% of its core. The bank column
+  fixes the height, so the aspect rose to 1.35:1
+* a tile that keeps its 87.048 um spine, so the tile is no longer exactly
+  square (within 3%, as the floorplan check now allows)
+* the scan reordering that ends each chain on the leaf nearest its
+  scan-out buffer
+* ``hclk`` at the south end of the west channel's pins on M6, routed at
+  double width and five times the spacing (flow/tile/route_pre.tcl). Run
+  T5's extraction of that net, scaled by 0.5 in resistance, 0.2 in
+  coupling and 1.5 in ground capacitance, read under 69 ps at SS, against
+  214.2 ps as routed and the SDC's 80 ps
+* hand-off abstracts whose obstructions cover the whole outline
+
+5.2 The repair stage on run E10
+-------------------------------
+
+The engine placed at 49.2% and routed with +24.1 ps of setup at SS, but
+with -0.9 ps of hold at FF on the extracted parasitics, so the repair
+stage had work to do for the first time since run E7. Its first pass
+stopped::
+
+    [INFO FLW-1322] detailed route left 0 violations
+    [WARNING ODB-0232] Net _07880_ is not routed.
+    [ERROR FLW-1306] the repaired engine has unrouted nets
+
+Hold repair had taken the scan link from ``feed_addr_q[3]`` apart and
+joined it again with the same four pins, which drops the net's wire, and
+the stage chose the nets to reroute by their pins alone. A net that was
+routed before the repair and has no wire after it is now rerouted too.
+
+The second pass routed all 119 changed nets, and the cleanup that checks
+them with every net ordinary failed::
+
+    [INFO FLW-1345] cleanup round 1 leaves 2 markers
+    [INFO FLW-1345] cleanup round 2 leaves 7 markers
+    [INFO FLW-1345] cleanup round 3 leaves 5 markers
+    [ERROR FLW-1343] 5 markers left on routed nets after 3 cleanup rounds
+
+Round 2 had released a held net of about 25 um (``net2482``) that a
+marker named, and its reroute brought corner-spacing markers along its
+length. Two further variants were tried on the same routed database: a
+release radius growing by 0.3 um (or 0.5 um) a round, which released 152
+nets in round 3 and left 6 markers, and keeping long held nets in place,
+which left 4 markers after its first round and 6 after its third. Two
+spots kept corner-spacing markers through every round, between pins of
+abutting cells. The third pass therefore left the markers of the best
+round to the sign-off.
+
+5.3 Sign-off of run E10
+-----------------------
+
+The engine's flow report read +24.3 ps of setup at SS, -0.8 ps of hold at
+FF, 41,784 cells and 51.4% utilization. Its sign-off failed five checks::
+
+    fail slew/func/SS: 4 pins over; worst u_cnu.u_merge6.build_list[29]$_DFF_P_/SI 0.3404 ns (at most 0.32)
+    fail hold/func/FF: -0.000808 ns (at least 0), feed_addr_q[3]$_DFF_P_/QN to u_mem.g_bank[1].u_ram.u_macro/addr_in[3]
+    fail port_skew/func/SS/clk: 0.045766 ns (at most 0.04444), u_mem.own_list[1][39]$_DFF_P_/CLK at 0.2172, mean 0.263
+    fail rules/Corner_Spacing/M2: 2 ... fail rules/Corner_Spacing/M3: 2
+    fail drop/VSS: 1.0516 % (at most 1), 7.36 mV at delaybuf_24_clk (26.784, 85.32)
+
+The hold miss is the path whose net lost its wire: the repair's own
+estimate read it fixed (+10.0 ps) on a net without a wire, and no buffer
+was left on it. The corner-spacing markers are the four that the cleanup
+left, so the sign-off's routing check judges what the router's checker
+marks on new wires, even where it passes the same types on a route of its
+own. The slew miss lies on a net that the cleanup rerouted, and the VSS
+drop peaks at a clock delay buffer for the SRAMs placed in the channel
+between the macro columns.
+Run E9, 5.184 um wider, passed all five checks.
+
+5.4 Run T6
+----------
+
+The tile's flow on run E10 (eight threads) met timing in its own final
+report for the first time::
+
+    slow   max  wns     22.4 ps  tns        0.0 ps
+    fast   min  wns      1.7 ps  tns        0.0 ps
+    cells 27786 (4150 um2), flops 6465, SLVT 884 (3.2%)
+    hold buffers 4178, tree buffers 452, trunk and tap buffers 23
+
+The scan outputs that missed setup on run T5 now pass: the reordering
+ends each chain beside its scan-out buffer, and the tile's sign-off of
+run T6 finds no setup or hold miss in either mode (its ``slack`` check
+fails only on the pending row ``tile:slack``, under which nothing fails).
+The flow's own drop analysis reads 1.77%.
+
+The wide rule on ``hclk`` left three shapes on M5 beside the port that
+are not rectangles::
+
+    fail rules/Rect_Only/M5: 3 in .../routing/violations.txt: hclk at 0.246 174.428 um, ...
+
+The router dropped from the M6 pin to M5 at double width there. The rule
+is to be limited to M6, the layer of the pin and of the channel run.
+
+The tile's sign-off of run T6 fails four checks. ``slack`` fails only on
+the pending row, ``levels`` on run E10's FAIL, ``routing`` on the three
+M5 shapes above, and ``drc`` on the same wire and on one marker inside an
+engine::
+
+    fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (230.09, 255.26) in ldpc_tile
+    fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (0.24, 174.44) in ldpc_tile, (0.26, 174.44) in ldpc_tile
+    fail rule/M5.W.3: 3 of 'M5 horizontal width may not be an even integer multiple of its minimum width' ...
+    fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' ...
+
+The M3 marker is run E10's corner-spacing marker at (114.867, 72.768) in
+``u_engine3``, mirrored, so the markers that the repair stage left are
+real errors of the deck too. The cleanup stops the stage on them again.
+The kit forbids a width of an even multiple of the minimum, so the wide
+rule now takes three times the width, on M4 and M6 only.
+
+``make clock-slew`` on run T6 reads 97.3 ps at SS, 82.6 ps at TT and
+77.1 ps at FF on the first buffer after the ``hclk`` port (214.2 ps at SS
+on run T5), against 80 ps. Every other clock-tree pin of both levels is
+within the limit. The final layout checks also failed the trace of the
+pass-through bus on bit 507 (511 of 512 bits through three stages), which
+was not traced further in this session.
+
+Flat timing of runs E10 and T6 (``make flat-timing`` on the sign-off's
+netlists and extraction) passes 116 of 117 items. Every link hop meets its
+cycle at SS and FF in both modes (worst setup +239.2 ps at SS, worst hold
++13.8 ps at FF), and the pass-through bus meets its 400 ps budgets on both
+edges (setup +133.1 ps in and +222.2 ps out at SS, hold +20.1 ps in and
++44.2 ps out at FF). The miss is setup in mode func at SS from
+``scan_in[2]`` to the first flop of ``u_engine0``'s chain 2, -20.7 ps,
+through two hold buffers that the engine's repair put on its scan input,
+whose budget allows a minimum input delay of 0 ps (bus plan, section 12).
+The tile's own sign-off, which times the engines through their Liberty
+views, meets it.
+
+6. Run E11
+==========
+
+Run E11 is the engine at 129.6 x 172.8 um, two width steps narrower than
+run E9, with the repair stage's fixes (``make engine-final`` in the
+working build, on the flow of commit 2f57e09). It placed at 48.6% and
+routed with +18.1 ps of setup and +1.5 ps of hold on the extracted
+parasitics, so the repair stage had nothing to do. The flow's final
+report reads 41,885 cells, 1.1% SLVT and 50.7% utilization.
+
+The whole sign-off run (``signoff run signoff/engine.toml -j 6 --record``)
+passed 28 checks, among them ``rebuilt`` on the committed text views of
+this run, and failed one::
+
+    fail port_skew/func/SS/clk: 0.055383 ns (at most 0.04444), u_cnu.u_merge1.out_list[19]$_DFF_P_/CLK at 0.2239, mean 0.2793; 70 of 8714 port registers over
+
+Setup is +15.1 ps at SS and hold +1.5 ps at FF, the drop 0.98% of the
+engine's 1% share, and the engine draws 51.2 mW on the workload (an
+estimate). The clock arrival at the port registers spreads more than 5% of
+the period: run E9 was within it, run E10 read 45.8 ps and run E11 55.4 ps.
+The tree builder does not balance port registers against the mean, so the
+spread moves with the placement. Port registers are to be balanced after
+the tree, as the tile balances its own trunk. The row ``engine:clocks``
+stands in ``signoff/pending`` with this figure.
+
+No tile has been built on run E11 yet.
+
+7. Checks of the build itself
 =============================
 
 ``make tile-current-bad`` passes: a copy of run E9's GDS with one byte

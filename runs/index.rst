@@ -32,6 +32,9 @@ T4     tile    6     357.48 x 357.48    placed    +43.0                         
 E8     engine  6     133.056 x 172.8    routed    +3.1      0         +5.0     0        0           41,520
 E9     engine  6     133.056 x 172.8    routed    +23.2     0         +5.8     0        0     49.2% 41,540   6,655
 T5     tile    6     357.48 x 357.48    routed    -25.0     -25.0     +5.2     0        0           27,632   4,140
+E10    engine  6     127.872 x 172.8    routed    +24.3     0         -0.8     0        4     51.4% 41,784   6,681
+T6     tile    6     347.112 x 357.48   routed    +22.4     0         +1.7     0        3           27,786   4,150
+E11    engine  6     129.6 x 172.8      routed    +12.6     0         +1.5     0        0     50.7% 41,885   6,693
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -46,7 +49,11 @@ the engines as macros. Run T4 is run T3's flow with a scan-enable tree,
 taken through placement only. Run E8's scan ports were left unread by the
 chain reordering, and its whole sign-off run was stopped; run E9 is signed
 off (SIGNOFF PASS). Run T5's setup miss is one scan output in mode func;
-its sign-off reads three scan outputs, worst -38.4 ps.
+its sign-off reads three scan outputs, worst -38.4 ps. Runs E10 and T6 are
+the first release build, whose DRC columns are the sign-off's routing
+markers (E10: four left by the repair stage; T6: three on the ``hclk``
+wire). Neither is signed off. Run E11's sign-off fails only the port
+skew of its clock (55.4 ps against 44.4 ps).
 
 Run records:
 
@@ -57,6 +64,6 @@ Run records:
 * flat_timing.rst covers flat timing of both levels and the final layout checks
 * freeze.rst records the RTL freeze and the outlines
 * verification.rst covers the testbench and mutant runs
-* closure.rst covers runs E8, E9 and T5, and hold.rst, power_grid.rst,
+* closure.rst covers runs E8 to E11, T5 and T6, and hold.rst, power_grid.rst,
   eco_stage.rst and views.rst the hold buffers, the tile's static drop,
   the repair stage and the hand-off views

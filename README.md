@@ -10,44 +10,48 @@ syndrome logic, the AHB-Lite registers and a 512-bit pass-through bus. The
 design is in ASAP7 at 1.125 GHz and is built with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Routed tile](runs/tile_routed.png)
+![Routed tile, run T6](runs/tile_routed.png)
 
-**Status: the engine is signed off; the tile is not.** Both levels are
-routed at full size to GDS at the specification's clock, and the RTL is
-frozen (`runs/freeze.rst`). The engine's run E9 passes its whole sign-off
-run (SIGNOFF PASS, 28 checks). The tile's run T5, built on run E9, is
-SIGNOFF OPEN: 28 checks pass, among them DRC, LVS, routing, electrical,
-IR drop, levels and every function check, and `slack` stays open on
-three scan outputs in mode `func` (worst -38.4 ps at SS), whose chains end
-far from their ports inside the engine. Open items, with
-their figures and causes, are listed in `signoff/pending`.
+**Status: neither level is signed off.** Both levels are routed at full
+size to GDS at the specification's clock, and the RTL is frozen
+(`runs/freeze.rst`). Engine run E9 (133.056 um wide) passed its whole
+sign-off run. The engine is now 129.6 um wide to reach the specification's
+utilization, and its run E11 passes 28 checks and fails `clocks` on the
+port-register clock spread (55.4 ps against 44.4 ps). A first release
+build from a clean checkout (engine run E10 at 127.872 um, tile run T6)
+cleared the tile's scan-output setup misses but failed the engine's
+sign-off in five checks and the tile's `routing` and `drc` on the new
+`hclk` wire. No tile is built on run E11 yet, and release 1.0 is not made.
+Open items, with their figures and causes, are listed in
+`signoff/pending`; the run records are in `runs/closure.rst`.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Engine figures are from the whole sign-off run of run E9, tile
-figures from that of run T5 (`runs/index.rst`, `runs/closure.rst`). Paths
-through the SRAM macros rest on their typical-only timing views, and power
-and IR drop on the SRAMs' stated figures, so those are estimates.
+figures: engine run E11 and tile run T6 (built on engine run E10) from
+their whole sign-off runs, flat timing of runs E10 and T6
+(`runs/index.rst`, `runs/closure.rst`). Paths through the SRAM macros rest
+on their typical-only timing views, and power and IR drop on the SRAMs'
+stated figures, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +26.0 ps, hold +4.9 ps, both modes, extracted (SIGNOFF PASS) | E9 |
-| Decoder clock, tile | as above | sign-off misses setup on three scan outputs in `func` at SS (worst -38.4 ps, `scan_out[4]`); every other path met in both modes, hold at FF met | T5 |
-| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +236.2 ps at SS, hold +9.9 ps at FF (116 of 117 flat items pass; the miss is the scan_out[4] path) | E9, T5, `runs/closure.rst` |
-| Pass-through bus, flat | 400 ps budgets on both edges | met: input +123.3 ps and output +236.7 ps of setup at SS, hold +18.6 ps at FF | E9, T5, `runs/closure.rst` |
+| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +15.1 ps, hold +1.5 ps, both modes, extracted; port-register clock spread 55.4 ps against 44.4 ps (open) | E11 |
+| Decoder clock, tile | as above | sign-off meets setup (+29.2 ps) and hold (+5.2 ps) in both modes, timing the engines by their views | T6 |
+| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +239.2 ps at SS, hold +13.8 ps at FF (116 of 117 flat items pass; the miss is `scan_in[2]` at -20.7 ps) | E10, T6 |
+| Pass-through bus, flat | 400 ps budgets on both edges | met: input +133.1 ps and output +222.2 ps of setup at SS, hold +20.1 ps and +44.2 ps at FF | E10, T6 |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | `runs/verification.rst` |
-| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 193,792 routed (4 x 41,540 engine + 27,632 top) against the estimate of 120,000 and the corrected plan of about 200,000 | E9, T5 |
-| Engine outline | about 1.3:1 at 52% | 133.056 x 172.8 um (1.30:1), 49.2% routed (below the 52 +- 2% band, open) | E9 |
-| Tile outline | near square, channels at most 10 um | 357.48 um square, channels 7.512 um | T5 |
-| SLVT share | at most 25% | engine 1.2%, tile top 3.3% | E9, T5 |
-| Clock-path transition | 80 ps (the project's SDC) | engine 61.2 ps at SS; tile 214.2 ps on the `hclk` port wire through the west channel (open), every other pin within | E9, T5 |
-| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.56% (VDD) and 0.55% (VSS); tile 1.62% and 1.76% (flow's own analysis 1.98% and 1.89%) | E9, T5 |
-| DRC, LVS, routing | clean | both levels pass (sign-off deck; no class beyond a stock block's); the tile merges run E9's engine GDS | E9, T5 |
-| Hold buffers | | engine 1,738 (6,392 on E7), tile 4,053 (8,531 on T3) | `runs/hold.rst` |
-| Engine power | | 51.1 mW on the workload (estimate) | E9 |
-| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | E9, T5 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | E9, T5 |
+| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 194,922 routed (4 x 41,784 engine + 27,786 top) against the estimate of 120,000 and the corrected plan of about 200,000 | E10, T6 |
+| Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | E11 |
+| Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um (run T6: 347.112 x 357.48 um) | T6 |
+| SLVT share | at most 25% | engine 1.1%, tile top 3.2% | E11, T6 |
+| Clock-path transition | 80 ps (the project's SDC) | engine 63.1 ps at SS, within the limit at every corner; tile 97.3 ps at SS on the `hclk` port wire through the west channel (open), every other pin within | E10, T6 |
+| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.98% (sign-off, E11); tile 1.79% (sign-off) and 1.77% (flow's analysis), T6 | E11, T6 |
+| DRC, LVS, routing | clean | engine passes; the tile passes LVS and fails `routing` and `drc` on the `hclk` wire and on one marker inside run E10's engine (open) | E11, T6 |
+| Hold buffers | | engine 1,946 placed at the tree (6,392 on E7), tile 4,178 (8,531 on T3) | E11, T6 |
+| Engine power | | 51.2 mW on the workload (estimate) | E11 |
+| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | E11, T6 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | E11, T6 |
 | Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | `runs/verification.rst` |
 | Reset and scan | no unknown control output after reset; chains flush | pass; engine chains flush on the routed run E9 | `runs/verification.rst`, `runs/closure.rst` |
 
