@@ -314,6 +314,39 @@ whose budget allows a minimum input delay of 0 ps (bus plan, section 12).
 The tile's own sign-off, which times the engines through their Liberty
 views, meets it.
 
+5.5 Steps of the release build
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone with an
+empty build folder. Its first two passes stopped in the engine's repair
+stage (section 5.2). The third, on commit d4ea259, kept every earlier
+stage by content and took 2 h 15 min of wall time (00:57 to 03:12 UTC),
+with the engine's sign-off beside the tile's flow. Its steps ended as
+listed below.
+
+================= ======= ======== ===============================================
+Step              Result  Time (s) Cause of a failure
+================= ======= ======== ===============================================
+engine-build      pass    1,248    repair stage and final stage only
+engine-views      pass    184
+engine-signoff    fail    1,265    five checks (section 5.3)
+tile-build        pass    4,109
+tile-current      pass    14
+tile-current-bad  pass    12
+tile-views        pass    83
+tile-signoff      fail    1,731    routing, drc, levels, pending row (section 5.4)
+flat-timing       fail    547      ``scan_in[2]`` at -20.7 ps
+flat-timing-bad   pass    261
+views-check       pass    77       every endpoint of 12 views within 0.001 ps
+views-engines     pass    1
+final-checks      fail    186      ``hclk`` slew, pass-through bit 507
+clock-slew-bad    pass    16
+final-checks-bad  pass    8
+scan-flush        pass    103      the engine's four chains
+scan-flush-tile   pass    600      the tile's 20 chains
+reset-sim         pass    10
+================= ======= ======== ===============================================
+
 6. Run E11
 ==========
 

@@ -53,7 +53,7 @@ stated figures, so those are estimates.
 | Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | E11, T6 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | E11, T6 |
 | Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | `runs/verification.rst` |
-| Reset and scan | no unknown control output after reset; chains flush | pass; engine chains flush on the routed run E9 | `runs/verification.rst`, `runs/closure.rst` |
+| Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs E10 and T6 | `runs/verification.rst`, `runs/closure.rst` |
 
 ## Layout of the repository
 
@@ -110,9 +110,11 @@ Other targets:
 | `make reset-sim`, `make scan-flush` | the project's own reset and scan simulations |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-whole sign-off of the engine and then of the tile, flat timing across both
-levels, the final layout checks, the scan flushes of both levels and the
-reset simulation. It takes hours and runs outside CI.
+whole sign-off of the engine beside the tile's flow and then that of the
+tile, builds and checks the hand-off views, and runs flat timing across
+both levels, the final layout checks, the scan flushes of both levels and
+the reset simulation. From an empty build folder it takes about three and
+a half hours, and it runs outside CI.
 
 Long results live under `build/`, which is best made a link to a folder
 outside the checkout. Every stage is redone only when the content of its
