@@ -299,8 +299,12 @@ rule now takes three times the width, on M4 and M6 only.
 77.1 ps at FF on the first buffer after the ``hclk`` port (214.2 ps at SS
 on run T5), against 80 ps. Every other clock-tree pin of both levels is
 within the limit. The final layout checks also failed the trace of the
-pass-through bus on bit 507 (511 of 512 bits through three stages), which
-was not traced further in this session.
+pass-through bus on bit 507 (511 of 512 bits through three stages). The
+reordering had ended spine chain 16 on ``u_passthru.stage2_q[507]``, whose
+output also drives ``scan_out[16]`` through two wire buffers, and the trace
+took that port for a second load. The trace now leaves scan ports out, and
+on run T6 it passes all 512 bits through three stages, each stage in its
+band.
 
 Flat timing of runs E10 and T6 (``make flat-timing`` on the sign-off's
 netlists and extraction) passes 116 of 117 items. Every link hop meets its
@@ -339,7 +343,7 @@ flat-timing       fail    547      ``scan_in[2]`` at -20.7 ps
 flat-timing-bad   pass    261
 views-check       pass    77       every endpoint of 12 views within 0.001 ps
 views-engines     pass    1
-final-checks      fail    186      ``hclk`` slew, pass-through bit 507
+final-checks      fail    186      ``hclk`` slew, pass-through bit 507 (a fault of the trace)
 clock-slew-bad    pass    16
 final-checks-bad  pass    8
 scan-flush        pass    103      the engine's four chains

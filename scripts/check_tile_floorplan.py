@@ -259,6 +259,8 @@ for bit in range(bus_width):
     depth = 0
     while net is not None and depth <= len(STAGE_HEIGHTS) + 1:
         flops, ports = fed_by(net)
+        # A chain may end on a stage flop, whose output also feeds a scan port
+        ports = [port for port in ports if not port.startswith("scan_out[")]
         if ports == [f"tx_out[{bit}]"] and not flops:
             break
         if len(flops) != 1 or ports:
