@@ -29,6 +29,11 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
+# The clock pins are driven by the chip's clock tree. With the logic
+# buffer above, hclk left its pin at 65.7 ps and reached its first buffer,
+# across the wires-only west channel, at 97.3 ps (run T6, SS).
+set_driving_cell -lib_cell BUFx16f_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+
 # ------------------------------------------------------------------ port groups
 proc tile_ports {pattern direction} {
     set found {}

@@ -518,3 +518,10 @@ balanced at each corner to the routed engine's insertion delay, read from
 the engine's timing views, because every link hop launches on one tree and
 captures on the other. ``hclk`` has its own small tree in the register
 region.
+
+Inside the engine, the tree builder balances each gated clock net on its
+own. A gated branch can therefore reach its registers well before the rest
+(65 ps on run E11, against the port-skew limit of 5% of the period). After
+the tree is built, each clock gate whose registers arrive more than 12 ps
+before the mean of all registers gets a buffer ahead of its clock pin,
+round by round, until no branch is early.

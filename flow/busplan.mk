@@ -9,18 +9,19 @@ BUSPLAN_DOC      ?= doc/bus_plan.rst
 
 # ============================================================ inputs
 # Routed databases, netlists and sign-off parasitics of one tile run and
-# the engine run it was built on. The names go into every generated table.
-BUSPLAN_TILE_RUN          ?= T3
-BUSPLAN_ENGINE_RUN        ?= E7
-BUSPLAN_TILE_DB           ?= build/tile_t3/final.odb
-BUSPLAN_ENGINE_DB         ?= build/engine_e7/final.odb
-BUSPLAN_TILE_NETLIST      ?= build/tile_t3/final.v
-BUSPLAN_ENGINE_NETLIST    ?= build/engine_e7/final.v
-BUSPLAN_TILE_PARASITICS   ?= build/signoff/tile_t3/parasitics
-BUSPLAN_ENGINE_PARASITICS ?= build/engine_e7/signoff_parasitics
+# the engine run it was built on, by default those of the working build
+# and its flat timing run. The run names go into every generated table.
+BUSPLAN_TILE_RUN          ?= T8
+BUSPLAN_ENGINE_RUN        ?= E13
+BUSPLAN_TILE_DB           ?= build/tile/final.odb
+BUSPLAN_ENGINE_DB         ?= build/engine/final.odb
+BUSPLAN_TILE_NETLIST      ?= build/signoff/tile/layout/final.v
+BUSPLAN_ENGINE_NETLIST    ?= build/signoff/engine/layout/final.v
+BUSPLAN_TILE_PARASITICS   ?= build/signoff/tile/parasitics
+BUSPLAN_ENGINE_PARASITICS ?= build/signoff/engine/parasitics
 # Output folder of a flat timing run on the same inputs, whose link and
 # pass-through figures must agree with these, or none
-BUSPLAN_FLAT_TIMING       ?= build/flat_t3/timing
+BUSPLAN_FLAT_TIMING       ?= build/flat/timing
 
 BUSPLAN_OUT = $(BUSPLAN_BUILD)/$(BUSPLAN_TILE_RUN)_$(BUSPLAN_ENGINE_RUN)
 # Sequential views without the clock-gate condition, shared by every run

@@ -26,7 +26,9 @@ tile-signoff:
 # Every step runs even after a failure, so one pass shows every open item.
 # The tile is built while the engine is signed off, and the tile's own run
 # waits for the engine's, whose report it reads. Views come from the final
-# databases, and their check compares them with both sign-off runs.
+# databases, and their check compares them with both sign-off runs. The bus
+# plan rewrites its tables in doc/ from the same layouts and parasitics as
+# the flat timing run.
 SIGNOFF_MAKE = make --no-print-directory
 
 signoff:
@@ -54,6 +56,7 @@ signoff:
 	    flat-timing-bad  '$(SIGNOFF_MAKE) flat-timing-bad' \
 	    views-check      '$(SIGNOFF_MAKE) -j 4 views-check' \
 	    views-engines    '$(SIGNOFF_MAKE) views-engines' \
+	    bus-plan         '$(SIGNOFF_MAKE) bus-plan BUSPLAN_THREADS=4' \
 	    > $(SIGNOFF_LOGS)/timing_steps.out 2>&1 & timing=$$!; \
 	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
 	    final-checks     '$(SIGNOFF_MAKE) final-checks' \

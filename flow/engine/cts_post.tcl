@@ -10,6 +10,9 @@ read_sdc $::env(ENGINE_CTS_SDC)
 # ------------------------------------------------------------------ clock slew
 source [file join [file dirname [info script]] .. scripts clock_slew_repair.tcl]
 
+# ------------------------------------------------------------------ gated branches
+source [file join [file dirname [info script]] .. scripts gate_balance.tcl]
+
 # ------------------------------------------------------------------ scan order
 source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
 estimate_parasitics -placement

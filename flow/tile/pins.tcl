@@ -48,8 +48,8 @@ proc bits_of {base} {
 
 # ORFS sources this file inside a proc, so the list of placed pins is global.
 set ::placed {}
-proc put {name layer x y} {
-    set size [expr {$layer in {M4 M5} ? 0.024 : 0.032}]
+proc put {name layer x y {widths 1}} {
+    set size [expr {$widths * ($layer in {M4 M5} ? 0.024 : 0.032)}]
     set shape [expr {$layer in {M5 M7} ? [list $size 0.240] : [list 0.240 $size]}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $shape \
         -force_to_die_boundary
@@ -132,7 +132,9 @@ put rst_n M5 [snap M5 [expr {$centre_x - $bus_pitch}]] $die_y1
 # Centred on the channel, M4 and M6 alternating, each layer three M4
 # tracks apart. hresetn sits between the inputs and the outputs. hclk
 # takes the south end on M6, two empty slots beyond the outputs, so that
-# its wide rule (route_pre.tcl) clears the pins beside it.
+# its wide rule (route_pre.tcl) clears the pins beside it. Its pin is as
+# wide as that rule's wire: a wide wire ending on a narrow pin leaves a
+# shape that is not a rectangle, which M6 forbids (run T7).
 set fabric {}
 foreach base {ahb_sel ahb_addr ahb_trans ahb_write ahb_size ahb_wdata ahb_ready} {
     lappend fabric {*}[bits_of $base]
@@ -153,7 +155,9 @@ foreach name $fabric {
     if {$name eq "hclk" && $layer ne "M6"} {
         utl::error FLW 1117 "hclk falls on $layer, not M6"
     }
-    if {$name ne ""} {
+    if {$name eq "hclk"} {
+        put $name $layer $die_x0 [snap $layer $y] 3
+    } elseif {$name ne ""} {
         put $name $layer $die_x0 [snap $layer $y]
     }
     incr index

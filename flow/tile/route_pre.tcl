@@ -10,7 +10,9 @@
 # The kit's deck forbids widths of an even multiple of the minimum (M5.W.3,
 # M6.W.3 on run T6 at double width), so the rule takes three times the
 # width, on the horizontal layers only: a wide jog on M5 beside the port
-# also broke M5.AUX.3 there.
+# also broke M5.AUX.3 there. The other layers keep the minimum width, since
+# parasitic estimation after global route needs a layer rule on every
+# routing layer of the net (a crash in layerRC on the first try).
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
@@ -21,10 +23,14 @@ if {$port eq "NULL"} {
 set net [$port getNet]
 
 set rule [odb::dbTechNonDefaultRule_create $block hclk_wide]
-foreach name {M4 M6} {
+foreach name {M2 M3 M4 M5 M6 M7} {
     set layer [$tech findLayer $name]
+    set width [$layer getWidth]
+    if {$name in {M4 M6}} {
+        set width [expr {3 * $width}]
+    }
     set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-    $layer_rule setWidth   [expr {3 * [$layer getWidth]}]
+    $layer_rule setWidth   $width
     $layer_rule setSpacing [expr {5 * [$layer getSpacing]}]
 }
 $net setNonDefaultRule $rule
