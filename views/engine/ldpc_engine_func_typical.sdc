@@ -10,7 +10,7 @@
 # late for -max, as the sign-off's timer counts a reference pin (ps):
 #
 #   clock  reference pin                                               early     late
-#   clk    u_vnu.g_sorter[1].precedes_q[64]$_DFF_P_/CLK                189.9    220.0
+#   clk    u_vnu.g_sorter[0].precedes_q[78]$_DFF_P_/CLK                193.6    224.9
 
 set_units -time ps -capacitance fF
 set_operating_conditions -analysis_type on_chip_variation
@@ -19,7 +19,7 @@ create_clock -name clk -period 888.8000 [get_ports {clk}]
 set_clock_uncertainty -setup 25.0000 clk
 set_clock_uncertainty -hold 10.0000 clk
 set_propagated_clock [get_clocks {clk}]
-set_input_delay 189.9043 -clock [get_clocks {clk}] -add_delay -min [get_ports { \
+set_input_delay 193.5795 -clock [get_clocks {clk}] -add_delay -min [get_ports { \
     c2v_in_data[0] c2v_in_data[10] c2v_in_data[11] c2v_in_data[12] c2v_in_data[13] c2v_in_data[14] \
     c2v_in_data[15] c2v_in_data[16] c2v_in_data[17] c2v_in_data[18] c2v_in_data[19] c2v_in_data[1] \
     c2v_in_data[20] c2v_in_data[21] c2v_in_data[22] c2v_in_data[23] c2v_in_data[24] c2v_in_data[25] \
@@ -63,7 +63,7 @@ set_input_delay 189.9043 -clock [get_clocks {clk}] -add_delay -min [get_ports { 
     v2c_in_data[47] v2c_in_data[48] v2c_in_data[4] v2c_in_data[5] v2c_in_data[6] v2c_in_data[7] \
     v2c_in_data[8] v2c_in_data[9] v2c_in_valid \
 }]
-set_input_delay 708.8233 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
+set_input_delay 713.7072 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
     c2v_in_data[0] c2v_in_data[10] c2v_in_data[11] c2v_in_data[12] c2v_in_data[13] c2v_in_data[14] \
     c2v_in_data[15] c2v_in_data[16] c2v_in_data[17] c2v_in_data[18] c2v_in_data[19] c2v_in_data[1] \
     c2v_in_data[20] c2v_in_data[21] c2v_in_data[22] c2v_in_data[23] c2v_in_data[24] c2v_in_data[25] \
@@ -107,7 +107,7 @@ set_input_delay 708.8233 -clock [get_clocks {clk}] -add_delay -max [get_ports { 
     v2c_in_data[47] v2c_in_data[48] v2c_in_data[4] v2c_in_data[5] v2c_in_data[6] v2c_in_data[7] \
     v2c_in_data[8] v2c_in_data[9] v2c_in_valid \
 }]
-set_output_delay -189.9043 -clock [get_clocks {clk}] -add_delay -min [get_ports { \
+set_output_delay -193.5795 -clock [get_clocks {clk}] -add_delay -min [get_ports { \
     c2v_out_data[0] c2v_out_data[10] c2v_out_data[11] c2v_out_data[12] c2v_out_data[13] c2v_out_data[14] \
     c2v_out_data[15] c2v_out_data[16] c2v_out_data[17] c2v_out_data[18] c2v_out_data[19] c2v_out_data[1] \
     c2v_out_data[20] c2v_out_data[21] c2v_out_data[22] c2v_out_data[23] c2v_out_data[24] c2v_out_data[25] \
@@ -129,7 +129,7 @@ set_output_delay -189.9043 -clock [get_clocks {clk}] -add_delay -min [get_ports 
     v2c_out_data[47] v2c_out_data[48] v2c_out_data[4] v2c_out_data[5] v2c_out_data[6] v2c_out_data[7] \
     v2c_out_data[8] v2c_out_data[9] v2c_out_valid \
 }]
-set_output_delay 268.8567 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
+set_output_delay 263.9728 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
     c2v_out_data[0] c2v_out_data[10] c2v_out_data[11] c2v_out_data[12] c2v_out_data[13] c2v_out_data[14] \
     c2v_out_data[15] c2v_out_data[16] c2v_out_data[17] c2v_out_data[18] c2v_out_data[19] c2v_out_data[1] \
     c2v_out_data[20] c2v_out_data[21] c2v_out_data[22] c2v_out_data[23] c2v_out_data[24] c2v_out_data[25] \
