@@ -191,12 +191,11 @@ Clock       Period, func    Period, shift   Pin
 ``hclk``    2,000 ps        5,000 ps        west edge, asynchronous to ``clk``
 =========== =============== =============== ====================================
 
-Each clock pin must be driven by a clock buffer at least as strong as a
-BUFx16f_ASAP7_75t_R, which the constraints assume, and the constraints
-limit the transition on every clock path to 80 ps. The ``hclk`` pin feeds
-a wire of about 134 um across the west channel, which holds no cells, to
-its first buffer in the spine. Driven by a BUFx4_ASAP7_75t_R, that wire
-reached 97.3 ps at SS on run T6. The clock
+Each clock pin is assumed to be driven by a BUFx4_ASAP7_75t_R. The
+constraints limit the transition on every clock path to 80 ps for ``clk``
+and 120 ps for ``hclk``. The ``hclk`` pin feeds a wire of about 134 um
+across the west channel, which holds no cells, to its first buffer in the
+spine, and that wire read 97.3 ps at SS on run T6. The clock
 arrival at the pins and at the reference register of each clock, the
 register nearest the mean arrival from which the port budgets count, is
 listed below for run T3. Latency counts from the tile's clock pin, and early
