@@ -35,6 +35,8 @@ T5     tile    6     357.48 x 357.48    routed    -25.0     -25.0     +5.2     0
 E10    engine  6     127.872 x 172.8    routed    +24.3     0         -0.8     0        4     51.4% 41,784   6,681
 T6     tile    6     347.112 x 357.48   routed    +22.4     0         +1.7     0        3           27,786   4,150
 E11    engine  6     129.6 x 172.8      routed    +12.6     0         +1.5     0        0     50.7% 41,885   6,693
+E12    engine  6     129.6 x 172.8      routed    +19.1     0         +1.8     0        0     50.7% 41,709   6,677
+T7     tile    6     350.568 x 357.48   routed                                  0        0
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -53,7 +55,12 @@ its sign-off reads three scan outputs, worst -38.4 ps. Runs E10 and T6 are
 the first release build, whose DRC columns are the sign-off's routing
 markers (E10: four left by the repair stage; T6: three on the ``hclk``
 wire). Neither is signed off. Run E11's sign-off fails only the port
-skew of its clock (55.4 ps against 44.4 ps).
+skew of its clock (55.4 ps against 44.4 ps). Run E12 is run E11's
+placement with the gated branches of its tree balanced; its sign-off
+passes every check but for a stale pending row (port skew 27.3 ps). Run T7
+is the tile on run E11: its route crashed after global route and stopped at
+three violations at the ``hclk`` pin, and the row gives the reroute with the
+pin widened, which reached GDS but was not signed off.
 
 Run records:
 
@@ -64,6 +71,7 @@ Run records:
 * flat_timing.rst covers flat timing of both levels and the final layout checks
 * freeze.rst records the RTL freeze and the outlines
 * verification.rst covers the testbench and mutant runs
-* closure.rst covers runs E8 to E11, T5 and T6, and hold.rst, power_grid.rst,
+* closure.rst covers runs E8 to E12 and T5 to T7, release.rst the release
+  build, and hold.rst, power_grid.rst,
   eco_stage.rst and views.rst the hold buffers, the tile's static drop,
   the repair stage and the hand-off views

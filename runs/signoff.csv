@@ -1,18 +1,18 @@
 name,figure,value
 engine,bench_coded_bits_per_kcycle,2667
 engine,bench_cycles,17666
-engine,cell_area_um2,6692.53
+engine,cell_area_um2,6676.58
 engine,core_area_um2,21746.4
 engine,die_area_um2,22394.9
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.001511
+engine,hold_slack_ns,0.001751
 engine,period_ns,0.8888
-engine,power_mw,51.2111
-engine,setup_slack_ns,0.015136
+engine,power_mw,51.2432
+engine,setup_slack_ns,0.010034
 engine,synth_cells,39379
 engine,timed_endpoints,44895
-engine,wire_length_um,262323
+engine,wire_length_um,261664
 tile,bench_coded_bits_per_kcycle,2667
 tile,bench_cycles,17666
 tile,cell_area_um2,4140.2
