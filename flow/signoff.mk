@@ -6,10 +6,12 @@ SIGNOFF_LOGS  := build/signoff_logs
 SIGNOFF_CORES ?= 8
 # Beside the tile's flow, which takes eight threads
 SIGNOFF_SIDE_CORES ?= 6
-# --record on a release build
+# --record on a release build. The release bars compare the figures with
+# that record, so they run apart from it (make release).
 SIGNOFF_FLAGS ?=
+RELEASE_OUT   ?= build/signoff_release
 
-.PHONY: signoff engine-signoff tile-signoff
+.PHONY: signoff engine-signoff tile-signoff release
 
 # Only SIGNOFF PASS counts. An open run still leaves its reports behind for
 # the level above and for flat timing.
@@ -68,4 +70,20 @@ signoff:
 	    || status=1; \
 	wait $$timing || status=1; \
 	cat $(SIGNOFF_LOGS)/timing_steps.out; \
+	exit $$status
+
+# ============================================================ release
+# After make signoff SIGNOFF_FLAGS=--record on a clean checkout. The tile's
+# run reads the engine's recorded run for its levels check.
+release:
+	mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	signoff run signoff/engine.toml -j $(SIGNOFF_SIDE_CORES) --release --out $(RELEASE_OUT)/engine \
+	    > $(SIGNOFF_LOGS)/engine_release.out 2>&1 & engine=$$!; \
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --release --out $(RELEASE_OUT)/tile \
+	    > $(SIGNOFF_LOGS)/tile_release.out 2>&1 || status=1; \
+	wait $$engine || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/engine_release.out $(SIGNOFF_LOGS)/tile_release.out; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/engine_release.out || status=1; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/tile_release.out || status=1; \
 	exit $$status

@@ -106,6 +106,7 @@ Other targets:
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make bus-plan` | the bus plan's tables from the routed databases and flat timing |
 | `make signoff` | every level to GDS, the sign-off and the project's own checks |
+| `make release` | the release bars of `signoff` on both levels, after `make signoff SIGNOFF_FLAGS=--record` |
 | `make tile-place` | tile views, synthesis, floorplan and placement with checks |
 | `make reset-sim`, `make scan-flush` | the project's own reset and scan simulations |
 
