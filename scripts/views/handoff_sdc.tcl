@@ -179,6 +179,20 @@ foreach entry $order {
     lappend lines "$text \[get_ports \{ \\\n[join $rows " \\\n"] \\\n\}\]"
 }
 
+# The timer writes the derates of library cells in no fixed order, which a
+# rebuild must not change (run E13 against run E12)
+set positions {}
+set derates   {}
+for {set at 0} {$at < [llength $lines]} {incr at} {
+    if {[string match {set_timing_derate *get_lib_cells*} [lindex $lines $at]]} {
+        lappend positions $at
+        lappend derates [lindex $lines $at]
+    }
+}
+foreach at $positions line [lsort $derates] {
+    lset lines $at $line
+}
+
 set banner [string repeat - 76]
 set output [open $target w]
 puts $output "# $banner"
