@@ -246,14 +246,32 @@ margin on extracted parasitics, where no estimate error remains. With
 10 ps it would also buffer every endpoint that extraction puts between
 0 and 10 ps, so it should take its own margin of a few ps.
 
-4. Not run
-==========
+4. Counts of the release build
+==============================
 
-No flow run has been made with the new margins or the calibration file, so
-the number of hold buffers they save is not measured. The scan chains are
-still stitched before the clock tree in runs E7 and T3, and the scan class
-above is expected to shrink when the chains follow the clock leaves. The
-fit rests on one engine layout and its sign-off extraction. The SRAM
-figures rest on the platform's fakeram views and are estimates. The tile's
-SS hold misses of run T3 (-11.1 ps) sit on port-budget paths and are not
-covered by this margin.
+The chains are now reordered by clock leaf after the tree, the wire RC is
+calibrated and the margins are those of section 3. The counts of the
+release build's final databases (engine run E13, whose netlist equals run
+E12's, and tile run T8) are listed below beside those of runs E7 and T3,
+from the same script.
+
+========== ============ ============ ============ ============
+Class      E7 engine    E13 engine   T3 tile      T8 tile
+========== ============ ============ ============ ============
+scan       5,310        378          6,018        1,891
+link       374          243          397          615
+passthru   0            0            1,695        1,791
+sram       186          57           0            0
+other      522          1,190        421          348
+total      6,392        1,868        8,531        4,645
+========== ============ ============ ============ ============
+
+Scan links, which took 83% of the engine's hold buffers on run E7, take
+20% on run E13. Most of the engine's remaining buffers (1,173) sit between
+a register output and logic, on paths between clock branches of different
+delay. The tile's pass-through buffers sit between the ``tx_in`` ports and
+the first stage, against the 0 ps minimum input delay of the bus, and its
+link buffers between the coupling stations and the engine pins.
+
+The fit rests on one engine layout and its sign-off extraction. The SRAM
+figures rest on the platform's fakeram views and are estimates.

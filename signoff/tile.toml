@@ -131,3 +131,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The committed text views equal the ones that make views writes from the
+# final database of the run being judged.
+[[rebuilt]]
+committed = "views/tile/*.lef"
+built     = "build/views/tile/*.lef"
+
+[[rebuilt]]
+committed = "views/tile/*.lib"
+built     = "build/views/tile/*.lib"
+
+[[rebuilt]]
+committed = "views/tile/*.sdc"
+built     = "build/views/tile/*.sdc"
