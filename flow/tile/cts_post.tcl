@@ -202,8 +202,8 @@ read_sdc $::env(TILE_CTS_SDC)
 estimate_parasitics -placement
 
 # The reordering drops the repair buffers of the old scan links, so a new
-# long link is left bare. On run T8 the port buffer of the first spine chain drove
-# 179 um to the first flop of its chain, 366 ps at SS against 320 ps.
+# long link is left bare. On run T8 the port buffer of the first spine
+# chain drove 179 um to its first flop, 366 ps at SS against 320 ps.
 repair_design_helper
 estimate_parasitics -placement
 report_checks -path_delay max -format end -group_path_count 10
