@@ -252,18 +252,18 @@ margin on extracted parasitics, where no estimate error remains. With
 The chains are now reordered by clock leaf after the tree, the wire RC is
 calibrated and the margins are those of section 3. The counts of the
 release build's final databases (engine run E13, whose netlist equals run
-E12's, and tile run T8) are listed below beside those of runs E7 and T3,
+E12's, and tile run T9) are listed below beside those of runs E7 and T3,
 from the same script.
 
 ========== ============ ============ ============ ============
-Class      E7 engine    E13 engine   T3 tile      T8 tile
+Class      E7 engine    E13 engine   T3 tile      T9 tile
 ========== ============ ============ ============ ============
-scan       5,310        378          6,018        1,891
-link       374          243          397          615
-passthru   0            0            1,695        1,791
+scan       5,310        378          6,018        1,884
+link       374          243          397          622
+passthru   0            0            1,695        1,813
 sram       186          57           0            0
-other      522          1,190        421          348
-total      6,392        1,868        8,531        4,645
+other      522          1,190        421          349
+total      6,392        1,868        8,531        4,668
 ========== ============ ============ ============ ============
 
 Scan links, which took 83% of the engine's hold buffers on run E7, take
