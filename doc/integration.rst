@@ -14,12 +14,14 @@ partitions of 129.6 x 172.8 um around a north-south spine. It is placed
 with its north edge toward the client framer, because the channel LLRs and
 the pass-through bus enter there, and its south edge toward the output, where
 the decoded symbols and the pass-through bus leave. The AHB-Lite port sits on
-the west edge. The outline is that of the current flow (engine run E11).
-Other figures in these notes are those of tile run T3 and engine run E7
-unless a row names another source, and have not been redone on the
-current outline.
+the west edge. The figures in these notes come from the release build's
+engine run E13 and tile run T8 built on it, and each table or sentence
+names the run that it was read from. Tile run T9, which adds slew repair
+after the scan reordering, has since replaced run T8 in the release build.
+It keeps run T8's outline, engine placements, pins, rows and supply straps,
+and its timing and power figures are not yet in these notes.
 
-The two levels are summarized below.
+The two levels of runs T8 and E13 are summarized below.
 
 ====================== ============================== ==============================
 Item                   Tile (``ldpc_tile``)           Engine (``ldpc_engine``)
@@ -40,7 +42,7 @@ static IR-drop share   2.0% (M9 pins to engine pins)  1.0% (M7 pins to cells)
 
 One engine abstract serves all four placements. A FinFET block can only be
 mirrored or turned by 180 degrees, and each engine is placed so that its
-pin edge faces the spine. The placements of run T3 are listed below, lower
+pin edge faces the spine. The placements of run T8 are listed below, lower
 left corners of the placed outlines in um.
 
 =========== =========== ============= ========= =========
@@ -48,51 +50,58 @@ Instance    Place       Orientation   x         y
 =========== =========== ============= ========= =========
 u_engine0   north-west  R0            2.160     182.496
 u_engine1   south-west  MX            2.160     2.184
-u_engine2   south-east  R180          222.264   2.184
-u_engine3   north-east  MY            222.264   182.496
+u_engine2   south-east  R180          218.808   2.184
+u_engine3   north-east  MY            218.808   182.496
 =========== =========== ============= ========= =========
 
 ``make views-engines`` reads the tile's database and passes only if every
 engine instance uses the one ``ldpc_engine`` master, at the orientation of
-this table, with the size and pins of the hand-off abstract. On run T3 it
-passed all 10 items. The channel between the northern and southern engines
-is 7.512 um and carries wires only.
+this table, with the size and pins of the hand-off abstract. On run T8
+with the abstract of run E13 it passed all 8 items. The spine between the
+western and eastern engines is 87.048 um wide. The channel between the
+northern and southern engines is 7.512 um and carries wires only.
 
 2.2 Pins
 --------
 
 Every tile pin is a stub of 0.24 um reaching in from the outline. The
-signal pins of run T3 are listed below. Positions are pin centres in um
+signal pins of run T8 are listed below. Positions are pin centres in um
 from the lower left corner of the tile.
 
 ====== ============= =========================== ===========================================================
 Edge   Layer         Position (um)               Pins
 ====== ============= =========================== ===========================================================
-north  M5            x 142.956 to 152.604        ``llr_data[47:0]``, ``llr_first``, ``llr_ready``,
+north  M5            x 139.500 to 149.148        ``llr_data[47:0]``, ``llr_first``, ``llr_ready``,
                                                  ``llr_valid``
-north  M5            x 178.572                   ``rst_n``
-north  M7            x 178.768                   ``clk``
-north  M5 and M7     x 152.988 to 204.432        ``tx_in[511:0]``, even bits on M5 and odd bits on M7
-south  M5 and M7     x 152.988 to 204.432        ``tx_out[511:0]``, each bit at the x and on the layer of
+north  M5            x 175.068                   ``rst_n``
+north  M7            x 175.312                   ``clk``
+north  M5 and M7     x 149.532 to 200.976        ``tx_in[511:0]``, even bits on M5 and odd bits on M7
+south  M5 and M7     x 149.532 to 200.976        ``tx_out[511:0]``, each bit at the x and on the layer of
                                                  ``tx_in``
-north  M5            x 204.876 to 207.804        ``scan_in``, ``scan_out`` of chains 0 to 3 and 12 to 15
-south  M5            x 145.932 to 152.508        ``dec_data[31:0]``, ``dec_first``, ``dec_ready``,
+north  M5            x 201.420 to 204.348        ``scan_in``, ``scan_out`` of chains 0 to 3 and 12 to 15
+south  M5            x 142.476 to 149.052        ``dec_data[31:0]``, ``dec_first``, ``dec_ready``,
                                                  ``dec_valid``
-south  M5            x 204.972 to 209.820        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+south  M5            x 201.516 to 206.364        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
                                                  of chains 4 to 11 and 16 to 19
-west   M4 and M6     y 175.632 to 181.884        ``hclk``, ``hresetn``, ``ahb_*``
+west   M4 and M6     y 175.568 to 181.932        ``hclk``, ``hresetn``, ``ahb_*``
 ====== ============= =========================== ===========================================================
 
 On the north and south edges the pins of one layer stand at a pitch of
-0.192 um. Bit 0 of ``tx_in``, ``tx_out``, ``scan_in`` and ``scan_out`` is the
-westmost pin of its bus, and bit 0 of ``llr_data`` and ``dec_data`` the
-eastmost. The pass-through bus leaves a gap from x 177.424 to 179.964 for
-``clk`` and ``rst_n``, and the same gap on the south edge.
+0.192 um. Every pin is snapped to the track grid of its layer, so a few M5
+pins stand 0.048 um east of that pitch. Bit 0 of ``tx_in``, ``tx_out``,
+``scan_in`` and ``scan_out`` is the westmost pin of its bus, and bit 0 of
+``llr_data`` and ``dec_data`` the eastmost. The pass-through bus leaves a
+gap from x 173.968 to 176.460 for ``clk`` and ``rst_n``, and the same gap on
+the south edge.
+
+``hclk`` is the southmost pin of the west edge. Its M6 pin is 0.096 um
+wide, three times the M6 minimum width, and its wire is routed by a rule
+of three times the width on M4 and M6 and five times the spacing.
 
 The engine's signal pins all lie on M4 on its east edge (west edge in the
-R180 and MY placements), one every 0.288 um. Their runs are listed below,
-from north to south in the R0 placement, in um from the engine's lower
-edge.
+R180 and MY placements), one every 0.288 um. The pin runs of run E13 are
+listed below, from north to south in the R0 placement, in um from the
+engine's lower edge.
 
 ==================== ===========================================================================
 y (um)               Pins
@@ -115,17 +124,16 @@ edge.
 2.3 Blockages and halos
 -----------------------
 
-The tile's abstract obstructs M1 to M9 over its whole outline but a strip
-of 1.52 um along the east edge, which holds no shape of the tile. No DSP
-wire may cross the tile, and the M9 straps are reached only where they are
-pins. The tile places no cell within 2.16 um of its outline, so it needs no
-placement halo of its own.
+The tile's abstract of run T8 obstructs M1 to M9 over its whole outline.
+No DSP wire may cross the tile, and the M9 straps are reached only where
+they are pins. The tile places no cell within 2.16 um of its outline, so it
+needs no placement halo of its own.
 
-The engine's abstract obstructs M1 to M7 from x 1.08 um to its east edge
-and from y 1.057 to 171.743 um, which leaves a ring of about 1.08 um free
-on the other three sides. Inside the tile, rows stop 1.08 um from an
-engine's east and west edges and 4.32 um from its north and south edges,
-and the channels between the engines carry a hard placement blockage.
+The engine's abstract of run E13 obstructs M1 to M7 over its whole
+outline, and its signal pins are reached only at its pin edge. Inside
+the tile of run T8, rows fill the spine alone, from x 132.840 to
+217.728 um, which keeps them 1.08 um from the engines' pin edges. The two
+channels between the engines carry a hard placement blockage.
 
 2.4 Stacking tiles
 ------------------
@@ -145,18 +153,18 @@ routing and is not derived here.
 
 The timing of a bus bit between stacked tiles follows from the two port
 budgets. With both tiles clocked in phase at their ``clk`` pins, the flat
-slacks of run T3 (input +136.2 ps and output +152.1 ps of setup at SS,
-input +14.1 ps and output +57.3 ps of hold at FF) leave about 224 ps of
-setup and 81 ps of hold for the channel wire and the clock skew between the
-two tiles. These two figures are derived from the budgets, not timed across
-two tiles.
+slacks of run T8 with engine run E13 (input +141.3 ps and output +219.4 ps
+of setup at SS, input +15.2 ps and output +43.2 ps of hold at FF) leave
+about 297 ps of setup and 68 ps of hold for the channel wire and the clock
+skew between the two tiles. These two figures are derived from the budgets,
+not timed across two tiles.
 
 3. Power
 ========
 
-The supply pins of the tile are its M9 straps, 1.6 um wide, 33 for each
-net. VDD straps start at x = 8.76 + 10.8k um and VSS straps at
-x = 3.36 + 10.8k um (k = 0 to 32), and both run from y = 2.151 um to
+The supply pins of the tile of run T8 are its M9 straps, 1.6 um wide, 32
+for each net. VDD straps start at x = 8.76 + 10.8k um and VSS straps at
+x = 3.36 + 10.8k um (k = 0 to 31), and both run from y = 2.151 um to
 within 2.2 um of the north edge. The DSP must join every strap to its own
 supply, over the whole tile, either from above or by continuing the straps
 at the same x across the channels. Inside the tile, M8 straps of 1.6 um at
@@ -172,8 +180,8 @@ therefore estimates.
 =========================== ========== ================ ====================== ======
 Level                       Share      Measured         Power on the workload  Run
 =========================== ========== ================ ====================== ======
-tile, M9 pins to engine     2.0%       1.77% (12.4 mV)  226.4 mW               T3
-engine, M7 pins to cells    1.0%       0.86% (6.0 mV)   51.5 mW                E7
+tile, M9 pins to engine     2.0%       1.85% (13.0 mV)  225.2 mW               T8
+engine, M7 pins to cells    1.0%       0.97% (6.8 mV)   51.2 mW                E13
 =========================== ========== ================ ====================== ======
 
 4. Clocks
@@ -195,21 +203,22 @@ Each clock pin is assumed to be driven by a BUFx4_ASAP7_75t_R. The
 constraints limit the transition on every clock path to 80 ps for ``clk``
 and 120 ps for ``hclk``. The ``hclk`` pin feeds a wire of about 134 um
 across the west channel, which holds no cells, to its first buffer in the
-spine, and that wire read 97.3 ps at SS on run T6. The clock
-arrival at the pins and at the reference register of each clock, the
-register nearest the mean arrival from which the port budgets count, is
-listed below for run T3. Latency counts from the tile's clock pin, and early
-and late are the two sides of the on-chip variation.
+spine (section 2.2 gives its routing rule). On run T8 the transition at
+that buffer's input is 104.5 ps at SS. The clock arrival at the pins and at
+the reference register of each clock, the register nearest the mean
+arrival from which the port budgets count, is listed below for run T8.
+Latency counts from the tile's clock pin, and early and late are the two
+sides of the on-chip variation.
 
 ======================================================== ============ ============ ============
 Item                                                     SS           TT           FF
 ======================================================== ============ ============ ============
-``clk`` transition at the pin                            20.8 ps      14.0 ps      10.6 ps
-``hclk`` transition at the pin                           72.1 ps      45.6 ps      31.0 ps
-``clk`` latency to the reference register, early/late    408.8/474.2  306.2/352.9  248.2/286.0
-``hclk`` latency to the reference register, early/late   166.2/196.8  121.1/142.2  97.1/113.3
-``clk`` latency to the engine pins, early/late           174.2/206.5  135.8/161.1  114.5/135.9
-``clk`` transition at the engine pins                    18.8 to 19.7 14.1 to 14.8 11.9 to 12.6
+``clk`` transition at the pin                            42.6 ps      29.4 ps      21.6 ps
+``hclk`` transition at the pin                           58.9 ps      36.6 ps      23.0 ps
+``clk`` latency to the reference register, early/late    421.2/489.5  312.9/367.3  255.5/295.3
+``hclk`` latency to the reference register, early/late   167.5/198.6  125.3/147.1  103.1/120.3
+``clk`` latency to the engine pins, early/late           180.2/223.8  138.2/173.1  115.1/144.5
+``clk`` transition at the engine pins                    17.8 to 17.9 13.2 to 13.4 11.1 to 11.3
 ======================================================== ============ ============ ============
 
 4.2 Engine
@@ -218,15 +227,15 @@ Item                                                     SS           TT        
 The engine is clocked on ``clk`` alone, 888.8 ps in mode func and 5,000 ps
 in mode shift. Its tree is built from the ``clk`` pin, and the tile balances
 its own tree to the engine's insertion delay. The engine's figures of run
-E7, with its pin driven by a BUFx4_ASAP7_75t_R, are listed below. The
+E13, with its pin driven by a BUFx4_ASAP7_75t_R, are listed below. The
 latency range covers every register and SRAM clock pin.
 
 ======================================================== ============ ============ ============
 Item                                                     SS           TT           FF
 ======================================================== ============ ============ ============
-transition at ``clk``                                    59.9 ps      39.5 ps      28.6 ps
-latency to the reference register, early/late            254.6/303.8  189.6/219.6  150.2/176.5
-latency range over all sinks, rising edge                217.6/355.9  159.7/260.4  127.4/208.2
+transition at ``clk``                                    46.9 ps      32.1 ps      24.3 ps
+latency to the reference register, early/late            259.0/310.9  193.6/224.9  155.2/179.5
+latency range over all sinks, rising edge                228.2/358.1  172.0/262.3  141.4/209.6
 ======================================================== ============ ============ ============
 
 5. Resets
@@ -280,36 +289,38 @@ engine's mean clock arrival, with a minimum delay of 0. That is 488.84 ps
 in mode func and 2,750 ps in mode shift. Each input is driven by a
 BUFx4_ASAP7_75t_R and each output loads 5 fF. The flat slack of each port
 group inside the tile is listed below, in mode func with the parasitics of
-both levels. The link groups are read from ``make flat-timing`` on run T3
-with engine run E7 (hop 1 for an engine output, hop 4 for an input, the
-worst of the four links), and the other groups from ``make
-views-port-slack`` on the same netlists and parasitics. Flat setup at FF is
-timed only by the second.
+both levels. The link groups are read from ``make flat-timing`` on run T8
+with engine run E13 (hop 1 for an engine output, hop 4 for an input, the
+worst of the four links), which does not time setup at FF. The other
+groups are those of ``make views-port-slack`` on run T3 with engine run E7,
+because it was not run on the netlists and parasitics of run T8.
 
 =================== ====== ===== ========= ========= ========= ========= ===========================
 Group               Dir.   Pins  SS setup  SS hold   FF setup  FF hold   Source
 =================== ====== ===== ========= ========= ========= ========= ===========================
-``feed_*``          in     138   +258.2    +139.0    +538.7    +44.7     views-port-slack
-``ctl_*``           in     4     +314.0    +175.5    +586.9    +57.4     views-port-slack
-``rst_n``           in     1     +219.3    +307.3    +537.8    +131.0    views-port-slack
-``v2c_in_*``        in     50    +420.8    +114.5    +648.4    +34.2     flat-timing, v2c hop 4
-``c2v_in_*``        in     50    +450.9    +126.9    +667.1    +41.3     flat-timing, c2v hop 4
-``v2c_out_*``       out    50    +567.8    +28.8     +690.4    +17.7     flat-timing, v2c hop 1
-``c2v_out_*``       out    50    +514.1    +29.5     +670.1    +16.9     flat-timing, c2v hop 1
-``hd_*``            out    13    +590.3    +35.1     +712.6    +18.0     views-port-slack
-``scan_in[3:0]``    in     4     -74.8     +121.4    +82.5     +61.0     views-port-slack
-``scan_out[3:0]``   out    4     +37.5     +148.5    +172.8    +81.8     views-port-slack
+``feed_*``          in     138   +258.2    +139.0    +538.7    +44.7     views-port-slack, T3
+``ctl_*``           in     4     +314.0    +175.5    +586.9    +57.4     views-port-slack, T3
+``rst_n``           in     1     +219.3    +307.3    +537.8    +131.0    views-port-slack, T3
+``v2c_in_*``        in     50    +431.7    +97.9     not timed +26.9     flat-timing T8, v2c hop 4
+``c2v_in_*``        in     50    +485.4    +82.1     not timed +23.2     flat-timing T8, c2v hop 4
+``v2c_out_*``       out    50    +548.3    +42.3     not timed +20.3     flat-timing T8, v2c hop 1
+``c2v_out_*``       out    50    +489.4    +42.7     not timed +21.7     flat-timing T8, c2v hop 1
+``hd_*``            out    13    +590.3    +35.1     +712.6    +18.0     views-port-slack, T3
+``scan_in[3:0]``    in     4     -74.8     +121.4    +82.5     +61.0     views-port-slack, T3
+``scan_out[3:0]``   out    4     +37.5     +148.5    +172.8    +81.8     views-port-slack, T3
 =================== ====== ===== ========= ========= ========= ========= ===========================
 
 Slacks are in ps and belong to the whole path from register to register
 through the engine pin, except for the scan groups, whose paths start or end
-at a tile port and take the tile's 445 ps budget of the south edge. The
-link groups of ``make views-port-slack`` equal the hop items of ``make
-flat-timing`` to 0.1 ps. The scan-input miss at SS runs from ``scan_in[13]``
-to the scan input of ``u_engine3/v2c_in_data_q[38]``, and is the setup miss
-of the flat run. ``scan_en`` and ``test_mode`` are held at 0 in mode func and
-have no path there. In mode shift they feed the scan-enable trees, which
-each level times in its own sign-off.
+at a tile port and take the tile's 445 ps budget of the south edge. On run
+T3 the link groups of ``make views-port-slack`` equalled the hop items of
+``make flat-timing`` to 0.1 ps. The scan-input miss of run T3 at SS runs
+from ``scan_in[13]`` to the scan input of ``u_engine3/v2c_in_data_q[38]``.
+The flat timing of run T8 misses no setup, and its worst path at SS
+(+14.4 ps) runs from ``scan_in[5]`` to the scan input of
+``u_engine1/u_cnu.u_merge6.out_list[40]``. ``scan_en`` and ``test_mode`` are
+held at 0 in mode func and have no path there. In mode shift they feed the
+scan-enable trees, which each level times in its own sign-off.
 
 7. Test
 =======
@@ -317,12 +328,13 @@ each level times in its own sign-off.
 Mode ``shift`` holds ``test_mode`` and ``scan_en`` at 1 and runs both
 clocks at 200 MHz. Each of the 20 chains runs from ``scan_in[k]`` to
 ``scan_out[k]`` on one clock, so no chain needs a lockup latch. Hold along
-each chain is a timing check of mode ``shift``, which run T3 misses by
-6.9 ps at SS from ``scan_in[17]`` to the first flop of chain 17.
-ASAP7's scan flop drives only QN, so ``scan_out[k]`` repeats
+each chain is a timing check of mode ``shift``. Run T8 meets it in the
+flat timing of both levels, with +31.9 ps at SS between two scan flops of
+``u_engine0`` and at least +2.8 ps at FF, the worst hold of the whole
+design there. ASAP7's scan flop drives only QN, so ``scan_out[k]`` repeats
 ``scan_in[k]`` after as many cycles as the chain has flops, inverted when
-that number is odd. The chains of run T3 with engine run E7, as traced from
-the final netlists, are listed below.
+that number is odd. The chains of run T8 with engine run E13, as traced
+from the final netlists, are listed below.
 
 ================== ======= ============ ============ ==========================================
 Chains             Clock   Flops        ``scan_out`` Path
@@ -349,9 +361,9 @@ all, 41,321 scan flops are on a chain.
 ``make views`` writes the views of both levels from their final databases
 into build/views/engine and build/views/tile. The inputs are make
 variables (``VIEWS_ENGINE_DB`` and ``VIEWS_TILE_DB``, by default the final
-database of each level's build), and the text views of run E7 and run T3
-are committed in views/. The files are listed below, where CORNER is slow
-(SS), fast (FF) or typical (TT).
+database of each level's build), and the text views of engine run E13 and
+tile run T9 are committed in views/. The files are listed below, where
+CORNER is slow (SS), fast (FF) or typical (TT).
 
 =============================== ============ ===============================================
 File                            Committed    Content
@@ -405,10 +417,10 @@ whose SE is held at 1, so in mode ``shift`` the registers behind every
 clock gate are left untimed. The views were checked with copies of the
 kit's sequential views without the condition on the gate's CLK to GCLK
 arc, which ``make views`` writes into build/views/work/liberty. The
-integrator needs the same in mode shift. Read so,
-every endpoint of run E7 and run T3 has the sign-off's setup and hold slack
-in both modes at all three corners (``make views-check``). The comparison is
-recorded with the run of the views.
+integrator needs the same in mode shift. Read so, every endpoint of run
+E13 and run T8 has the sign-off's setup and hold slack to within 0.002 ps
+in both modes at all three corners, and ``make views-check`` passed all 12
+sessions. The comparison is recorded with the run of the views.
 
 9. Estimates
 ============
@@ -420,8 +432,9 @@ The figures below rest on estimated models:
   on their delays, so every path that starts or ends at an SRAM is an
   estimate at SS and FF
 * the SRAMs' power is their stated figure, 31.1 mW of the engine's
-  51.5 mW on the workload, and the tile's 226.4 mW counts each engine with
-  that figure, so both IR-drop figures of section 3 are estimates
+  51.2 mW on the workload in run E13, and the tile's 225.2 mW in run T8
+  counts each engine with that figure, so both IR-drop figures of section 3
+  are estimates
 * the engine's Liberty view is a model of its boundary, so a tile timed
   with it sees no path inside an engine. Flat timing of both levels is the
   reference for paths that cross an engine pin
