@@ -15,16 +15,16 @@ engine,timed_endpoints,44895
 engine,wire_length_um,261664
 tile,bench_coded_bits_per_kcycle,2667
 tile,bench_cycles,17666
-tile,cell_area_um2,4140.2
-tile,core_area_um2,124722
-tile,die_area_um2,127792
+tile,cell_area_um2,4184.08
+tile,core_area_um2,122281
+tile,die_area_um2,125321
 tile,excepted_endpoints,760
 tile,exceptions,16
-tile,hold_slack_ns,0.002921
+tile,hold_slack_ns,0.0089
 tile,max_delays_ns,5.8888
 tile,period_ns,0.8888
-tile,power_mw,224.825
-tile,setup_slack_ns,-0.038408
+tile,power_mw,225.275
+tile,setup_slack_ns,0.034593
 tile,synth_cells,18951
 tile,timed_endpoints,28673
-tile,wire_length_um,419079
+tile,wire_length_um,421066
