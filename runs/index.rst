@@ -37,6 +37,9 @@ T6     tile    6     347.112 x 357.48   routed    +22.4     0         +1.7     0
 E11    engine  6     129.6 x 172.8      routed    +12.6     0         +1.5     0        0     50.7% 41,885   6,693
 E12    engine  6     129.6 x 172.8      routed    +19.1     0         +1.8     0        0     50.7% 41,709   6,677
 T7     tile    6     350.568 x 357.48   routed                                  0        0
+E13    engine  6     129.6 x 172.8      routed    +19.1     0         +1.8     0        0     50.7% 41,709   6,677
+T8     tile    6     350.568 x 357.48   routed    +15.5     0         +8.5     0        0           28,236   4,182
+T9     tile    6     350.568 x 357.48   routed    +23.9     0         +9.4     0        0           28,262   4,184
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -60,7 +63,10 @@ placement with the gated branches of its tree balanced; its sign-off
 passes every check but for a stale pending row (port skew 27.3 ps). Run T7
 is the tile on run E11: its route crashed after global route and stopped at
 three violations at the ``hclk`` pin, and the row gives the reroute with the
-pin widened, which reached GDS but was not signed off.
+pin widened, which reached GDS but was not signed off. Runs E13, T8 and T9 are the
+release build (release.rst): run E13 equals run E12 and is signed off, run
+T8 failed the tile's ``electrical`` check on one scan link, and run T9 is
+signed off (SIGNOFF PASS).
 
 Run records:
 
