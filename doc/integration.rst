@@ -15,11 +15,12 @@ with its north edge toward the client framer, because the channel LLRs and
 the pass-through bus enter there, and its south edge toward the output, where
 the decoded symbols and the pass-through bus leave. The AHB-Lite port sits on
 the west edge. The figures in these notes come from the release build's
-engine run E13 and tile run T8 built on it, and each table or sentence
-names the run that it was read from. Tile run T9, which adds slew repair
-after the scan reordering, has since replaced run T8 in the release build.
-It keeps run T8's outline, engine placements, pins, rows and supply straps,
-and its timing and power figures are not yet in these notes.
+engine run E13 and tile runs T8 and T9 built on it, and each table or
+sentence names the run that it was read from. Run T9, the released tile,
+is run T8 with slew repair after the scan reordering, which added 11
+buffers. It keeps run T8's outline, engine placements, pins, rows and
+supply straps. The power, IR-drop and engine port figures are those of
+run T9, and the clock and scan figures those of run T8.
 
 The two levels of runs T8 and E13 are summarized below.
 
@@ -180,7 +181,7 @@ therefore estimates.
 =========================== ========== ================ ====================== ======
 Level                       Share      Measured         Power on the workload  Run
 =========================== ========== ================ ====================== ======
-tile, M9 pins to engine     2.0%       1.85% (13.0 mV)  225.2 mW               T8
+tile, M9 pins to engine     2.0%       1.85% (13.0 mV)  225.3 mW               T9
 engine, M7 pins to cells    1.0%       0.97% (6.8 mV)   51.2 mW                E13
 =========================== ========== ================ ====================== ======
 
@@ -289,35 +290,31 @@ engine's mean clock arrival, with a minimum delay of 0. That is 488.84 ps
 in mode func and 2,750 ps in mode shift. Each input is driven by a
 BUFx4_ASAP7_75t_R and each output loads 5 fF. The flat slack of each port
 group inside the tile is listed below, in mode func with the parasitics of
-both levels. The link groups are read from ``make flat-timing`` on run T8
-with engine run E13 (hop 1 for an engine output, hop 4 for an input, the
-worst of the four links), which does not time setup at FF. The other
-groups are those of ``make views-port-slack`` on run T3 with engine run E7,
-because it was not run on the netlists and parasitics of run T8.
+both levels, from ``make views-port-slack`` on tile run T9 with engine run
+E13. Its link groups equal the hop items of ``make flat-timing`` on the
+same runs (hop 1 for an engine output, hop 4 for an input, the worst of
+the four links) to 0.1 ps.
 
 =================== ====== ===== ========= ========= ========= ========= ===========================
-Group               Dir.   Pins  SS setup  SS hold   FF setup  FF hold   Source
+Group               Dir.   Pins  SS setup  SS hold   FF setup  FF hold   Worst setup path at SS
 =================== ====== ===== ========= ========= ========= ========= ===========================
-``feed_*``          in     138   +258.2    +139.0    +538.7    +44.7     views-port-slack, T3
-``ctl_*``           in     4     +314.0    +175.5    +586.9    +57.4     views-port-slack, T3
-``rst_n``           in     1     +219.3    +307.3    +537.8    +131.0    views-port-slack, T3
-``v2c_in_*``        in     50    +431.7    +97.9     not timed +26.9     flat-timing T8, v2c hop 4
-``c2v_in_*``        in     50    +485.4    +82.1     not timed +23.2     flat-timing T8, c2v hop 4
-``v2c_out_*``       out    50    +548.3    +42.3     not timed +20.3     flat-timing T8, v2c hop 1
-``c2v_out_*``       out    50    +489.4    +42.7     not timed +21.7     flat-timing T8, c2v hop 1
-``hd_*``            out    13    +590.3    +35.1     +712.6    +18.0     views-port-slack, T3
-``scan_in[3:0]``    in     4     -74.8     +121.4    +82.5     +61.0     views-port-slack, T3
-``scan_out[3:0]``   out    4     +37.5     +148.5    +172.8    +81.8     views-port-slack, T3
+``feed_*``          in     138   +391.4    +94.3     +606.2    +20.1     ``u_intake`` to ``feed_valid_q``
+``ctl_*``           in     4     +360.7    +183.0    +595.3    +67.5     ``u_window`` to ``ctl_role_q``
+``rst_n``           in     1     +228.9    +256.1    +452.4    +129.2    tile reset register
+``v2c_in_*``        in     50    +428.1    +96.2     +654.2    +25.5     v2c receiver station
+``c2v_in_*``        in     50    +487.5    +81.4     +675.5    +22.9     c2v receiver station
+``v2c_out_*``       out    50    +551.5    +42.7     +688.1    +19.4     v2c sender station
+``c2v_out_*``       out    50    +504.2    +44.3     +665.2    +21.9     c2v sender station
+``hd_*``            out    13    +447.8    +53.3     +628.0    +19.4     ``u_hd`` station register
+``scan_in[3:0]``    in     4     +6.7      +125.9    +175.3    +59.5     tile port ``scan_in[5]``
+``scan_out[3:0]``   out    4     +58.3     +115.3    +210.0    +62.5     tile port ``scan_out[0]``
 =================== ====== ===== ========= ========= ========= ========= ===========================
 
 Slacks are in ps and belong to the whole path from register to register
 through the engine pin, except for the scan groups, whose paths start or end
-at a tile port and take the tile's 445 ps budget of the south edge. On run
-T3 the link groups of ``make views-port-slack`` equalled the hop items of
-``make flat-timing`` to 0.1 ps. The scan-input miss of run T3 at SS runs
-from ``scan_in[13]`` to the scan input of ``u_engine3/v2c_in_data_q[38]``.
-The flat timing of run T8 misses no setup, and its worst path at SS
-(+14.4 ps) runs from ``scan_in[5]`` to the scan input of
+at a tile port and take the tile's 445 ps budget of the south edge. The
+worst scan-input path at SS runs from ``scan_in[5]`` through the engine's
+port hold buffer to the scan input of
 ``u_engine1/u_cnu.u_merge6.out_list[40]``. ``scan_en`` and ``test_mode`` are
 held at 0 in mode func and have no path there. In mode shift they feed the
 scan-enable trees, which each level times in its own sign-off.
@@ -432,7 +429,7 @@ The figures below rest on estimated models:
   on their delays, so every path that starts or ends at an SRAM is an
   estimate at SS and FF
 * the SRAMs' power is their stated figure, 31.1 mW of the engine's
-  51.2 mW on the workload in run E13, and the tile's 225.2 mW in run T8
+  51.2 mW on the workload in run E13, and the tile's 225.3 mW in run T9
   counts each engine with that figure, so both IR-drop figures of section 3
   are estimates
 * the engine's Liberty view is a model of its boundary, so a tile timed
