@@ -207,7 +207,8 @@ finding below names the run or test that shows its fix.
        extraction, and the margins follow from the measured loss: 10 ps in
        the engine, 14 ps in the tile.
      - hold buffers by class before and after (Hold buffers record),
-       runs E7 and E9 (6,392 and 1,738), T3 and T5 (8,531 and 4,053)
+       runs E7 and E9 (6,392 and 1,738), T3 and T5 (8,531 and 4,053), and
+       the release runs E13 and T9 (1,868 and 4,668)
    * - P2
      - The post-route repair stage broke a routed engine. Its database,
        written after extraction in the same session, lost minimum-area
@@ -219,8 +220,10 @@ finding below names the run or test that shows its fix.
      - ``make eco-demo``: a hold buffer removed from a scan link of run E7
        is repaired and routed clean, and ``routing`` and ``drc`` pass
        (Repair stage record). On run E10 the stage lost one net's wire
-       and left four corner-spacing markers that failed the sign-off; the
-       first is fixed, the second is open (closure record, section 5)
+       and left four corner-spacing markers that failed the sign-off. The
+       first is fixed, and the stage now stops on markers left after its
+       rounds (closure record, section 5). The release's engine run E13
+       needed no repair, so the stage has not met a routed miss since
    * - P3
      - The tile merged an engine GDS that was rewritten after the tile's
        build, so ``lvs`` and ``drc`` failed on a stale copy.
