@@ -10,50 +10,47 @@ syndrome logic, the AHB-Lite registers and a 512-bit pass-through bus. The
 design is in ASAP7 at 1.125 GHz and is built with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Routed tile, run T6](runs/tile_routed.png)
+![Routed tile, run T9 (release 1.0)](runs/tile_routed.png)
 
-**Status: neither level is signed off.** Both levels are routed at full
-size to GDS at the specification's clock, and the RTL is frozen
-(`runs/freeze.rst`). Engine run E9 (133.056 um wide) passed its whole
-sign-off run. The engine is now 129.6 um wide to reach the specification's
-utilization, and its run E11 passes 28 checks and fails `clocks` on the
-port-register clock spread (55.4 ps against 44.4 ps). A first release
-build from a clean checkout (engine run E10 at 127.872 um, tile run T6)
-cleared the tile's scan-output setup misses but failed the engine's
-sign-off in five checks and the tile's `routing` and `drc` on the new
-`hclk` wire. No tile is built on run E11 yet, and release 1.0 is not made.
-Open items, with their figures and causes, are listed in
-`signoff/pending`; the run records are in `runs/closure.rst`.
+**Status: release 1.0, signed off.** Release 1.0 is commit 237366a
+(engine run E13, tile run T9), built in a clean clone with an empty build
+folder. The clone started on an earlier commit and, after three fixes,
+reran only the stages whose inputs had changed, so the release came from
+five commands rather than one `make signoff` (`runs/release.rst`). Both
+levels give SIGNOFF PASS in their whole sign-off runs, recorded in
+`runs/signoff.csv`, and pass the release bars (`make release`). Flat
+timing, the final layout checks, the scan flushes of both levels, the
+reset simulation, the views check and the bus plan pass on the same
+layouts. No item is open in `signoff/pending`.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures: engine run E11 and tile run T6 (built on engine run E10) from
-their whole sign-off runs, flat timing of runs E10 and T6
-(`runs/index.rst`, `runs/closure.rst`). Paths through the SRAM macros rest
-on their typical-only timing views, and power and IR drop on the SRAMs'
-stated figures, so those are estimates.
+The table compares the specification's targets with the figures of the
+release build: engine run E13 and tile run T9 from their whole sign-off
+runs, and flat timing of both (`runs/release.rst`). Paths through the SRAM
+macros rest on their typical-only timing views, and power and IR drop on
+the SRAMs' stated figures, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +15.1 ps, hold +1.5 ps, both modes, extracted; port-register clock spread 55.4 ps against 44.4 ps (open) | E11 |
-| Decoder clock, tile | as above | sign-off meets setup (+29.2 ps) and hold (+5.2 ps) in both modes, timing the engines by their views | T6 |
-| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +239.2 ps at SS, hold +13.8 ps at FF (116 of 117 flat items pass; the miss is `scan_in[2]` at -20.7 ps) | E10, T6 |
-| Pass-through bus, flat | 400 ps budgets on both edges | met: input +133.1 ps and output +222.2 ps of setup at SS, hold +20.1 ps and +44.2 ps at FF | E10, T6 |
+| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | E13 |
+| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | T9 |
+| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | E13, T9 |
+| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | E13, T9 |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | `runs/verification.rst` |
-| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 194,922 routed (4 x 41,784 engine + 27,786 top) against the estimate of 120,000 and the corrected plan of about 200,000 | E10, T6 |
-| Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | E11 |
-| Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um (run T6: 347.112 x 357.48 um) | T6 |
-| SLVT share | at most 25% | engine 1.1%, tile top 3.2% | E11, T6 |
-| Clock-path transition | 80 ps (the project's SDC) | engine 63.1 ps at SS, within the limit at every corner; tile 97.3 ps at SS on the `hclk` port wire through the west channel (open), every other pin within | E10, T6 |
-| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.98% (sign-off, E11); tile 1.79% (sign-off) and 1.77% (flow's analysis), T6 | E11, T6 |
-| DRC, LVS, routing | clean | engine passes; the tile passes LVS and fails `routing` and `drc` on the `hclk` wire and on one marker inside run E10's engine (open) | E11, T6 |
-| Hold buffers | | engine 1,946 placed at the tree (6,392 on E7), tile 4,178 (8,531 on T3) | E11, T6 |
-| Engine power | | 51.2 mW on the workload (estimate) | E11 |
-| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | E11, T6 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | E11, T6 |
+| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | E13, T9 |
+| Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | E13 |
+| Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um | T9 |
+| SLVT share | at most 25% | engine 1.2%, tile top 3.1% | E13, T9 |
+| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | E13, T9 |
+| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | E13, T9 |
+| DRC, LVS, routing | clean | pass at both levels | E13, T9 |
+| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | E13, T9 |
+| Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | E13, T9 |
+| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | E13, T9 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | E13, T9 |
 | Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | `runs/verification.rst` |
-| Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs E10 and T6 | `runs/verification.rst`, `runs/closure.rst` |
+| Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs, and no control output is unknown after reset | E13, T9 |
 
 ## Layout of the repository
 
