@@ -92,7 +92,9 @@ was found while the schedule was being written.
      - moderate
      - The netlist joins bit i to bit i. Stations follow the pin order of the
        engine beside them.
-     - floorplan check of station order, gate-level bench (not yet run)
+     - floorplan check of station order, and the gate-level bench on the
+       tile's synthesized and final netlists (``gatesim`` in the sign-off of
+       runs T3 and T9)
    * - R10
      - At 110 x 143 um, scan and hold buffers push utilization past 56%
        before repair.
@@ -119,7 +121,10 @@ was found while the schedule was being written.
      - Each hop is budgeted for two trees with OCV. The spine tree is
        balanced to the routed engine's latency, and the coupling unit keeps
        room for hold buffers.
-     - flat timing across both levels at SS and FF (not yet run)
+     - flat timing across both levels at SS and FF, first on runs E7 and T3
+       (flat timing record, section 3.1). On the release runs E13 and T9
+       all 117 items pass, and the worst link hop holds by +12.5 ps at FF
+       (release record, section 3)
    * - R14
      - A variable-to-check list made in slot 63 with d_c = 1 crosses the
        step boundary with the parity of the old step. Under the old roles the
@@ -274,9 +279,10 @@ finding below names the run or test that shows its fix.
        pin drives 134 um of wire across the cell-free west channel. The
        tree's drivers are sized and split until the estimate reads 64 ps.
      - ``make clock-slew`` at SS, FF and TT in both modes, in
-       ``make final-checks``; ``make clock-slew-bad``. Every engine pin
-       passes; the tile's ``hclk`` port wire read 97.3 ps at SS on run
-       T6 against the former 80 ps (release build, ``runs/release.rst``)
+       ``make final-checks``; ``make clock-slew-bad``. On the release runs
+       E13 and T9 every pin passes, the worst being 68.2 ps in the engine
+       and the tile's ``hclk`` port wire at 104.6 ps against its 120 ps,
+       both at SS (release record, section 3)
    * - P9
      - Mutant survivors (tile 1, 7, 23, 91, 101, 103, 105, 110; engine 16,
        93, 101) were listed as hard to observe.

@@ -15,20 +15,21 @@ with its north edge toward the client framer, because the channel LLRs and
 the pass-through bus enter there, and its south edge toward the output, where
 the decoded symbols and the pass-through bus leave. The AHB-Lite port sits on
 the west edge. The figures in these notes come from the release build's
-engine run E13 and tile runs T8 and T9 built on it, and each table or
-sentence names the run that it was read from. Run T9, the released tile,
-is run T8 with slew repair after the scan reordering, which added 11
-buffers. It keeps run T8's outline, engine placements, pins, rows and
-supply straps. The power, IR-drop and engine port figures are those of
-run T9, and the clock and scan figures those of run T8.
+engine run E13 and tile run T9 built on it, and each table or sentence
+names the run that it was read from. Run T9 is run T8 with slew repair
+after the scan reordering, which added 11 buffers. It keeps run T8's
+outline, engine placements, pins, rows and supply straps. The tile's core
+inset and rows, the transitions at its clock pins and its clock latency
+and transition at the engine pins were measured on run T8 only, because
+no script of the project reports them, and are given as run T8's.
 
-The two levels of runs T8 and E13 are summarized below.
+The two levels of runs T9 and E13 are summarized below.
 
 ====================== ============================== ==============================
 Item                   Tile (``ldpc_tile``)           Engine (``ldpc_engine``)
 ====================== ============================== ==============================
 outline                350.568 x 357.48 um            129.6 x 172.8 um
-core inset             2.16 um on every side          1.08 um on every side
+core inset             2.16 um on every side (run T8) 1.08 um on every side
 signal layers          M2 to M7                       M2 to M6
 supply pins            M9 straps                      M7 straps
 signal pins            1,242 on three edges           367 on the east edge, M4
@@ -43,7 +44,7 @@ static IR-drop share   2.0% (M9 pins to engine pins)  1.0% (M7 pins to cells)
 
 One engine abstract serves all four placements. A FinFET block can only be
 mirrored or turned by 180 degrees, and each engine is placed so that its
-pin edge faces the spine. The placements of run T8 are listed below, lower
+pin edge faces the spine. The placements of run T9 are listed below, lower
 left corners of the placed outlines in um.
 
 =========== =========== ============= ========= =========
@@ -57,7 +58,7 @@ u_engine3   north-east  MY            218.808   182.496
 
 ``make views-engines`` reads the tile's database and passes only if every
 engine instance uses the one ``ldpc_engine`` master, at the orientation of
-this table, with the size and pins of the hand-off abstract. On run T8
+this table, with the size and pins of the hand-off abstract. On run T9
 with the abstract of run E13 it passed all 8 items. The spine between the
 western and eastern engines is 87.048 um wide. The channel between the
 northern and southern engines is 7.512 um and carries wires only.
@@ -66,7 +67,7 @@ northern and southern engines is 7.512 um and carries wires only.
 --------
 
 Every tile pin is a stub of 0.24 um reaching in from the outline. The
-signal pins of run T8 are listed below. Positions are pin centres in um
+signal pins of run T9 are listed below. Positions are pin centres in um
 from the lower left corner of the tile.
 
 ====== ============= =========================== ===========================================================
@@ -125,10 +126,10 @@ edge.
 2.3 Blockages and halos
 -----------------------
 
-The tile's abstract of run T8 obstructs M1 to M9 over its whole outline.
+The tile's abstract of run T9 obstructs M1 to M9 over its whole outline.
 No DSP wire may cross the tile, and the M9 straps are reached only where
-they are pins. The tile places no cell within 2.16 um of its outline, so it
-needs no placement halo of its own.
+they are pins. The tile of run T8 places no cell within 2.16 um of its
+outline, so it needs no placement halo of its own.
 
 The engine's abstract of run E13 obstructs M1 to M7 over its whole
 outline, and its signal pins are reached only at its pin edge. Inside
@@ -154,16 +155,16 @@ routing and is not derived here.
 
 The timing of a bus bit between stacked tiles follows from the two port
 budgets. With both tiles clocked in phase at their ``clk`` pins, the flat
-slacks of run T8 with engine run E13 (input +141.3 ps and output +219.4 ps
-of setup at SS, input +15.2 ps and output +43.2 ps of hold at FF) leave
-about 297 ps of setup and 68 ps of hold for the channel wire and the clock
+slacks of run T9 with engine run E13 (input +132.1 ps and output +216.4 ps
+of setup at SS, input +17.3 ps and output +43.1 ps of hold at FF) leave
+about 285 ps of setup and 70 ps of hold for the channel wire and the clock
 skew between the two tiles. These two figures are derived from the budgets,
 not timed across two tiles.
 
 3. Power
 ========
 
-The supply pins of the tile of run T8 are its M9 straps, 1.6 um wide, 32
+The supply pins of the tile of run T9 are its M9 straps, 1.6 um wide, 32
 for each net. VDD straps start at x = 8.76 + 10.8k um and VSS straps at
 x = 3.36 + 10.8k um (k = 0 to 31), and both run from y = 2.151 um to
 within 2.2 um of the north edge. The DSP must join every strap to its own
@@ -204,23 +205,25 @@ Each clock pin is assumed to be driven by a BUFx4_ASAP7_75t_R. The
 constraints limit the transition on every clock path to 80 ps for ``clk``
 and 120 ps for ``hclk``. The ``hclk`` pin feeds a wire of about 134 um
 across the west channel, which holds no cells, to its first buffer in the
-spine (section 2.2 gives its routing rule). On run T8 the transition at
-that buffer's input is 104.5 ps at SS. The clock arrival at the pins and at
+spine (section 2.2 gives its routing rule). On run T9 the transition at
+that buffer's input is 104.6 ps at SS. The clock arrival at the pins and at
 the reference register of each clock, the register nearest the mean
-arrival from which the port budgets count, is listed below for run T8.
-Latency counts from the tile's clock pin, and early and late are the two
-sides of the on-chip variation.
+arrival from which the port budgets count, is listed below. The latencies
+to the reference registers are those of run T9, as the headers of its
+hand-off SDC files give them (section 8.2), and the other rows are those
+of run T8. Latency counts from the tile's clock pin, and early and late
+are the two sides of the on-chip variation.
 
-======================================================== ============ ============ ============
-Item                                                     SS           TT           FF
-======================================================== ============ ============ ============
-``clk`` transition at the pin                            42.6 ps      29.4 ps      21.6 ps
-``hclk`` transition at the pin                           58.9 ps      36.6 ps      23.0 ps
-``clk`` latency to the reference register, early/late    421.2/489.5  312.9/367.3  255.5/295.3
-``hclk`` latency to the reference register, early/late   167.5/198.6  125.3/147.1  103.1/120.3
-``clk`` latency to the engine pins, early/late           180.2/223.8  138.2/173.1  115.1/144.5
-``clk`` transition at the engine pins                    17.8 to 17.9 13.2 to 13.4 11.1 to 11.3
-======================================================== ============ ============ ============
+======================================================== ============ ============ ============ ======
+Item                                                     SS           TT           FF           Run
+======================================================== ============ ============ ============ ======
+``clk`` transition at the pin                            42.6 ps      29.4 ps      21.6 ps      T8
+``hclk`` transition at the pin                           58.9 ps      36.6 ps      23.0 ps      T8
+``clk`` latency to the reference register, early/late    421.6/490.2  313.5/367.8  254.7/297.1  T9
+``hclk`` latency to the reference register, early/late   168.0/199.1  125.6/147.4  103.3/120.6  T9
+``clk`` latency to the engine pins, early/late           180.2/223.8  138.2/173.1  115.1/144.5  T8
+``clk`` transition at the engine pins                    17.8 to 17.9 13.2 to 13.4 11.1 to 11.3 T8
+======================================================== ============ ============ ============ ======
 
 4.2 Engine
 ----------
@@ -325,12 +328,12 @@ scan-enable trees, which each level times in its own sign-off.
 Mode ``shift`` holds ``test_mode`` and ``scan_en`` at 1 and runs both
 clocks at 200 MHz. Each of the 20 chains runs from ``scan_in[k]`` to
 ``scan_out[k]`` on one clock, so no chain needs a lockup latch. Hold along
-each chain is a timing check of mode ``shift``. Run T8 meets it in the
+each chain is a timing check of mode ``shift``. Run T9 meets it in the
 flat timing of both levels, with +31.9 ps at SS between two scan flops of
 ``u_engine0`` and at least +2.8 ps at FF, the worst hold of the whole
 design there. ASAP7's scan flop drives only QN, so ``scan_out[k]`` repeats
 ``scan_in[k]`` after as many cycles as the chain has flops, inverted when
-that number is odd. The chains of run T8 with engine run E13, as traced
+that number is odd. The chains of run T9 with engine run E13, as traced
 from the final netlists, are listed below.
 
 ================== ======= ============ ============ ==========================================
@@ -415,7 +418,7 @@ clock gate are left untimed. The views were checked with copies of the
 kit's sequential views without the condition on the gate's CLK to GCLK
 arc, which ``make views`` writes into build/views/work/liberty. The
 integrator needs the same in mode shift. Read so, every endpoint of run
-E13 and run T8 has the sign-off's setup and hold slack to within 0.002 ps
+E13 and run T9 has the sign-off's setup and hold slack to within 0.002 ps
 in both modes at all three corners, and ``make views-check`` passed all 12
 sessions. The comparison is recorded with the run of the views.
 

@@ -95,9 +95,11 @@ sdc  = ["constraints/tile_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Ports the specification gives no budget
 # ---------------------------------------------------------------------------
-# hresetn is released in step with hclk and arrives 400 ps after it. Scan
-# ports sit on the south edge and take that edge's 445 ps. Every input is
-# driven through a BUFx4 and every output loads 5 fF, as at the engine.
+# hresetn is released in step with hclk and arrives 400 ps after it. The
+# scan ports of chains 0 to 3 and 12 to 15, which run through the northern
+# engines, sit on the north edge, and the other scan ports on the south.
+# All of them take the 445 ps of the decoded output. Every input is driven
+# through a BUFx4 and every output loads 5 fF, as at the engine.
 [[timing.port]]
 name     = "hresetn"
 modes    = ["func"]
