@@ -4,15 +4,22 @@
 
 # The repair stage runs on a copy of a routed engine with one scan-link hold
 # buffer taken out, then the copy goes to GDS and through the routing and
-# DRC checks. The source run is left as it is.
-ECO_DEMO_SOURCE ?= build/engine_e7
-ECO_DEMO_BUILD  ?= build/eco_p2/demo
-ECO_DEMO_CORES  ?= 2
-ECO_DEMO_TOML    = $(dir $(ECO_DEMO_BUILD))engine_eco.toml
-ECO_DEMO_OUT    ?= build/signoff/eco_p2b
+# DRC checks. The source is what make signoff leaves, and it is left as it
+# is.
+ECO_DEMO_SOURCE     ?= build/engine
+ECO_DEMO_PARASITICS ?= build/signoff/engine/parasitics
+ECO_DEMO_BUILD      ?= build/eco_e13/demo
+ECO_DEMO_CORES      ?= 2
+ECO_DEMO_TOML        = $(dir $(ECO_DEMO_BUILD))engine_eco.toml
+ECO_DEMO_OUT        ?= build/signoff/eco_e13
+
+# Hold buffers are numbered afresh in every run, so the name belongs to the
+# source run. On run E13, hold3280 is the only cell between
+# u_cnu.backward_node[5].u_ecn.candidate_value[3] QN and u_cnu.out_parity SI.
+ECO_DEMO_PLANT ?= hold3280
 
 # Sign-off's own parasitics of the source run, one file a flow corner
-ECO_DEMO_SPEF    = $(abspath $(ECO_DEMO_BUILD))/spef
+ECO_DEMO_SPEF = $(abspath $(ECO_DEMO_BUILD))/spef
 
 ECO_DEMO_MAKE = $(MAKE) --no-print-directory ENGINE_BUILD=$(ECO_DEMO_BUILD) \
                 ENGINE_LATE_CORES=$(ECO_DEMO_CORES) \
@@ -29,11 +36,11 @@ eco-demo-prepare:
 	mkdir -p $(ECO_DEMO_BUILD)/spef $(ECO_DEMO_BUILD)/orfs/results/asap7/engine/base
 	cp $(ECO_DEMO_SOURCE)/routed.odb $(ECO_DEMO_SOURCE)/routed.sdc $(ECO_DEMO_BUILD)/
 	cp constraints/engine_func.sdc $(ECO_DEMO_BUILD)/engine_func.sdc
-	cp $(ECO_DEMO_SOURCE)/signoff_parasitics/SS.spef $(ECO_DEMO_SPEF)/slow.spef
-	cp $(ECO_DEMO_SOURCE)/signoff_parasitics/FF.spef $(ECO_DEMO_SPEF)/fast.spef
+	cp $(ECO_DEMO_PARASITICS)/SS.spef $(ECO_DEMO_SPEF)/slow.spef
+	cp $(ECO_DEMO_PARASITICS)/FF.spef $(ECO_DEMO_SPEF)/fast.spef
 
 eco-demo-run:
-	$(ECO_DEMO_MAKE) engine-eco-run \
+	$(ECO_DEMO_MAKE) engine-eco-run ECO_PLANT_BUFFER=$(ECO_DEMO_PLANT) \
 	    ECO_EDIT_TCL=$(CURDIR)/flow/scripts/eco_plant_hold.tcl ECO_SPEF_DIR=$(ECO_DEMO_SPEF)
 	$(ECO_DEMO_MAKE) engine-final-run
 

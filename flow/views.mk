@@ -80,12 +80,60 @@ views_files = $(foreach level,engine tile,$(VIEWS_BUILD)/$(level)/ldpc_$(level).
 views-engine: $(filter $(VIEWS_ENGINE)/%,$(views_files))
 views-tile: $(filter $(VIEWS_TILE)/%,$(views_files))
 
-# The SPEF header holds the date of extraction, so its sum leaves that line out
+# A GDS holds its write date in the BGNLIB and every BGNSTR record, and the
+# SPEF header the date of extraction, so their sums leave the dates out.
+VIEWS_GDS_SUM = python3 $(VIEWS_ROOT)/scripts/views/gds_sum.py
+
 views-checksums: views
-	@cd $(VIEWS_BUILD) && sha256sum engine/*.gds engine/*.v tile/*.gds tile/*.v
+	@cd $(VIEWS_BUILD) && $(VIEWS_GDS_SUM) engine/*.gds tile/*.gds
+	@cd $(VIEWS_BUILD) && sha256sum engine/*.v tile/*.v
 	@cd $(VIEWS_BUILD) && for file in engine/*.spef tile/*.spef; do \
 	    echo "$$(grep -v '^\*DATE' $$file | sha256sum | cut -d ' ' -f 1)  $$file"; \
 	done
+
+# ------------------------------------------------------------ GDS sum check
+# The sum must refuse text, an empty file and cut streams, keep its value
+# when only the dates change, and change with one byte of a cell name. The
+# cases are made from the kit's cell GDS, which ends in zero padding.
+GDS_SUM_BAD   = build/gdssum/bad
+GDS_SUM_CELLS = $(VIEWS_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+.PHONY: gds-sum-bad
+gds-sum-bad:
+	@rm -rf $(GDS_SUM_BAD) && mkdir -p $(GDS_SUM_BAD)
+	@cd $(GDS_SUM_BAD) && cp $(GDS_SUM_CELLS) cells.gds && \
+	cp $(VIEWS_ROOT)/constraints/engine_func.sdc text.gds && \
+	: > empty.gds && \
+	head -c $$(( $$(stat -c %s cells.gds) / 2 )) cells.gds > half.gds && \
+	head -c 34 cells.gds > header.gds
+
+	@cd $(GDS_SUM_BAD) && for case in text empty half header; do \
+	    if $(VIEWS_GDS_SUM) $$case.gds > $$case.log 2>&1; then \
+	        echo "gds-sum-bad: $$case.gds was summed"; exit 1; \
+	    fi; \
+	    cat $$case.log; \
+	done
+
+	@cd $(GDS_SUM_BAD) && printf '\x07\xd1\x00\x02\x00\x03\x00\x04\x00\x05\x00\x06%.0s' 1 2 > date.bin && \
+	cp cells.gds redated.gds && cp cells.gds renamed.gds && \
+	structures=$$(LC_ALL=C grep -obUaP '\x00\x1c\x05\x02' cells.gds | cut -d : -f 1) && \
+	test -n "$$structures" && \
+	for offset in 6 $$structures; do \
+	    dd if=date.bin of=redated.gds bs=1 seek=$$(( offset + 4 )) conv=notrunc status=none; \
+	done && \
+	first=$$(echo "$$structures" | head -n 1) && \
+	printf '~' | dd of=renamed.gds bs=1 seek=$$(( first + 32 )) conv=notrunc status=none && \
+	echo "$$(echo "$$structures" | wc -l) structures redated" && \
+	! cmp -s cells.gds redated.gds && ! cmp -s cells.gds renamed.gds
+
+	@cd $(GDS_SUM_BAD) && $(VIEWS_GDS_SUM) cells.gds redated.gds renamed.gds | tee sums.txt
+	@cd $(GDS_SUM_BAD) && test $$(wc -l < sums.txt) -eq 3 && \
+	original=$$(sed -n 1p sums.txt | cut -c 1-64) && \
+	redated=$$(sed -n 2p sums.txt | cut -c 1-64) && \
+	renamed=$$(sed -n 3p sums.txt | cut -c 1-64) && \
+	{ [ "$$original" = "$$redated" ] || { echo "gds-sum-bad: new dates changed the sum"; exit 1; }; } && \
+	{ [ "$$original" != "$$renamed" ] || { echo "gds-sum-bad: a renamed cell kept the sum"; exit 1; }; }
+	@echo "gds-sum-bad: the sum failed and held as expected"
 
 # ------------------------------------------------------------ copies
 define views_copies

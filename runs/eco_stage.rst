@@ -184,15 +184,15 @@ as before, and its six merged boxes (8,032 um2) took 24 GB. This is why the
 release is kept to the named nets by default (``ECO_CLEANUP_RADIUS`` of 0)
 and the check boxes are capped.
 
-6. Demonstration
-================
+6. Demonstration on run E7
+==========================
 
-``make eco-demo`` copies the routed engine of run E7 and its sign-off SPEF
-files to ``build/eco_p2/demo`` and runs the stage with a planted edit
-(``flow/scripts/eco_plant_hold.tcl``). The edit removes hold buffer
+``make eco-demo`` copied the routed engine of run E7 and its sign-off SPEF
+files to ``build/eco_p2/demo`` and ran the stage with a planted edit
+(``flow/scripts/eco_plant_hold.tcl``). The edit removed hold buffer
 ``hold4125`` (HB4xp67) from the scan link between
 ``u_cnu.out_lists[285]`` QN and ``u_cnu.merge4_wait[6][11]`` SI, which also
-fed ``_54785_/A``. The copy then goes through the flow's final stage and
+fed ``_54785_/A``. The copy then went through the flow's final stage and
 GDS, and ``signoff run build/eco_p2/engine_eco.toml --only routing,drc``,
 whose configuration is ``signoff/engine.toml`` with ``[files]`` pointing at
 the copy. Run eco_p2 was made at 4 threads without the cleanup (sign-off
@@ -275,7 +275,125 @@ and requires the stop FLW-1343 and no written result::
 
 The check found the same four markers there as in run eco_p2, in 35 s.
 
-7. Open and not checked
+7. Demonstration on run E13
+===========================
+
+``make eco-demo`` now starts from what ``make signoff`` leaves in a clean
+checkout: the routed engine of run E13 (``build/engine/routed.odb``) and
+sign-off's parasitics of the same run (``SS.spef`` and ``FF.spef`` in
+``build/signoff/engine/parasitics``). The copy is built in
+``build/eco_e13/demo``, and sign-off writes to ``build/signoff/eco_e13``.
+Hold buffers are numbered afresh in every run, and ``hold4125`` of run E13
+lies on a functional path (``u_vnu.edge1_list[7]`` QN to ``_33080_/A``),
+so the target names the buffer of its source run in ``ECO_DEMO_PLANT``.
+On run E13 this is ``hold3280`` (HB4xp67), the only cell between
+``u_cnu.backward_node[5].u_ecn.candidate_value[3]`` QN and
+``u_cnu.out_parity`` SI. Run eco_e13 was made with ``make eco-demo
+ECO_DEMO_CORES=2``.
+
+The stage planted and repaired the miss as intended::
+
+    [INFO FLW-1312] planted: hold3280 removed between _05643_ and u_cnu.out_parity$_DFF_P_/SI
+    u_cnu.backward_node[5].u_ecn.candidate_value[3]$_DFF_P_/QN -> u_cnu.out_parity$_DFF_P_/SI
+    -33.9   slack (VIOLATED)
+    [INFO RSZ-0046] Found 79 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 64 hold buffers.
+    [INFO FLW-1302] 155 nets changed, 79 of them routed at the start, 0 old wires removed
+
+The stage's slack for run eco_e13 is given below for each step, timed as
+in section 6. The stage stopped before it could time the routed and
+cleaned result.
+
+=================== ========= ========= ========= ========= ==========
+Step                SS setup  SS hold   FF setup  FF hold   FF hold TNS
+=================== ========= ========= ========= ========= ==========
+routed (run E13)    +12.8     +24.0     +131.8    +1.8      0
+planted             +12.8     -30.6     +131.8    -33.9     -33.9
+repaired            +12.8     +25.3     +131.8    +10.0     0
+=================== ========= ========= ========= ========= ==========
+
+Slack is in ps. Run E13 reads +1.8 ps of hold at FF, so 78 endpoints
+besides the planted one were under the 10 ps margin, against 37 on run
+E7. The steps after the repair are listed in the following table. A
+round's time is that of its router, and each round's check took about
+40 s more. The times of the checks are taken from the files they wrote.
+
+======================== ========== =========== ========== =====================
+Step                     Elapsed    Peak memory Router     Markers
+======================== ========== =========== ========== =====================
+pin access               7 min 21 s 2.2 GB
+route, 155 nets          8 min 50 s 7.1 GB      40, then 0
+check, 155 nets          2 min 44 s not logged             14, 2,053 um2 checked
+round 1, 10 nets, 0 um   3 min 1 s  4.3 GB      4, then 0  8
+round 2, 33 nets, 0.3 um 2 min 43 s 3.9 GB      28, then 0 9
+round 3, 89 nets, 0.6 um 3 min 3 s  4.3 GB      56, then 0 12
+======================== ========== =========== ========== =====================
+
+Each round is listed with the nets it released and its release radius.
+The router column gives the violations of the router's first and last
+pass, and the markers column those that the stage's check found on the
+routed nets. The stage then stopped::
+
+    [INFO FLW-1345] cleanup round 3 leaves 12 markers
+    [ERROR FLW-1343] 8 markers left on routed nets after 3 cleanup rounds, fewest after round 1, see .../5_eco_cleanup/markers_1.txt
+
+``make eco-demo`` failed after 33 minutes 9 seconds at 2 threads. Its
+largest process peaked at 7.2 GB, in the first route. The stage wrote no
+result, so the final stage, GDS and sign-off's routing and drc checks did
+not run on the copy.
+
+7.1 Cause
+---------
+
+Every marker that a round left in place pairs a net that the stage routed
+with a neighbour that the cleanup keeps held. The cleanup never releases a
+clock net that the stage has not routed, and it releases a held signal net
+longer than 15 um only when a marker names no shorter net. A net that the
+stage routed counts as short whatever its length, so only it is routed
+again. The router sees
+the held metal as special wires and does not judge corner spacing against
+it, so it puts the same corner back. The markers left after round 1 are
+listed in the following table, with the wire span of the held neighbour in
+the router output.
+
+=========== ===== ========================================================== =========
+Routed net  Layer Held neighbour                                             Span (um)
+=========== ===== ========================================================== =========
+``_01218_`` M3    ``_08831_``                                                33.0
+``_01204_`` M3    ``clknet_leaf_77_clk_regs`` (three markers)                clock
+``_06455_`` M2    ``clknet_2_3__leaf_u_cnu.backward_node[3].u_ecn.hold_clk`` clock
+``net4975`` M3    ``_15421_``                                                16.2
+``net2537`` M3    ``_04731_``                                                20.8
+``net4956`` M2    ``net2463``                                                29.1
+=========== ===== ========================================================== =========
+
+The markers whose held neighbour was short (``net4885``, 7.3 um) and the
+own-net markers of ``_08020_`` were cleared in round 1, as on run E7.
+Rounds 2 and 3 released every short net near the markers and left new
+markers among them, and the markers at ``net4956`` and ``_06455_`` stayed
+through all three rounds.
+
+The failure lies in the release rules of the cleanup
+(``flow/scripts/eco_cleanup.tcl``) and in the held metal that the router
+does not judge (``flow/scripts/eco_hold_wires.tcl``), not in the
+demonstration's inputs. Both are release 1.0 scripts and were left as they
+are. Only one of the 79 repaired endpoints is the planted one, so a real
+miss on run E13 would bring much the same repair. A fix would release the
+held neighbour of a marker that comes back unchanged, clock nets included,
+or hold that metal in a form whose corners the router judges.
+
+7.2 Bad input
+-------------
+
+``make eco-demo-bad`` passed on the router output of run eco_e13 in
+2 minutes 34 seconds. Without a round, the check found the 14 markers of
+the stage's first check and the stage stopped::
+
+    [ERROR FLW-1343] 14 markers left on routed nets after 0 cleanup rounds, fewest after round 0, see .../bad/markers_0.txt
+    [INFO FLW-1337] marker Corner Spacing on M2 at 115.0480 92.8080 um: net:net2463 net:net4956
+    eco-demo-bad: the repair stage stopped on its router output, as it must
+
+8. Open and not checked
 =======================
 
 * The stops FLW-1305 (router markers), FLW-1306 and FLW-1342 (unrouted
@@ -287,9 +405,10 @@ The check found the same four markers there as in run eco_p2, in 35 s.
   cell names no net of the stage and would be counted as the database's
   own. None occurred here.
 * A marker between a rerouted net and a clock net that the stage did not
-  route releases only the rerouted net, which can route the same way
-  again. The stage then stops with FLW-1343 after three rounds. This case
-  was not met.
+  route, or a held net longer than 15 um, releases only the rerouted net,
+  which can route the same way again. The stage then stops with FLW-1343
+  after three rounds. Run eco_e13 stopped this way (section 7.1), and the
+  stage has not yet repaired a routed miss of run E13.
 * Released held nets are routed again over their whole length, so their
   slack is not the same as before. The stage's slack after the cleanup is
   the flow's own extraction, not sign-off's.

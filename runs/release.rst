@@ -150,22 +150,36 @@ SS, from ``scan_in[5]`` into ``u_engine1``.
 
 The text views of both levels are committed in views/ and equal the
 build's (``rebuilt`` in both recorded runs). The other views are built by
-``make views`` and not committed. Their sums (``make views-checksums``;
-a SPEF's sum leaves out its date line) are listed below.
+``make views`` and not committed. Their sums (``make views-checksums``) are
+listed below. A GDS sum is the SHA-256 of the stream with the twelve date
+fields of its BGNLIB record and of every BGNSTR record set to zero, and a
+SPEF sum leaves out the file's date line.
 
 ================================================================ =============================
 SHA-256                                                          File
 ================================================================ =============================
-6ead5cc037bdd5fec7aa90b92fc93b5ffdec9079c23459efe14055c26adfa88e engine/ldpc_engine.gds
+f147c0cdaeb1358cb50ddb9fea5de907e559ecaec83eedd4680173c985cafc63 engine/ldpc_engine.gds
 857539782e76dc8678dc82f21a887a481d43ece79a11bcf5f386f42ac1890748 engine/ldpc_engine.v
 d11f642fd232fc2ff65f63f84daf58c494a61c8e9b5e09b9634ea19566349986 engine/ldpc_engine_CORNER.spef
-f720393c1da162d10c00da3b3b431ef2801f916944297a2f1df8d804de0465aa tile/ldpc_tile.gds
+d7024f18e63578e361af0fc024bc474a4114c69b9267df6d6386b2755f0f8b08 tile/ldpc_tile.gds
 425d106f7f9fc58032fd0be8e2ee40cdfaa0cc9532c0486676887dafc5792bb7 tile/ldpc_tile.v
 a9875f4b62f5eaa591e7af3bbb93ac98900e1bd561d085698a0f478ab25a1b63 tile/ldpc_tile_CORNER.spef
 ================================================================ =============================
 
 The three corners' SPEF files of a level are equal, because ASAP7 has one
 RC rule set.
+
+The GDS sums were compared on a second write of the same layouts. The
+flow's GDS merge was run again on the final DEF of runs E13 and T9, with
+its output in build/gdssum. The second writes differ from
+build/engine/final.gds and build/tile/final.gds in 1,110 and 1,410 bytes,
+all of them in date fields, so their plain SHA-256 sums differ. Their
+date-cleared sums equal those above, as do the sums of
+build/engine/final.gds, build/tile/final.gds and their copies
+build/views/engine/ldpc_engine.gds and build/views/tile/ldpc_tile.gds.
+``make gds-sum-bad`` requires the sum to refuse a text file, an empty file
+and two cut streams, to keep its value when every date of a kit cell GDS
+is changed, and to change when one byte of a cell name is changed.
 
 5. Open items
 =============
