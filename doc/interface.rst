@@ -86,15 +86,24 @@ Address   Name              Access Reset      Content
 0x014     SYNDROME_LAST     RO     0          failed checks of the last completed frame
 0x018     SYNDROME_TOTAL    RO     0          failed checks of all frames, wrapping
 0x01C     DISCARD_COUNT     RO     0          channel beats discarded while hunting
+0x020     FAILED_FRAMES     RO     0          frames completed with failed checks, wrapping
 ========= ================= ====== ========== ==================================================
+
+FAILED_FRAMES is present from release 1.1. In release 1.0 an access to 0x020
+is outside the table and gets the ERROR response. In both releases 0x024 and
+every higher address get the ERROR response.
 
 Unused bits read as zero. A frame is completed when its terminating position
 leaves the window. Failed checks count the rows of a frame's data positions
-whose check equation fails on the final decisions. Busy is set while the
+whose check equation fails on the final decisions. FAILED_FRAMES counts the
+completed frames whose failed-check count is not zero. It is updated at the
+same ``clk`` edge that loads SYNDROME_LAST and FRAME_COUNT, so a snapshot
+never shows one of the three updated without the others. Busy is set while the
 window, the intake or the output holds any data. Hunting is set while the
 intake discards beats until ``llr_first``.
 
-STATUS and the counters are kept on ``clk``. The AHB-Lite slave reads copies
+STATUS and the counters are kept on ``clk``, and a decoder reset clears the
+counters, FAILED_FRAMES included. The AHB-Lite slave reads copies
 in the ``hclk`` domain, which are refreshed together from one snapshot by a
 handshake that repeats without pause. A read therefore returns fields that
 were true together at one ``clk`` edge, a few cycles in the past.
@@ -116,6 +125,10 @@ register, port or resource.
        phase. If the copy is refreshed at that same edge, the read returns
        the older snapshot. If it was refreshed at the edge that ended the
        address phase, the read returns the new one.
+   * - Frame completing at the ``clk`` edge that takes the snapshot
+     - The snapshot is taken from the registers as they stand before that
+       edge, so FRAME_COUNT, SYNDROME_LAST, SYNDROME_TOTAL and FAILED_FRAMES
+       all leave the frame out. The next snapshot has all four updated.
    * - CONTROL write while the window is running
      - A frame takes the length that has reached the decoder when its first
        beat (with ``llr_first``) is taken. A new length reaches the decoder

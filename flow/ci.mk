@@ -4,7 +4,7 @@
 
 CI_LOGS := build/ci
 
-.PHONY: ci vectors-check tile-early
+.PHONY: ci vectors-check tile-early tile-eco-early
 
 # committed vectors must equal a fresh run of their generator
 vectors-check:
@@ -18,8 +18,12 @@ vectors-check:
 tile-early:
 	signoff run signoff/tile.toml --early build/tile/synth.v
 
-# Three lanes run side by side, each a list of steps that run in order:
-# the engine's function checks, the tile's, and the layout and own checks.
+tile-eco-early:
+	signoff run signoff/tile_eco.toml --early build/tile_eco/synth.v
+
+# Four lanes run side by side, each a list of steps that run in order: the
+# function checks of the engine, of the tile and of the tile's release 1.1
+# ECO, and the layout and own checks.
 # Coverage joins the function checks from the RTL freeze on.
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -30,8 +34,13 @@ ci:
 	    engine-function 'signoff run signoff/engine.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_engine' \
 	    > $(CI_LOGS)/engine.out 2>&1 & engine=$$!; \
 	scripts/run_checks.sh $(CI_LOGS)/tile \
-	    tile-function 'signoff run signoff/tile.toml --only $(CI_FUNCTION) -j 6 --out build/signoff/ci_tile' \
+	    tile-function 'signoff run signoff/tile.toml --only $(CI_FUNCTION) -j 5 --out build/signoff/ci_tile' \
 	    > $(CI_LOGS)/tile.out 2>&1 & tile=$$!; \
+	scripts/run_checks.sh $(CI_LOGS)/tile_eco \
+	    tile-eco-source   'make --no-print-directory tile-eco-source' \
+	    tile-eco-vectors  'make --no-print-directory tile-eco-vectors-check' \
+	    tile-eco-function 'signoff run signoff/tile_eco.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_tile_eco' \
+	    > $(CI_LOGS)/tile_eco.out 2>&1 & tile_eco=$$!; \
 	scripts/run_checks.sh $(CI_LOGS)/layout \
 	    model-selftest   'make --no-print-directory model-selftest' \
 	    vectors-current  'make --no-print-directory vectors-check' \
@@ -44,9 +53,12 @@ ci:
 	    reset-sim-bad    'make --no-print-directory reset-sim-bad' \
 	    tile-synth       'make --no-print-directory tile-synth ENGINE_DB=build/engine/placed.odb' \
 	    tile-early       'make --no-print-directory tile-early' \
+	    tile-eco-synth   'make --no-print-directory tile-eco-synth' \
+	    tile-eco-early   'make --no-print-directory tile-eco-early' \
 	    > $(CI_LOGS)/layout.out 2>&1 & layout=$$!; \
 	wait $$engine || status=1; \
 	wait $$tile || status=1; \
+	wait $$tile_eco || status=1; \
 	wait $$layout || status=1; \
-	cat $(CI_LOGS)/engine.out $(CI_LOGS)/tile.out $(CI_LOGS)/layout.out; \
+	cat $(CI_LOGS)/engine.out $(CI_LOGS)/tile.out $(CI_LOGS)/tile_eco.out $(CI_LOGS)/layout.out; \
 	exit $$status
