@@ -84,9 +84,8 @@ tile-eco-patch-run:
 # ============================================================ ECO on the routed tile
 # Starts from release 1.0's routed database, which stays as it is.
 TILE_ECO_ROUTE_INPUTS = flow/tile_eco.mk flow/tile/config.mk flow/tile/late.mk constraints/tile_func.sdc \
-                        build/tile/routed.sha256 $(TILE_ECO_BUILD)/patch.sha256 flow/tile_eco/eco.tcl \
-                        flow/scripts/eco_extract.tcl flow/scripts/eco_cleanup.tcl flow/scripts/eco_hold_wires.tcl \
-                        flow/tile_eco/route.tcl flow/tile_eco/check.tcl flow/tile_eco/clean.tcl
+                        build/tile/routed.sha256 $(TILE_ECO_BUILD)/patch.sha256 \
+                        flow/tile_eco/eco.tcl flow/tile_eco/route.tcl flow/scripts/eco_extract.tcl
 
 # Setup repair on the new logic keeps the tile flow's 5 ps in hand.
 TILE_ECO_STAGE = $(TILE_ECO_ORFS) ENGINE_GDS=$(abspath build/engine/final.gds) \

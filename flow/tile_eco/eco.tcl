@@ -15,20 +15,15 @@ package require json
 set block   [ord::get_db_block]
 set db      [ord::get_db]
 set results $::env(RESULTS_DIR)
-set shared  $::env(TILE_ECO_SHARED)
 
 # ------------------------------------------------------------------ parasitics
 # Extraction rewrites every wire of the session's database, so it runs in a
-# side session and this one only reads the SPEF.
+# side session on the routed start, and this one only reads the SPEF. The
+# new nets go untimed by wire until the sign-off extracts the result.
 proc side_extraction {db_file spef} {
     exec env ECO_EXTRACT_DB=$db_file ECO_EXTRACT_SPEF=$spef \
-        openroad -no_splash -no_init -exit -threads 1 $::shared/eco_extract.tcl >@ stdout 2>@ stderr
-}
-
-proc read_corner_spef {spef} {
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+        openroad -no_splash -no_init -exit -threads 1 $::env(TILE_ECO_SHARED)/eco_extract.tcl \
+        >@ stdout 2>@ stderr
 }
 
 proc slack_summary {label} {
@@ -45,7 +40,9 @@ proc slack_summary {label} {
 
 file mkdir $results/5_eco_before
 side_extraction $results/5_route.odb $results/5_eco_before/extracted.spef
-read_corner_spef $results/5_eco_before/extracted.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/5_eco_before/extracted.spef
+}
 slack_summary before
 
 # ------------------------------------------------------------------ start state
@@ -70,13 +67,9 @@ foreach inst [$block getInsts] {
     }
 }
 set pins_before {}
-set wired_before {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         dict set pins_before [$net getName] [pin_list $net]
-        if {[$net getWire] ne "NULL"} {
-            dict set wired_before [$net getName] 1
-        }
     }
 }
 utl::info FLW 1402 "[dict size $::before] cells, [llength $released_flops] scan flops,\
@@ -474,10 +467,16 @@ proc take_pin {inst pin net} {
     return $old
 }
 
+# The select and its complement each drive 32 mux inputs spread over the
+# register block, and repair sees no wire on new nets. With one INVx1 the
+# routed select slewed 392 ps at SS (limit 320 ps), so both come from INVx4.
 set high_index [register_inst {u_regs.high_index_q$_SDFFE_PN0P_}]
-set high_qn    [[$high_index findITerm QN] getNet]
 set select_net [new_net eco_splice_select]
-splice_cell INVx1_ASAP7_75t_R eco_splice_select [centre $high_index] [dict create A $high_qn Y $select_net]
+splice_cell INVx4_ASAP7_75t_R eco_splice_select [centre $high_index] \
+    [dict create A [[$high_index findITerm QN] getNet] Y $select_net]
+set high_qn [new_net eco_splice_select_low]
+splice_cell INVx4_ASAP7_75t_R eco_splice_select_low [centre $high_index] \
+    [dict create A $select_net Y $high_qn]
 
 for {set bit 0} {$bit < 32} {incr bit} {
     set port [$block findBTerm "ahb_rdata\[$bit\]"]
@@ -566,14 +565,23 @@ utl::info FLW 1418 "[llength $::added] cells added by the patch and its splices"
 # ------------------------------------------------------------------ legalize
 # Only new cells may move. Every released cell is held in place, and the
 # new ones go to the free sites nearest their targets.
+# A new cell keeps a site clear on either side, because one that abutted a
+# released flop took the last access point of its D pin, and the router
+# stopped on it (DRT-1231, run T10).
 proc legalize {} {
     set held {}
+    set free {}
     foreach inst [$::block getInsts] {
-        if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+        if {[dict exists $::before [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        } else {
+            lappend free [$inst getName]
         }
     }
+    set_placement_padding -instances [get_cells $free] -left 1 -right 1
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
@@ -705,59 +713,30 @@ foreach net [$block getNets] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_list $net]} {
         dict set touched $name 1
     }
-    if {[dict exists $wired_before $name] && [$net getWire] eq "NULL"} {
-        dict set touched $name 1
-    }
-}
-set rewired 0
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
-    }
-}
-utl::info FLW 1421 "[dict size $touched] nets changed, $rewired released wires removed"
-
-global_route -end_incremental
-
-set unguided {}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend unguided $name
-    }
-}
-if {[llength $unguided] > 0} {
-    utl::error FLW 1422 "changed nets without guides: [lrange $unguided 0 9]"
 }
 
 # ------------------------------------------------------------------ route
-# Every net keeps its guides and its wire, and the router works in its own
-# incremental way in a side session. With unchanged nets held as fixed
-# metal instead, the router did not judge corner spacing against that
-# metal, and run T10's first route left 69 such markers on changed nets,
-# of which two rounds of local repair cleared 28.
+# The whole top level is routed again from the incremental global route's
+# guides, with the placement left as it is. Routing the changed nets alone
+# around held metal left corner-spacing markers that the router does not
+# see (69 on changed nets on run T10, 71 after three repair rounds), and
+# an incremental route over the existing wires stopped on released flops
+# whose pins had no access point left (DRT-1231, twice).
+utl::info FLW 1421 "[dict size $touched] nets changed by the ECO"
+global_route -end_incremental
+
+set rewired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+utl::info FLW 1422 "$rewired routed nets lose their wires and keep their guides"
+
 write_db $results/5_eco_placed.odb
-exec env ECO_ROUTE_IN=$results/5_eco_placed.odb ECO_ROUTE_OUT=$results/5_eco_routed.odb \
+exec env ECO_ROUTE_IN=$results/5_eco_placed.odb ECO_ROUTE_OUT=$results/5_eco.odb \
     ECO_ROUTE_DRC=$::env(REPORTS_DIR)/5_eco_drc.rpt \
     openroad -no_splash -no_init -exit -threads $::env(NUM_CORES) \
     [file join [file dirname [file normalize [info script]]] route.tcl] >@ stdout 2>@ stderr
-
-# ------------------------------------------------------------------ cleanup
-set stream [open $results/5_eco_nets.txt w]
-puts $stream [join [lsort [dict keys $touched]] "\n"]
-close $stream
-exec env ECO_CLEAN_IN=$results/5_eco_routed.odb ECO_CLEAN_OUT=$results/5_eco_clean.odb \
-    ECO_CLEAN_DIR=$results/5_eco_cleanup ECO_CLEAN_ROUNDS=4 ECO_CLEAN_NETS=$results/5_eco_nets.txt \
-    openroad -no_splash -no_init -exit -threads 1 \
-    [file join [file dirname [file normalize [info script]]] clean.tcl] >@ stdout 2>@ stderr
-
-# ------------------------------------------------------------------ write
-file copy -force $results/5_eco_clean.odb $results/5_eco.odb
 orfs_write_sdc $results/5_eco.sdc
-
-file mkdir $results/5_eco_after
-side_extraction $results/5_eco.odb $results/5_eco_after/extracted.spef
-read_corner_spef $results/5_eco_after/extracted.spef
-slack_summary after

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl              Incremental detailed route of the ECO
+# route.tcl              Detailed route of the patched tile
 # ----------------------------------------------------------------------------
 
 read_db $::env(ECO_ROUTE_IN)
@@ -40,7 +40,7 @@ if {$markers > 0} {
     utl::error FLW 1451 "detailed route left $markers violations, see $drc_report"
 }
 if {![design_is_routed -verbose]} {
-    utl::error FLW 1452 "the ECO left unrouted nets"
+    utl::error FLW 1452 "the patched tile has unrouted nets"
 }
 
 # ------------------------------------------------------------------ fill

@@ -1,0 +1,99 @@
+.. ===========================================================================
+.. tile_eco.rst : release 1.1 ECO on the routed tile, run T10
+.. ===========================================================================
+
+=====================================
+FAILED_FRAMES ECO on the routed tile
+=====================================
+
+1. Change
+=========
+
+Release 1.1 adds the status register FAILED_FRAMES at 0x020 (interface
+description, sections 2 and 3). The change is made as an ECO on the routed
+tile of release 1.0 (run T9, built on engine run E13), whose RTL, bench,
+constraints and flow stay as they are. The RTL, bench and model changes
+are patches in eco/tile_eco, applied by ``make tile-eco-source`` to a copy
+of the sources. The engines are not touched, and the ECO reuses run E13's
+GDS and views. Run T10 is the result.
+
+The RTL patch adds 97 registers: the counter (32 bits, on the frame
+counters' clock gate), its word in the status snapshot (32 bits), its copy
+on ``hclk`` (32 bits) and bit 3 of the read index. Bit 3 is kept in a
+register of its own, so the first eight words decode as in release 1.0.
+
+2. ECO stage
+============
+
+``make tile-eco-route`` runs flow/tile_eco/eco.tcl on a copy of run T9's
+routed database. The steps are listed below.
+
+* The patched RTL is synthesized with the tile's own settings, and
+  flow/tile_eco/cones.py lists the registers that the release lacks (97)
+  with the gates of their input cones (220), every boundary signal named
+  by the released register or port that drives it.
+* The new registers are placed at the registers whose names share the
+  longest start with theirs, and each cone gate at the mean of the new
+  cells it joins. A boundary signal is taken from the buffered copy of its
+  net nearest the new cell.
+* Each new register hangs on an existing leaf of its own clock (the frame
+  counters' gate, the snapshot gate, the copy gate or ``hclk``), at most
+  eight on a leaf, and takes the scan enable of its nearest neighbour.
+* The read mux, the ERROR decode and the write flag of release 1.0 stay.
+  FAILED_FRAMES enters through an AO22 ahead of each ``ahb_rdata`` output
+  buffer, and 0x020 leaves the ERROR decode at the D pins of
+  ``error_first_q`` and ``write_pending_q`` (15 gates).
+* New cells go to free sites with every released cell locked, one site
+  clear on either side.
+* Each clock's new registers join the scan chain ahead of the nearest
+  released flop below the same clock net, grouped by leaf.
+* ``repair_design``, ``repair_timing -setup`` with released cells fixed,
+  and ``repair_timing -hold`` with a 14 ps margin, on the nets that the
+  patch changed. Hold repair added 98 buffers, 65 of them on the new scan
+  links.
+* ``global_route -end_incremental``, then a detailed route of the whole
+  top level from its guides (section 3), fill and GDS.
+
+3. Routing
+==========
+
+The plan was to route only the changed nets after an incremental global
+route, with every other wire held. Five attempts are listed below. Each
+started from the same patched placement.
+
+===== ===================================================== ===========================================
+Try   Routing                                               Result
+===== ===================================================== ===========================================
+T10a  592 changed nets, every other net held as fixed        37 router violations left after ten passes
+      metal                                                  (17 shorts on M2, end-of-line rules), 2.5
+                                                             minutes a pass, stopped
+T10b  as T10a, with the 827 released nets that have wire     router clean; 69 markers on changed nets
+      on M1 to M3 over a new cell                            (53 corner spacing); sign-off ``routing``
+                                                             fails 43 corner-spacing and 4 end-of-line
+                                                             rules
+T10c  every net keeps its guides and wire, incremental       stopped twice on DRT-1231 at pins of
+      ``detailed_route``                                     released flops far from any new cell
+T10d  T10b with repair rounds: both nets of each marker      96, 81 and 71 markers after rounds 0 to 2,
+      routed again, 0.3 um more around it each round        stopped
+T10e  T10b with twice the minimum spacing on changed nets    5,870 violations in the first pass, stopped
+===== ===================================================== ===========================================
+
+The router holds unchanged nets as special wires and does not judge corner
+spacing between its new wires and that metal, so every reroute around held
+metal leaves new corner-spacing markers next to it::
+
+    fail rules/Corner_Spacing/M3: 27 in .../routing/violations.txt: _00032_ and _00756_ at 145.143 164.490 um, ...
+
+An incremental route over the existing wires repairs across the whole die
+and rips up unchanged nets near its markers. Some of their pins have no
+access point left once their old wire is gone, although no new cell lies
+beside them::
+
+    [ERROR DRT-1231] Pin u_regs.u_cdc_status.snapshot_q\[58\]$_DFF_P_/D does not have access point
+
+Run T10 therefore routes the whole top level again from the guides of the
+incremental global route, as the flow's own route stage does, with every
+cell where release 1.0 put it. The placement, ports, pins and clock tree
+are frozen and the sign-off's ``frozen`` check holds them; the routing
+layers are not. Every signal net is rerouted, which the ``nets_rerouted``
+figure records.
