@@ -1,5 +1,5 @@
 diff --git a/tb/ldpc_tile_tb.sv b/tb/ldpc_tile_tb.sv
-index 450d5e2..9b7b759 100644
+index 450d5e2..59fd851 100644
 --- a/tb/ldpc_tile_tb.sv
 +++ b/tb/ldpc_tile_tb.sv
 @@ -22,6 +22,9 @@ module ldpc_tile_tb;
@@ -195,7 +195,7 @@ index 450d5e2..9b7b759 100644
      ahb_run(1'b0);
      for (int register = 0; register < REG_COUNT; register++) begin
        if (xfer_error[index[register]])
-@@ -745,6 +808,14 @@ module ldpc_tile_tb;
+@@ -745,6 +808,16 @@ module ldpc_tile_tb;
    logic [31:0] expect_syndrome_last = '0;
    logic [31:0] expect_syndrome_total = '0;
    int          expect_discard = 0;
@@ -204,13 +204,15 @@ index 450d5e2..9b7b759 100644
 +  // The model's counters after each of the frames counted since the last
 +  // decoder reset: entry k holds them after k frames.
 +  int          frames_known = 0;
-+  logic [31:0] failed_after [FRAMES_TRACKED + 1];
-+  logic [31:0] last_after [FRAMES_TRACKED + 1];
-+  logic [31:0] total_after [FRAMES_TRACKED + 1];
++  // Zero from the start, since the gate-level runs fill every variable that
++  // has no initial value and the first reads come before clear_counters
++  logic [31:0] failed_after [FRAMES_TRACKED + 1] = '{default: '0};
++  logic [31:0] last_after [FRAMES_TRACKED + 1] = '{default: '0};
++  logic [31:0] total_after [FRAMES_TRACKED + 1] = '{default: '0};
  
    task automatic clear_counters();
      expect_frames = 0;
-@@ -752,6 +823,22 @@ module ldpc_tile_tb;
+@@ -752,6 +825,22 @@ module ldpc_tile_tb;
      expect_syndrome_last = '0;
      expect_syndrome_total = '0;
      expect_discard = 0;
@@ -233,7 +235,7 @@ index 450d5e2..9b7b759 100644
    endtask
  
    task automatic count_case(input int slot);
-@@ -760,8 +847,74 @@ module ldpc_tile_tb;
+@@ -760,8 +849,74 @@ module ldpc_tile_tb;
      expect_syndrome_last = case_syndrome_last[slot];
      expect_syndrome_total += case_syndrome_total[slot];
      expect_discard += case_discard[slot];
@@ -308,7 +310,7 @@ index 450d5e2..9b7b759 100644
    // Polls STATUS until its bits under mask read value
    task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int polls, input string what);
      logic [31:0] status;
-@@ -776,12 +929,13 @@ module ldpc_tile_tb;
+@@ -776,12 +931,13 @@ module ldpc_tile_tb;
  
    // Polls until a snapshot shows the expected counters
    task automatic check_counters(input int frames, input int positions, input logic [31:0] syndrome_last,
@@ -324,7 +326,7 @@ index 450d5e2..9b7b759 100644
          break;
        repeat (8) @(posedge hclk);
      end
-@@ -792,13 +946,102 @@ module ldpc_tile_tb;
+@@ -792,13 +948,102 @@ module ldpc_tile_tb;
      expect_register(REG_SYNDROME_LAST, syndrome_last, "SYNDROME_LAST");
      expect_register(REG_SYNDROME_TOTAL, syndrome_total, "SYNDROME_TOTAL");
      expect_register(REG_DISCARD_COUNT, discard, "DISCARD_COUNT");
@@ -428,7 +430,7 @@ index 450d5e2..9b7b759 100644
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -868,6 +1111,7 @@ module ldpc_tile_tb;
+@@ -868,6 +1113,7 @@ module ldpc_tile_tb;
      avoid_clk_edges();
      rst_n = 1'b0;
      reset_junk = 1'b1;
@@ -436,7 +438,7 @@ index 450d5e2..9b7b759 100644
      #(low_ns);
      send_flush_to = send_write;
      send_flush_request++;
-@@ -876,6 +1120,7 @@ module ldpc_tile_tb;
+@@ -876,6 +1122,7 @@ module ldpc_tile_tb;
      last_frame_entry = -1;
      rst_n = 1'b1;
      reset_junk = 1'b0;
@@ -444,7 +446,7 @@ index 450d5e2..9b7b759 100644
      clear_counters();
    endtask
  
-@@ -947,8 +1192,7 @@ module ldpc_tile_tb;
+@@ -947,8 +1194,7 @@ module ldpc_tile_tb;
      int    figure;
      load_case("workload", slot);
      play_case(slot);
@@ -454,7 +456,7 @@ index 450d5e2..9b7b759 100644
  
      first = case_dec_start[slot][0] + 2 * DEC_BEATS;
      last = case_dec_start[slot][0] + 10 * DEC_BEATS;
-@@ -1004,8 +1248,7 @@ module ldpc_tile_tb;
+@@ -1004,8 +1250,7 @@ module ldpc_tile_tb;
          play_case(slot);
        end
      endcase
@@ -464,7 +466,7 @@ index 450d5e2..9b7b759 100644
      check_drained();
    endtask
  
-@@ -1082,6 +1325,11 @@ module ldpc_tile_tb;
+@@ -1082,6 +1327,11 @@ module ldpc_tile_tb;
      int          margin;
      int          index;
      logic [31:0] previous [REG_COUNT];
@@ -476,7 +478,7 @@ index 450d5e2..9b7b759 100644
      ahb_other_percent = 50;
  
      // idle registers
-@@ -1104,8 +1352,22 @@ module ldpc_tile_tb;
+@@ -1104,8 +1354,22 @@ module ldpc_tile_tb;
        expect_error(1'b1, 12'(12'h004 + offset), SIZE_WORD);
        expect_error(1'b0, 12'(12'h008 + offset), SIZE_WORD);
      end
@@ -501,7 +503,7 @@ index 450d5e2..9b7b759 100644
      expect_error(1'b1, 12'h804, SIZE_WORD);
      expect_error(1'b0, 12'hFFC, SIZE_WORD);
      expect_control(CONTROL_RESET, "after writes answered with ERROR");
-@@ -1172,6 +1434,43 @@ module ldpc_tile_tb;
+@@ -1172,6 +1436,43 @@ module ldpc_tile_tb;
      wait_all_output(40 * STEP_CYCLES);
      check_drained();
  
@@ -545,7 +547,7 @@ index 450d5e2..9b7b759 100644
      // a write and a read in the first cycle after a fabric reset
      xfer_count = 0;
      xfer_add(1'b1, 1'b1, 12'h004, SIZE_WORD, 32'h0000_0005, 0, 0);
-@@ -1196,16 +1495,24 @@ module ldpc_tile_tb;
+@@ -1196,16 +1497,24 @@ module ldpc_tile_tb;
    // ---------------------------------------------------------------------------
    task automatic test_truncate();
      int slot;
@@ -574,7 +576,7 @@ index 450d5e2..9b7b759 100644
      check_drained();
    endtask
  
-@@ -1219,6 +1526,8 @@ module ldpc_tile_tb;
+@@ -1219,6 +1528,8 @@ module ldpc_tile_tb;
      int single;
      int entry;
      int last;
@@ -583,7 +585,7 @@ index 450d5e2..9b7b759 100644
      dec_stall_percent = 10;
      dec_spell_max = 20;
      load_case("basic", basic);
-@@ -1246,7 +1555,7 @@ module ldpc_tile_tb;
+@@ -1246,7 +1557,7 @@ module ldpc_tile_tb;
      decoder_reset_random(8 + pick(4));
      dec_hold_low = 1'b0;
      settle(CROSSING_CYCLES);
@@ -592,7 +594,7 @@ index 450d5e2..9b7b759 100644
      wait_status(32'h3, 32'h2, 20, "hunting after the decoder reset");
  
      // the whole case again, then the counters from the last reset on
-@@ -1255,21 +1564,29 @@ module ldpc_tile_tb;
+@@ -1255,21 +1566,29 @@ module ldpc_tile_tb;
      count_case(basic);
      load_case("dense", dense);
      play_case(dense);
@@ -624,7 +626,7 @@ index 450d5e2..9b7b759 100644
      wait_sent(20 * STEP_CYCLES);
      wait_all_output(20 * STEP_CYCLES);
      check_drained();
-@@ -1302,7 +1619,7 @@ module ldpc_tile_tb;
+@@ -1302,7 +1621,7 @@ module ldpc_tile_tb;
      decoder_reset((8 + pick(4)) * period_ns);
      dec_hold_low = 1'b0;
      settle(CROSSING_CYCLES);
@@ -633,7 +635,7 @@ index 450d5e2..9b7b759 100644
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1345,6 +1662,13 @@ module ldpc_tile_tb;
+@@ -1345,6 +1664,13 @@ module ldpc_tile_tb;
      for (int read = 0; read < 4; read++)
        xfer_add(1'b1, 1'b0, 12'h008, SIZE_WORD, '0, 0, 0);
      xfer_add(1'b1, 1'b0, 12'h004, SIZE_WORD, '0, 0, 0);
@@ -647,7 +649,7 @@ index 450d5e2..9b7b759 100644
      #(pick(2000) / 1000.0);
      fabric_reset(2);
      for (int read = 0; read < 4; read++)
-@@ -1392,16 +1716,16 @@ module ldpc_tile_tb;
+@@ -1392,16 +1718,16 @@ module ldpc_tile_tb;
                register_value[REG_FRAME_COUNT] == 0 && register_value[REG_POSITION_COUNT] == 0 &&
                register_value[REG_SYNDROME_LAST] == 0 && register_value[REG_SYNDROME_TOTAL] == 0 &&
                register_value[REG_DISCARD_COUNT] == discard && register_value[REG_ID] == ID_VALUE &&
@@ -668,7 +670,7 @@ index 450d5e2..9b7b759 100644
    endtask
  
    task automatic test_reset_sweep();
-@@ -1464,9 +1788,12 @@ module ldpc_tile_tb;
+@@ -1464,9 +1790,12 @@ module ldpc_tile_tb;
        if (kind != 0) begin
          xfer_count = 0;
          xfer_add(1'b1, 1'b0, 12'h004, SIZE_WORD, '0, 0, 0);
@@ -681,7 +683,7 @@ index 450d5e2..9b7b759 100644
        end
        wait (release_done);
        if (kind != 1) begin
-@@ -1507,6 +1834,7 @@ module ldpc_tile_tb;
+@@ -1507,6 +1836,7 @@ module ldpc_tile_tb;
        period_ns = 0.8888;
      if (!$value$plusargs("hclk_ps=%d", hclk_ps))
        hclk_ps = 2000;
@@ -689,7 +691,7 @@ index 450d5e2..9b7b759 100644
      main_random = xorshift(32'h9E37_79B9 ^ 32'(seed));
      llr_random = xorshift(main_random ^ 32'h0000_1111);
      dec_random = xorshift(main_random ^ 32'h0000_2222);
-@@ -1520,7 +1848,7 @@ module ldpc_tile_tb;
+@@ -1520,7 +1850,7 @@ module ldpc_tile_tb;
        "stalls":         watchdog_cycles = 150000;
        "drain":          watchdog_cycles = 80000;
        "ahb":            watchdog_cycles = 60000;
