@@ -295,3 +295,70 @@ finding below names the run or test that shows its fix.
        20; the arguments for tile 23, 91, 101, 103, 110 and engine 93, 101
        (Verification record, section 5.1). Tile 110 holds only for resets of
        at least the specified 8 cycles.
+
+3. Review of release 1.0
+========================
+
+The findings below were read from the release 1.0 record, run table,
+sign-off configurations, constraints, bus plan and layout pictures. Q4 and
+Q6 ask for hold work on the released layout, which release 1.1 does not
+take up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - Q1
+     - Release 1.0 came from five commands on one clone that was pulled
+       forward after three fixes.
+     - moderate
+     - One ``make signoff`` from a clean checkout of release 1.0.
+     - exit 0 with both levels SIGNOFF PASS and the record's netlist and
+       SPEF sums; not yet repeated on release 1.1 (release 1.1 record,
+       section 5)
+   * - Q2
+     - The bus plan's inputs table printed the build machine's absolute
+       paths.
+     - minor
+     - Paths are printed from the repository root.
+     - the tables regenerated from runs T9 and E13, 149 of 149 items as
+       before
+   * - Q3
+     - R9 and R13 said "not yet run", the tile configuration put every scan
+       port on the south edge, and the integration notes mixed runs T8 and
+       T9.
+     - minor
+     - The text names the runs that were made, and T9 figures replace T8's
+       where T9 was measured.
+     - this table, the tile configuration and the integration notes
+   * - Q4
+     - The tile carries 4,668 hold buffers, 16.5% of its cells.
+     - moderate
+     - not taken up: the hold work needs a new tile build, which release
+       1.1 avoids
+     - open
+   * - Q5
+     - ``make eco-demo`` started from a folder that a clean checkout does
+       not have.
+     - minor
+     - It starts from the routed engine and the sign-off parasitics that
+       ``make signoff`` leaves.
+     - one run on engine run E13: the planted miss was repaired, and the
+       cleanup stopped on 8 markers at held neighbours (repair stage
+       record, section 7), which stays open
+   * - Q6
+     - The engine closes with setup +10.0 ps and hold +1.8 ps.
+     - moderate
+     - not taken up: release 1.1 does not change the engine
+     - open
+   * - Q7
+     - The GDS sums of the release record changed with the write date.
+     - minor
+     - GDS views are summed with their date fields cleared.
+     - ``make gds-sum-bad``; two writes of each release 1.0 layout give
+       equal sums (release 1.0 record, section 4)

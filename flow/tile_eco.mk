@@ -108,7 +108,7 @@ tile-eco-route-run:
 	cp $(TILE_ECO_RESULTS)/5_eco.sdc $(TILE_ECO_BUILD)/routed.sdc
 
 # ============================================================ finish
-TILE_ECO_FINAL_INPUTS = flow/tile_eco.mk flow/tile/config.mk flow/tile/late.mk $(TILE_ECO_BUILD)/routed.sha256 \
+TILE_ECO_FINAL_INPUTS = flow/tile_eco.mk flow/tile/config.mk flow/tile/late.mk $(TILE_ECO_BUILD)/routed.sha256 flow/tile_eco/swap.tcl \
                         build/engine/final.gds flow/tile/final_pre.tcl flow/tile/final_report.tcl flow/tile/clock_procs.tcl
 
 tile-eco-final: tile-eco-route
@@ -116,7 +116,8 @@ tile-eco-final: tile-eco-route
 	    $(MAKE) --no-print-directory tile-eco-final-run
 
 tile-eco-final-run:
-	cp $(TILE_ECO_BUILD)/routed.odb $(TILE_ECO_RESULTS)/5_route.odb
+	SWAP_IN=$(TILE_ECO_BUILD)/routed.odb SWAP_OUT=$(TILE_ECO_RESULTS)/5_route.odb \
+	    openroad -no_init -no_splash -exit -threads 1 flow/tile_eco/swap.tcl
 	cp $(TILE_ECO_BUILD)/routed.sdc $(TILE_ECO_RESULTS)/5_route.sdc
 	$(TILE_ECO_STAGE) clean_finish
 	$(TILE_ECO_STAGE) do-finish

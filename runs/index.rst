@@ -40,6 +40,12 @@ T7     tile    6     350.568 x 357.48   routed                                  
 E13    engine  6     129.6 x 172.8      routed    +19.1     0         +1.8     0        0     50.7% 41,709   6,677
 T8     tile    6     350.568 x 357.48   routed    +15.5     0         +8.5     0        0           28,236   4,182
 T9     tile    6     350.568 x 357.48   routed    +23.9     0         +9.4     0        0           28,262   4,184
+T10a   tile    6     350.568 x 357.48   route stop                                           37
+T10b   tile    6     350.568 x 357.48   routed                                      0        47
+T10c   tile    6     350.568 x 357.48   route stop
+T10d   tile    6     350.568 x 357.48   routed                                      0        71
+T10e   tile    6     350.568 x 357.48   route stop                                           5,870
+T10    tile    6     350.568 x 357.48   routed    +44.7     0         +3.2     0        0           @@CELLS@@ @@AREA@@
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -66,7 +72,13 @@ three violations at the ``hclk`` pin, and the row gives the reroute with the
 pin widened, which reached GDS but was not signed off. Runs E13, T8 and T9 are the
 release build (release.rst): run E13 equals run E12 and is signed off, run
 T8 failed the tile's ``electrical`` check on one scan link, and run T9 is
-signed off (SIGNOFF PASS).
+signed off (SIGNOFF PASS). Runs T10a to T10e are the routing attempts of
+the release 1.1 ECO on run T9 (tile_eco.rst, section 3): T10a stopped with
+37 router violations, T10b's DRC column is the sign-off's routing markers,
+T10c stopped on DRT-1231, T10d's is the router checker's markers on
+changed nets after three repair rounds, and T10e stopped 30% into its first
+pass with 5,870 violations. Run T10 is the ECO as released, routed again
+from the incremental global route's guides.
 
 Run records:
 
@@ -81,3 +93,5 @@ Run records:
   build, and hold.rst, power_grid.rst,
   eco_stage.rst and views.rst the hold buffers, the tile's static drop,
   the repair stage and the hand-off views
+* tile_eco.rst covers the release 1.1 ECO, runs T10a to T10, and
+  release_1_1.rst its release

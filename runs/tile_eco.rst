@@ -52,7 +52,10 @@ routed database. The steps are listed below.
   patch changed. Hold repair added 98 buffers, 65 of them on the new scan
   links.
 * ``global_route -end_incremental``, then a detailed route of the whole
-  top level from its guides (section 3), fill and GDS.
+  top level from its guides (section 3), and fill.
+* The final stage swaps the port buffer of each of the 16 scan inputs into
+  an engine for its SLVT cell of the same size (section 5), then writes
+  the GDS.
 
 3. Routing
 ==========
@@ -97,3 +100,84 @@ cell where release 1.0 put it. The placement, ports, pins and clock tree
 are frozen and the sign-off's ``frozen`` check holds them; the routing
 layers are not. Every signal net is rerouted, which the ``nets_rerouted``
 figure records.
+
+4. Sign-off
+===========
+
+Run T10's whole sign-off (``make tile-eco-signoff SIGNOFF_FLAGS=--record``)
+gives SIGNOFF PASS in 31 checks, with antenna and faults not applicable::
+
+    PASS  frozen       7 of 7 items passed, 102 s
+            note: clock_tree: frozen.except allows 97 changes
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS tile_eco: 31 passed; not applicable: antenna, faults, record
+
+``equiv`` compares the layout with the patched RTL's synthesis and ``rtl``
+with the patched RTL, and both pass. The first whole run failed
+``gatesim`` from every start: the bench's table of the model's counters
+had no initial value, and the first counter reads came before the bench
+cleared it. The table now starts at zero.
+
+The ``frozen`` figures and the ECO's own targets are listed below.
+
+=================== ======= =================== ==================================
+Figure              T10     Target              Note
+=================== ======= =================== ==================================
+cells_added         492     at most 600         394 from the patch and its splices,
+                                                98 hold buffers
+cells_removed       0
+cells_resized       0
+cells_moved         0       0
+nets_rerouted       15,390                      of 28,876 routed nets; the rest
+                                                came back on the same tracks
+=================== ======= =================== ==================================
+
+The figures of run T9 (release 1.0) and run T10 are compared below, each
+from its own whole sign-off run. Power is that of the workload run, with
+each engine at its own run's 51.24 mW, and the drops count the SRAMs at
+their stated power, so both are estimates.
+
+=============================== ============ ============
+Figure                          T9           T10
+=============================== ============ ============
+setup, func, SS                 +34.6 ps     +34.7 ps
+hold, func, FF                  +8.9 ps      +8.3 ps
+setup, shift, SS                +3,318.9 ps  +3,261.4 ps
+hold, shift, FF                 +8.9 ps      +8.3 ps
+clock skew                      62.3 ps      61.3 ps
+port-register spread            18.0 ps      18.2 ps
+static drop VDD / VSS           1.62/1.85%   1.62/1.85%
+power                           225.28 mW    225.36 mW
+placed cells of the top         28,262       28,754
+registers                       6,465        6,562
+cell area                       4,184.1 um2  4,250.3 um2
+wire length                     421,066 um   425,941 um
+timed endpoints                 28,673       29,061
+=============================== ============ ============
+
+The static drop is unchanged to the stated digits, because its worst
+points lie in the engines' pins, far from the register block.
+
+The picture below shows the register block of the spine, with the ECO's
+cells in magenta among the released cells, and an engine's edge on the
+left (``flow/tile_eco/image.tcl``).
+
+.. image:: tile_eco.png
+
+5. Flat timing and the scan-input buffers
+=========================================
+
+Flat timing of the first signed-off T10 layout passed 116 of 117 items.
+The miss was a scan input in mode func::
+
+    FAIL  func/SS whole design   setup -2.5 ps scan_in[0] -> u_engine0/v2c_in_data_q[34]$_DFF_P_/SI
+
+The path runs from the port's BUFx2 across the rerouted wire into the
+engine, where a hold buffer of 201.7 ps (the engine's minimum input budget
+on scan inputs is 0 ps) precedes the input register. The port buffer drove
+15.8 fF with an 83.7 ps slew, which also slows the hold buffer. Run T9
+passed the same item before the reroute. The final stage
+(flow/tile_eco/swap.tcl) now gives each scan input into an engine an SLVT
+port buffer of the same size and layout, so no wire changes and no cell
+moves. The spine's four scan inputs start with hold buffers and keep them.
+The 16 swaps count as resized cells in ``frozen``.

@@ -360,9 +360,63 @@ not shift timing, which is left to the sign-off timing in mode ``shift``.
 Capture mode, the routed databases and the engine's final database have not
 been flushed.
 
-8. Not yet run
+8. Release 1.1 bench
+====================
+
+The FAILED_FRAMES register of release 1.1 is tested by the bench and model
+patches of the ECO (eco/tile_eco), on the patched copy of the sources. The
+model writes, for each case, the frames' failed-check counts and the
+FAILED_FRAMES total after the fields of release 1.0, and the bench judges
+the register against them. The bench keeps its twelve runs and adds these
+checks to them:
+
+* every counter check reads 0x020, and every read of SYNDROME_LAST,
+  SYNDROME_TOTAL or FAILED_FRAMES that lies between two FRAME_COUNT reads
+  must equal the model after some number of frames between the two, so the
+  four counters are seen to come from one snapshot
+* the workload, stalls, truncate and decoder-reset runs read FAILED_FRAMES
+  and FRAME_COUNT back to back while frames complete, moving ``hclk`` by up
+  to one ``clk`` period before each burst, so frames complete at many
+  phases of the snapshot handshake
+* the AHB-Lite run reads and writes 0x020 (OKAY, writes ignored), and
+  gets the ERROR response at 0x021 to 0x023, at 0x020 with a wrong size,
+  and at 0x024 and 11 higher addresses that set each of bits 2 to 11
+* FAILED_FRAMES is read in the first cycle after ``hresetn`` alone and
+  after ``rst_n`` alone, and the reset sweep includes it in its status check
+
+The results on the ECO configuration are listed below.
+
+=================== =======================================================
+Check               Result
+=================== =======================================================
+bench               16 of 16 items, 13.3 s of simulation
+coverage            941 of 941 lines, 329 of 329 branches
+mutants             29 of 30 and 16 of 20 control; survivors 23, 91, 101,
+                    103 and 110, as in release 1.0
+gatesim             24 of 24 on the patched synthesis and on run T10, from
+                    three random starts and all ones
+=================== =======================================================
+
+The first whole sign-off of run T10 failed ``gatesim`` from every start,
+because the bench's table of the model's counters had no initial value and
+the first reads came before the bench cleared it. The table now starts at
+zero.
+
+No drawn mutant fell in the new logic. Known weaknesses of these checks:
+
+* A lost reset of ``high_index_q`` changes ``ahb_rdata`` only outside a
+  read's data phase, where the interface leaves it undefined, so no test
+  can see it.
+* FAILED_FRAMES reaches 33 at most, so its bits 6 to 31 never toggle and a
+  stuck-at-0 there would go unseen.
+* Only the ``single`` case has frames that pass, so a counter that also
+  counted passing frames is seen only in the runs that play it.
+* Which ``hclk`` edge refreshes the copy cannot be seen from the ports. The
+  bench shows that each read is one whole snapshot, with OKAY and no wait
+  state.
+
+9. Not yet run
 ==============
 
-The engine's final netlist has not been simulated with the changed bench,
-and no tile-level gate simulation has been run. Toggle coverage is not measured,
-since both levels are judged on lines and branches.
+Toggle coverage is not measured, since both levels are judged on lines
+and branches.

@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. release_1_1.rst : release 1.1 build, sign-off and checks
+.. ===========================================================================
+
+===========
+Release 1.1
+===========
+
+1. Build
+========
+
+Release 1.1 is release 1.0 with the FAILED_FRAMES ECO on its routed tile
+(ECO run record). Its engine is run E13 of release 1.0, and its tile is run
+T10, made by ``make tile-eco-final`` from run T9's routed database. The
+sources that the sign-off judged are those of commit 0d73afb, whose ECO
+stage files are those of commit c647633, on which run T10 was built.
+
+The build started from a copy of the release 1.0 build folder, in which
+every stage of release 1.0 reads as current, and ran the ECO's stages and
+checks one target at a time on the machine's 15 cores. Their times are
+listed below in wall-clock minutes. Other runs shared the machine.
+
+============================================ ======== ================================================
+Command                                      Minutes  Result
+============================================ ======== ================================================
+``make tile-eco-final``                      about 28 source copy and synthesis 1, ECO stage 23
+                                                      (route 20), finish and GDS 4
+``make -j 3 tile-eco-views``                 4        views of run T10 and engine run E13
+``make tile-eco-signoff``                    24       SIGNOFF PASS (31 checks), recorded
+``signoff run ... --release``                @@REL@@  @@RELRESULT@@
+``make tile-eco-flat-timing``                @@FLAT@@ @@FLATRESULT@@
+``make tile-eco-final-checks``               @@FC@@   @@FCRESULT@@
+``make tile-eco-scan-flush``                 4        SCAN-FLUSH PASS, 20 chains, 41,418 flops
+``make tile-eco-reset-sim``                  1        RESET-SIM PASS on the patched RTL
+``make tile-eco-views-check``                @@VC@@   @@VCRESULT@@
+``make tile-eco-bus-plan``                   @@BP@@   @@BPRESULT@@
+============================================ ======== ================================================
+
+One ``make signoff`` of release 1.1 from an empty build folder, which
+rebuilds release 1.0 before the ECO, has not been run. Release 1.0's part
+of it is unchanged.
+
+2. Verdicts
+===========
+
+Run T10's recorded sign-off gives SIGNOFF PASS::
+
+    SIGNOFF PASS tile_eco: 31 passed; not applicable: antenna, faults, record
+
+@@RELLINE@@
+
+The engine's sign-off is release 1.0's (run E13, SIGNOFF PASS), which the
+ECO's ``levels`` check reads.
+
+3. Figures
+==========
+
+The main figures of run T10's sign-off are listed below, beside run T9's.
+Power and IR drop rest on the SRAMs' stated figures, so they are
+estimates.
+
+=============================== ================ ================
+Figure                          T9 (1.0)         T10 (1.1)
+=============================== ================ ================
+setup slack, SS, both modes     +34.6 ps         +34.7 ps
+hold slack, FF, both modes      +8.9 ps          +8.3 ps
+power on the workload           225.28 mW        225.36 mW
+static drop VDD / VSS           1.62% / 1.85%    1.62% / 1.85%
+placed cells of the top         28,262           28,754
+flat timing items               117 of 117       @@FLATITEMS@@
+clock-path transition, worst    104.6 ps (hclk)  @@SLEW@@
+bus plan items                  149 of 149       @@BPITEMS@@
+=============================== ================ ================
+
+4. Views
+========
+
+The text views of the 1.1 tile are committed in views/tile_eco and equal
+the build's (``rebuilt`` in run T10's recorded sign-off). The engine views
+of release 1.0 serve unchanged. The tile's LEF equals release 1.0's line
+for line but for its header line, which names the run that wrote it, so
+the tile's abstract, pins and obstructions are unchanged. The other views
+are built by ``make tile-eco-views`` into build/views_eco and not
+committed. Their sums, made as in the release 1.0 record, are listed
+below.
+
+================================================================ =============================
+SHA-256                                                          File
+================================================================ =============================
+f147c0cdaeb1358cb50ddb9fea5de907e559ecaec83eedd4680173c985cafc63 engine/ldpc_engine.gds
+7ccd2704c43e360939f06bfadeac38da660278fe3f01f1aebdcda2e9656afc54 tile/ldpc_tile.gds
+df00d268d4b9c3fb2d4ea63fc9beb830b94dbd6a57b78bd713a579cc1195a363 tile/ldpc_tile.v
+7ea5e4929e675f1f47fa0ac513d326eace12a66c78667afc38cc744f1daf9ab8 tile/ldpc_tile_CORNER.spef
+================================================================ =============================
+
+The engine's GDS equals release 1.0's.
+
+5. Open items
+=============
+
+* The ECO routes the whole top level again rather than the changed nets
+  alone (ECO run record, section 3). The placement, pins and clock tree are
+  release 1.0's, and 15,390 of 28,876 nets took other wires.
+* One ``make signoff`` from an empty build folder has not been run on
+  release 1.1, so its total time is estimated: release 1.0's part, about
+  three hours, and the ECO's, about 1.5 hours as timed above.
+* The engine's repair stage demonstration (``make eco-demo``) failed in
+  its cleanup on run E13 (repair stage record, section 7). Release 1.1 does
+  not use that stage.

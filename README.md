@@ -12,45 +12,61 @@ the project's own Tcl hooks.
 
 ![Routed tile, run T9 (release 1.0)](runs/tile_routed.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 237366a
-(engine run E13, tile run T9), built in a clean clone with an empty build
-folder. The clone started on an earlier commit and, after three fixes,
-reran only the stages whose inputs had changed, so the release came from
-five commands rather than one `make signoff` (`runs/release.rst`). Both
-levels give SIGNOFF PASS in their whole sign-off runs, recorded in
-`runs/signoff.csv`, and pass the release bars (`make release`). Flat
-timing, the final layout checks, the scan flushes of both levels, the
-reset simulation, the views check and the bus plan pass on the same
-layouts. No item is open in `signoff/pending`.
+**Status: release 1.1 (signed off).** Release 1.1 adds the status register
+FAILED_FRAMES at 0x020, made as an ECO on the routed tile of release 1.0:
+tile run T10, built on release 1.0's tile run T9 and engine run E13, at
+commit 0d73afb. Its own sign-off configuration (`signoff/tile_eco.toml`)
+holds the same locked limits, a `[frozen]` table on run T9 and targets of
+its own. Release 1.0 (commit 237366a, engine run E13 and tile run T9) is
+signed off and unchanged. The release records are `runs/release.rst`
+(1.0) and `runs/release_1_1.rst` (1.1), and the ECO's run record is
+`runs/tile_eco.rst`.
+
+## Releases
+
+Each release is built from a checkout by one command, as listed below.
+
+| Release | Commit | Layouts | Built by | Sign-off |
+|---|---|---|---|---|
+| 1.0 | 237366a | engine E13, tile T9 | `make signoff` on commit 237366a | engine and tile SIGNOFF PASS |
+| 1.1 | 0d73afb | engine E13, tile T10 (ECO on T9) | `make signoff` on main, which builds release 1.0 first and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 |
+
+Release 1.0's RTL, bench, constraints and flow stay as they are on main,
+and `make signoff` builds release 1.0 before the ECO starts. The ECO's RTL, bench and model
+changes are patches in `eco/tile_eco`, which make applies to a copy of the
+sources in `build/tile_eco/src`.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of the
-release build: engine run E13 and tile run T9 from their whole sign-off
-runs, and flat timing of both (`runs/release.rst`). Paths through the SRAM
-macros rest on their typical-only timing views, and power and IR drop on
-the SRAMs' stated figures, so those are estimates.
+The table compares the specification's targets with the figures of both
+releases. Release 1.0 is engine run E13 and tile run T9, and release 1.1
+the same engine with tile run T10, each from its whole sign-off run and
+flat timing across both levels (`runs/release.rst`,
+`runs/release_1_1.rst`). Paths through the SRAM macros rest on their
+typical-only timing views, and power and IR drop on the SRAMs' stated
+figures, so those are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) |
 |---|---|---|---|
-| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | E13 |
-| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | T9 |
-| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | E13, T9 |
-| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | E13, T9 |
-| Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | `runs/verification.rst` |
-| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | E13, T9 |
-| Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | E13 |
-| Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um | T9 |
-| SLVT share | at most 25% | engine 1.2%, tile top 3.1% | E13, T9 |
-| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | E13, T9 |
-| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | E13, T9 |
-| DRC, LVS, routing | clean | pass at both levels | E13, T9 |
-| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | E13, T9 |
-| Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | E13, T9 |
-| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | E13, T9 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | E13, T9 |
-| Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | `runs/verification.rst` |
-| Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs, and no control output is unknown after reset | E13, T9 |
+| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine |
+| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes |
+| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | @@FLATLINKS@@ |
+| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | @@FLATTX@@ |
+| Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | 2,667 |
+| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | 195,590 (28,754 top, 492 added by the ECO) |
+| Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | the same engine |
+| Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um | unchanged (`frozen` holds outline, pins and pin order) |
+| SLVT share | at most 25% | engine 1.2%, tile top 3.1% | tile top 3.2% |
+| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps |
+| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS |
+| DRC, LVS, routing | clean | pass at both levels | pass |
+| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links |
+| Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | tile 225.4 mW (estimate) |
+| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | all pass, with the FAILED_FRAMES checks |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | 100% of lines and branches |
+| Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | tile 29 of 30 and 16 of 20 |
+| Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs, and no control output is unknown after reset | pass; 20 chains with 97 more flops flush, reset simulation of the patched RTL passes |
+| ECO targets | no released cell moved; cells added at most twice the estimate of about 300 | | 0 moved, removed or resized; 492 added (at most 600) |
 
 ## Layout of the repository
 
@@ -81,14 +97,17 @@ The test command of the project, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs three lanes side by side: `signoff run --only
-lock,design,bench,coverage,mutants` on the engine and on the tile, and a
-lane with the model self-test, a check that the committed vectors equal a
-fresh run of their generator, the engine through global placement with its
-checks, the engine's scan flush, the four-state reset simulation of the
-tile, `signoff run --early` on both levels and the tile's synthesis. Each
-of the project's own checks is also run once on a broken input, where it
-must fail. Each lane closes with `N passed, N failed`.
+It runs four lanes side by side: `signoff run --only
+lock,design,bench,coverage,mutants` on the engine, on the tile and on the
+release 1.1 ECO (after its patched sources are made and their vectors are
+compared with a fresh run of the patched model), and a lane with the model
+self-test, a check that the committed vectors equal a fresh run of their
+generator, the engine through global placement with its checks, the
+engine's scan flush, the four-state reset simulation of the tile, the
+tile's synthesis and the ECO's, and `signoff run --early` on every
+configuration. Each of the project's own checks is also run once on a
+broken input, where it must fail. Each lane closes with `N passed, N
+failed`.
 
 Other targets:
 
@@ -105,14 +124,22 @@ Other targets:
 | `make signoff` | every level to GDS, the sign-off and the project's own checks |
 | `make release` | the release bars of `signoff` on both levels, after `make signoff SIGNOFF_FLAGS=--record` |
 | `make tile-place` | tile views, synthesis, floorplan and placement with checks |
+| `make tile-eco-final` | the release 1.1 ECO: patched sources, their synthesis, the ECO stage on release 1.0's routed tile, fill and GDS |
+| `make tile-eco-views`, `make tile-eco-signoff` | hand-off views and the whole sign-off of the ECO tile |
+| `make tile-eco-flat-timing`, `tile-eco-final-checks`, `tile-eco-scan-flush`, `tile-eco-reset-sim`, `tile-eco-bus-plan` | the project's own checks on the ECO tile |
 | `make reset-sim`, `make scan-flush` | the project's own reset and scan simulations |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the engine beside the tile's flow and then that of the
 tile, builds and checks the hand-off views, and runs flat timing across
 both levels, the final layout checks, the scan flushes of both levels and
-the reset simulation. From an empty build folder it takes about three and
-a half hours, and it runs outside CI.
+the reset simulation. It then makes the release 1.1 ECO on release 1.0's
+routed tile (built beside the engine's sign-off), signs it off and runs
+the same checks on it. It runs outside CI. Release 1.0's part took about
+three hours from an empty build folder, and the ECO's stages, sign-off and
+checks took about an hour and a half when run one by one for release 1.1
+(`runs/release_1_1.rst`). One whole run of main from an empty folder has
+not been timed yet.
 
 Long results live under `build/`, which is best made a link to a folder
 outside the checkout. Every stage is redone only when the content of its
