@@ -23,6 +23,15 @@ inset and rows, the transitions at its clock pins and its clock latency
 and transition at the engine pins were measured on run T8 only, because
 no script of the project reports them, and are given as run T8's.
 
+Release 1.1 (tile run T10) is an ECO on run T9 that adds one status
+register. It keeps run T9's outline, pins, pin order, engine placements,
+rows, supply straps and every placed cell, and its abstract (LEF) equals
+run T9's. Its timing views differ slightly, because the top level was
+routed again, so the 1.1 views (views/tile_eco) replace the 1.0 views at
+integration. The figures of these notes remain run T9's unless a sentence
+names run T10. On run T10 the tile's ``hclk`` port wire reads 91.2 ps at
+SS, and flat timing passes 117 of 117 items (release 1.1 record).
+
 The two levels of runs T9 and E13 are summarized below.
 
 ====================== ============================== ==============================

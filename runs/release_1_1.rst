@@ -12,8 +12,10 @@ Release 1.1
 Release 1.1 is release 1.0 with the FAILED_FRAMES ECO on its routed tile
 (ECO run record). Its engine is run E13 of release 1.0, and its tile is run
 T10, made by ``make tile-eco-final`` from run T9's routed database. The
-sources that the sign-off judged are those of commit 0d73afb, whose ECO
-stage files are those of commit c647633, on which run T10 was built.
+sources that the sign-off judged are those of commit c68866d. Run T10's
+route is that of the ECO stage of commit c647633. Later edits of
+flow/tile_eco.mk changed only its final stage, and the route's stamp was
+carried over by hand to its new key instead of routing again.
 
 The build started from a copy of the release 1.0 build folder, in which
 every stage of release 1.0 reads as current, and ran the ECO's stages and
@@ -24,15 +26,15 @@ listed below in wall-clock minutes. Other runs shared the machine.
 Command                                      Minutes  Result
 ============================================ ======== ================================================
 ``make tile-eco-final``                      about 28 source copy and synthesis 1, ECO stage 23
-                                                      (route 20), finish and GDS 4
+                                                      (route 20), swap, finish and GDS 4
 ``make -j 3 tile-eco-views``                 4        views of run T10 and engine run E13
 ``make tile-eco-signoff``                    24       SIGNOFF PASS (31 checks), recorded
 ``signoff run ... --release``                @@REL@@  @@RELRESULT@@
-``make tile-eco-flat-timing``                @@FLAT@@ @@FLATRESULT@@
-``make tile-eco-final-checks``               @@FC@@   @@FCRESULT@@
+``make tile-eco-flat-timing``                9        117 of 117 items pass
+``make tile-eco-final-checks``               5        45 passed, 0 failed
 ``make tile-eco-scan-flush``                 4        SCAN-FLUSH PASS, 20 chains, 41,418 flops
 ``make tile-eco-reset-sim``                  1        RESET-SIM PASS on the patched RTL
-``make tile-eco-views-check``                @@VC@@   @@VCRESULT@@
+``make tile-eco-views-check``                9        12 passed, 0 failed; views-engines passes
 ``make tile-eco-bus-plan``                   @@BP@@   @@BPRESULT@@
 ============================================ ======== ================================================
 
@@ -67,8 +69,8 @@ hold slack, FF, both modes      +8.9 ps          +8.3 ps
 power on the workload           225.28 mW        225.36 mW
 static drop VDD / VSS           1.62% / 1.85%    1.62% / 1.85%
 placed cells of the top         28,262           28,754
-flat timing items               117 of 117       @@FLATITEMS@@
-clock-path transition, worst    104.6 ps (hclk)  @@SLEW@@
+flat timing items               117 of 117       117 of 117
+clock-path transition, worst    104.6 ps (hclk)  91.2 ps (hclk)
 bus plan items                  149 of 149       @@BPITEMS@@
 =============================== ================ ================
 
@@ -88,9 +90,9 @@ below.
 SHA-256                                                          File
 ================================================================ =============================
 f147c0cdaeb1358cb50ddb9fea5de907e559ecaec83eedd4680173c985cafc63 engine/ldpc_engine.gds
-7ccd2704c43e360939f06bfadeac38da660278fe3f01f1aebdcda2e9656afc54 tile/ldpc_tile.gds
-df00d268d4b9c3fb2d4ea63fc9beb830b94dbd6a57b78bd713a579cc1195a363 tile/ldpc_tile.v
-7ea5e4929e675f1f47fa0ac513d326eace12a66c78667afc38cc744f1daf9ab8 tile/ldpc_tile_CORNER.spef
+37d74b5b98109866430a4d7c2c456bd8a5da6c4cf6437881ef3d3c8afda880e9 tile/ldpc_tile.gds
+bc4672128981540e46da5cdf0cca9244e9019ebfa8b0296f319eee48f5ff810a tile/ldpc_tile.v
+be6c373c5e9e220c7ce8943fd3633ba7dfaf99bcfa99775d1aee006f3cc9c367 tile/ldpc_tile_CORNER.spef
 ================================================================ =============================
 
 The engine's GDS equals release 1.0's.

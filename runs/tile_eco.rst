@@ -126,7 +126,8 @@ Figure              T10     Target              Note
 cells_added         492     at most 600         394 from the patch and its splices,
                                                 98 hold buffers
 cells_removed       0
-cells_resized       0
+cells_resized       16                          the SLVT scan-input port buffers
+                                                (section 5)
 cells_moved         0       0
 nets_rerouted       15,390                      of 28,876 routed nets; the rest
                                                 came back on the same tracks
@@ -180,4 +181,6 @@ passed the same item before the reroute. The final stage
 (flow/tile_eco/swap.tcl) now gives each scan input into an engine an SLVT
 port buffer of the same size and layout, so no wire changes and no cell
 moves. The spine's four scan inputs start with hold buffers and keep them.
-The 16 swaps count as resized cells in ``frozen``.
+The 16 swaps count as resized cells in ``frozen``. The whole sign-off of
+the swapped layout again gives SIGNOFF PASS with the figures of section 4,
+and flat timing then reads +9.3 ps on the same item.

@@ -15,7 +15,7 @@ the project's own Tcl hooks.
 **Status: release 1.1 (signed off).** Release 1.1 adds the status register
 FAILED_FRAMES at 0x020, made as an ECO on the routed tile of release 1.0:
 tile run T10, built on release 1.0's tile run T9 and engine run E13, at
-commit 0d73afb. Its own sign-off configuration (`signoff/tile_eco.toml`)
+commit c68866d. Its own sign-off configuration (`signoff/tile_eco.toml`)
 holds the same locked limits, a `[frozen]` table on run T9 and targets of
 its own. Release 1.0 (commit 237366a, engine run E13 and tile run T9) is
 signed off and unchanged. The release records are `runs/release.rst`
@@ -29,7 +29,7 @@ Each release is built from a checkout by one command, as listed below.
 | Release | Commit | Layouts | Built by | Sign-off |
 |---|---|---|---|---|
 | 1.0 | 237366a | engine E13, tile T9 | `make signoff` on commit 237366a | engine and tile SIGNOFF PASS |
-| 1.1 | 0d73afb | engine E13, tile T10 (ECO on T9) | `make signoff` on main, which builds release 1.0 first and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 |
+| 1.1 | c68866d | engine E13, tile T10 (ECO on T9) | `make signoff` on main, which builds release 1.0 first and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 |
 
 Release 1.0's RTL, bench, constraints and flow stay as they are on main,
 and `make signoff` builds release 1.0 before the ECO starts. The ECO's RTL, bench and model
@@ -50,8 +50,8 @@ figures, so those are estimates.
 |---|---|---|---|
 | Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine |
 | Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes |
-| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | @@FLATLINKS@@ |
-| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | @@FLATTX@@ |
+| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +216.2 ps, hold +12.3 ps (117 of 117 flat items pass) |
+| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | met: input +127.0 ps and output +220.3 ps of setup at SS, hold +17.4 ps and +42.8 ps at FF |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | 2,667 |
 | Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | 195,590 (28,754 top, 492 added by the ECO) |
 | Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | the same engine |
@@ -66,7 +66,7 @@ figures, so those are estimates.
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | 100% of lines and branches |
 | Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | tile 29 of 30 and 16 of 20 |
 | Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs, and no control output is unknown after reset | pass; 20 chains with 97 more flops flush, reset simulation of the patched RTL passes |
-| ECO targets | no released cell moved; cells added at most twice the estimate of about 300 | | 0 moved, removed or resized; 492 added (at most 600) |
+| ECO targets | no released cell moved; cells added at most twice the estimate of about 300 | | 0 moved or removed; 492 added (at most 600); 16 port buffers swapped to SLVT in place |
 
 ## Layout of the repository
 
