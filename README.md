@@ -10,7 +10,7 @@ syndrome logic, the AHB-Lite registers and a 512-bit pass-through bus. The
 design is in ASAP7 at 1.125 GHz and is built with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Routed tile, run T9 (release 1.0)](runs/tile_routed.png)
+![Routed tile, run T10 (release 1.1): engines grey, signal wires blue, clock wires magenta](runs/tile_t10_routed.png)
 
 **Status: release 1.1 (signed off).** Release 1.1 adds the status register
 FAILED_FRAMES at 0x020, made as an ECO on the routed tile of release 1.0:
