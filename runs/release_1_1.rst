@@ -35,7 +35,8 @@ Command                                      Minutes  Result
 ``make tile-eco-scan-flush``                 4        SCAN-FLUSH PASS, 20 chains, 41,418 flops
 ``make tile-eco-reset-sim``                  1        RESET-SIM PASS on the patched RTL
 ``make tile-eco-views-check``                9        12 passed, 0 failed; views-engines passes
-``make tile-eco-bus-plan``                   @@BP@@   @@BPRESULT@@
+``make tile-eco-bus-plan``                   14       149 of 149 items pass, tables of doc/bus_plan.rst
+                                                      rewritten on runs T10 and E13
 ============================================ ======== ================================================
 
 One ``make signoff`` of release 1.1 from an empty build folder, which
@@ -71,7 +72,7 @@ static drop VDD / VSS           1.62% / 1.85%    1.62% / 1.85%
 placed cells of the top         28,262           28,754
 flat timing items               117 of 117       117 of 117
 clock-path transition, worst    104.6 ps (hclk)  91.2 ps (hclk)
-bus plan items                  149 of 149       @@BPITEMS@@
+bus plan items                  149 of 149       149 of 149
 =============================== ================ ================
 
 4. Views
