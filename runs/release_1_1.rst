@@ -29,7 +29,7 @@ Command                                      Minutes  Result
                                                       (route 20), swap, finish and GDS 4
 ``make -j 3 tile-eco-views``                 4        views of run T10 and engine run E13
 ``make tile-eco-signoff``                    24       SIGNOFF PASS (31 checks), recorded
-``signoff run ... --release``                @@REL@@  @@RELRESULT@@
+``signoff run ... --release``                28       SIGNOFF PASS (32 checks), release bars
 ``make tile-eco-flat-timing``                9        117 of 117 items pass
 ``make tile-eco-final-checks``               5        45 passed, 0 failed
 ``make tile-eco-scan-flush``                 4        SCAN-FLUSH PASS, 20 chains, 41,418 flops
@@ -50,7 +50,12 @@ Run T10's recorded sign-off gives SIGNOFF PASS::
 
     SIGNOFF PASS tile_eco: 31 passed; not applicable: antenna, faults, record
 
-@@RELLINE@@
+Its release run (``signoff run signoff/tile_eco.toml --release``, the
+ECO's part of ``make release``) passes too, its figures within the
+record::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tile_eco: 32 passed; not applicable: antenna, faults
 
 The engine's sign-off is release 1.0's (run E13, SIGNOFF PASS), which the
 ECO's ``levels`` check reads.
