@@ -40,12 +40,12 @@ T7     tile    6     350.568 x 357.48   routed                                  
 E13    engine  6     129.6 x 172.8      routed    +19.1     0         +1.8     0        0     50.7% 41,709   6,677
 T8     tile    6     350.568 x 357.48   routed    +15.5     0         +8.5     0        0           28,236   4,182
 T9     tile    6     350.568 x 357.48   routed    +23.9     0         +9.4     0        0           28,262   4,184
-T10a   tile    6     350.568 x 357.48   route stop                                           37
-T10b   tile    6     350.568 x 357.48   routed                                      0        47
-T10c   tile    6     350.568 x 357.48   route stop
-T10d   tile    6     350.568 x 357.48   routed                                      0        71
-T10e   tile    6     350.568 x 357.48   route stop                                           5,870
-T10    tile    6     350.568 x 357.48   routed    +44.7     0         +3.2     0        0           @@CELLS@@ @@AREA@@
+T10a   tile    6     350.568 x 357.48   stopped                                         37
+T10b   tile    6     350.568 x 357.48   routed                                 0        47
+T10c   tile    6     350.568 x 357.48   stopped
+T10d   tile    6     350.568 x 357.48   routed                                 0        71
+T10e   tile    6     350.568 x 357.48   stopped                                         5,870
+T10    tile    6     350.568 x 357.48   routed    +44.7     0         +3.2     0        0           28,754   4,250
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer

@@ -77,7 +77,7 @@ T10b  as T10a, with the 827 released nets that have wire     router clean; 69 ma
 T10c  every net keeps its guides and wire, incremental       stopped twice on DRT-1231 at pins of
       ``detailed_route``                                     released flops far from any new cell
 T10d  T10b with repair rounds: both nets of each marker      96, 81 and 71 markers after rounds 0 to 2,
-      routed again, 0.3 um more around it each round        stopped
+      routed again, 0.3 um more around it each round         stopped
 T10e  T10b with twice the minimum spacing on changed nets    5,870 violations in the first pass, stopped
 ===== ===================================================== ===========================================
 
