@@ -45,6 +45,7 @@ T10b   tile    6     350.568 x 357.48   routed                                 0
 T10c   tile    6     350.568 x 357.48   stopped
 T10d   tile    6     350.568 x 357.48   routed                                 0        71
 T10e   tile    6     350.568 x 357.48   stopped                                         5,870
+T10f   tile    6     350.568 x 357.48   stopped                                0        0
 T10    tile    6     350.568 x 357.48   routed    +44.7     0         +3.2     0        0           28,754   4,250
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
@@ -76,8 +77,9 @@ signed off (SIGNOFF PASS). Runs T10a to T10e are the routing attempts of
 the release 1.1 ECO on run T9 (tile_eco.rst, section 3): T10a stopped with
 37 router violations, T10b's DRC column is the sign-off's routing markers,
 T10c stopped on DRT-1231, T10d's is the router checker's markers on
-changed nets after three repair rounds, and T10e stopped 30% into its first
-pass with 5,870 violations. Run T10 is the ECO as released, routed again
+changed nets after three repair rounds, T10e stopped 30% into its first
+pass with 5,870 violations, and T10f routed to 0 violations and then
+crashed in the router's write to the database. Run T10 is the ECO as released, routed again
 from the incremental global route's guides.
 
 Run records:
@@ -93,5 +95,5 @@ Run records:
   build, and hold.rst, power_grid.rst,
   eco_stage.rst and views.rst the hold buffers, the tile's static drop,
   the repair stage and the hand-off views
-* tile_eco.rst covers the release 1.1 ECO, runs T10a to T10, and
+* tile_eco.rst covers the release 1.1 ECO, runs T10a to T10f and T10, and
   release_1_1.rst its release

@@ -79,6 +79,10 @@ T10c  every net keeps its guides and wire, incremental       stopped twice on DR
 T10d  T10b with repair rounds: both nets of each marker      96, 81 and 71 markers after rounds 0 to 2,
       routed again, 0.3 um more around it each round         stopped
 T10e  T10b with twice the minimum spacing on changed nets    5,870 violations in the first pass, stopped
+T10f  T10c with the nets of every released cell within      first try stopped on DRT-1231 in the third
+      2.5 um of a new cell unrouted too (3,187 nets to      pass; second try routed to 0 violations,
+      route), and each DRT-1231 stop taking that cell's     then the router crashed (signal 11) writing
+      nets and its neighbours' into the next try            its result to the database
 ===== ===================================================== ===========================================
 
 The router holds unchanged nets as special wires and does not judge corner
@@ -93,6 +97,32 @@ access point left once their old wire is gone, although no new cell lies
 beside them::
 
     [ERROR DRT-1231] Pin u_regs.u_cdc_status.snapshot_q\[58\]$_DFF_P_/D does not have access point
+
+Run T10f was made after T10 was released, to try the advice that such a
+stop clears once the stopping pin's net loses its wire too. The ECO stage
+was run as for T10 at 6 threads in a scratch folder, with the route
+section changed as listed in the table. The stage's log reads::
+
+    [INFO FLW-1422] 0 changed nets and 2595 nets of 2281 released cells near new cells lose their wires; 3187 nets to route
+    [INFO FLW-1427] route try 1 stopped on DRT-1231 at u_hd.buffer_word\[1356\]$_DFF_P_/D: 238 more nets lose their wires
+
+The 592 changed nets had already lost their wires in the patch's edits.
+The router's pin access covered the same 33,339 cells in both tries as
+in run T10's route, so unrouting a net did not add its pins there. The
+first try passed two passes (1,659 and 202 violations, 8.6 minutes each)
+and stopped in the third at ``u_hd.buffer_word[1356]``, 95 um from the
+nearest new cell. The second try routed to 0 violations in 23.5 minutes
+(peak 14.9 GB), and then stopped in the router's write to the database::
+
+    [INFO DRT-0180] Post processing.
+    Signal 11 received
+     2# odb::dbWireEncoder::newPath(odb::dbTechLayer*, odb::dbWireType, odb::dbTechLayerRule*) in /usr/local/bin/openroad.bin
+     3# drt::io::Writer::updateDbConn(odb::dbBlock*, odb::dbTech*, bool) in /usr/local/bin/openroad.bin
+
+The route held all 262,703 vias of the tile, so it took longer than
+run T10's route of every net. The crash is in the router, which the
+project does not change, and no result was written. The scratch change
+was not kept, and run T10 stands.
 
 Run T10 therefore routes the whole top level again from the guides of the
 incremental global route, as the flow's own route stage does, with every
