@@ -319,8 +319,9 @@ take up.
      - moderate
      - One ``make signoff`` from a clean checkout of release 1.0.
      - exit 0 with both levels SIGNOFF PASS and the record's netlist and
-       SPEF sums; not yet repeated on release 1.1 (release 1.1 record,
-       section 5)
+       SPEF sums; on release 1.1 (commit d050912), exit 0 after 3 h 11 min
+       with all three configurations SIGNOFF PASS and every view sum of
+       both records (release 1.1 record, section 1.1)
    * - Q2
      - The bus plan's inputs table printed the build machine's absolute
        paths.

@@ -15,7 +15,9 @@ T10, made by ``make tile-eco-final`` from run T9's routed database. The
 sources that the sign-off judged are those of commit c68866d. Run T10's
 route is that of the ECO stage of commit c647633. Later edits of
 flow/tile_eco.mk changed only its final stage, and the route's stamp was
-carried over by hand to its new key instead of routing again.
+carried over by hand to its new key instead of routing again. The clean
+rebuild of section 1.1 routed it afresh and gave the same netlist, GDS
+and SPEF.
 
 The build started from a copy of the release 1.0 build folder, in which
 every stage of release 1.0 reads as current, and ran the ECO's stages and
@@ -39,9 +41,51 @@ Command                                      Minutes  Result
                                                       rewritten on runs T10 and E13
 ============================================ ======== ================================================
 
-One ``make signoff`` of release 1.1 from an empty build folder, which
-rebuilds release 1.0 before the ECO, has not been run. Release 1.0's part
-of it is unchanged.
+1.1 Clean rebuild
+-----------------
+
+``make signoff`` was run once on commit d050912 (release 1.1 with its
+records) in a new clone, with build/ linked to an empty folder under
+/var/cache and HOME set to an empty folder. It rebuilt release 1.0 and the
+ECO on it, and ended with exit 0 after 190 minutes 41 seconds
+(``time make signoff``). Commits after d050912 change only records. For
+about its first 80 minutes, the routing trials of run T10f (ECO run
+record, section 3) shared the machine at 6 threads.
+
+The make target runs its steps in four groups, and the steps of a group
+one after another; groups that run side by side are named below. Every
+step passed. Times are those that the steps printed.
+
+=============================================== ======= ==================================================
+Step                                            Seconds Group
+=============================================== ======= ==================================================
+engine-build                                    3,038   alone
+tile-build, tile-current, tile-current-bad      2,790   beside engine-views and engine-signoff (1,009 s)
+                                                        and beside tile-eco-build (1,897 s)
+tile-views, tile-signoff                        1,604
+final-checks to reset-sim (six steps)           779     beside flat-timing to bus-plan (five steps,
+                                                        1,405 s)
+tile-eco-views, tile-eco-signoff                1,421
+tile-eco-final-checks, -scan-flush, -reset-sim  662     beside tile-eco-flat-timing, -views-check and
+                                                        -bus-plan (1,183 s)
+=============================================== ======= ==================================================
+
+The three sign-off runs gave::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS tile: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS tile_eco: 31 passed; not applicable: lock, antenna, faults
+
+The rebuild equals the records:
+
+* Release 1.0's views have the sums of the release 1.0 record, the
+  GDS sums (dates cleared) included.
+* The 1.1 views have the sums of section 4.
+* The ECO's ``frozen`` figures are those of run T10 (492 added, 0 removed,
+  16 resized, 0 moved, 15,390 nets rerouted), as are its setup
+  (+34.7 ps), hold (+8.3 ps) and power (225.36 mW).
+* The clone's tracked files were unchanged after the run: both bus plan
+  steps wrote doc/bus_plan.rst, and the second wrote it as committed.
 
 2. Verdicts
 ===========
@@ -108,10 +152,8 @@ The engine's GDS equals release 1.0's.
 
 * The ECO routes the whole top level again rather than the changed nets
   alone (ECO run record, section 3). The placement, pins and clock tree are
-  release 1.0's, and 15,390 of 28,876 nets took other wires.
-* One ``make signoff`` from an empty build folder has not been run on
-  release 1.1, so its total time is estimated: release 1.0's part, about
-  three hours, and the ECO's, about 1.5 hours as timed above.
+  release 1.0's, and 15,390 of 28,876 nets took other wires. Six attempts
+  at a narrower route failed, the last (T10f) in a crash of the router.
 * The engine's repair stage demonstration (``make eco-demo``) failed in
   its cleanup on run E13 (repair stage record, section 7). Release 1.1 does
   not use that stage.

@@ -135,11 +135,10 @@ tile, builds and checks the hand-off views, and runs flat timing across
 both levels, the final layout checks, the scan flushes of both levels and
 the reset simulation. It then makes the release 1.1 ECO on release 1.0's
 routed tile (built beside the engine's sign-off), signs it off and runs
-the same checks on it. It runs outside CI. Release 1.0's part took about
-three hours from an empty build folder, and the ECO's stages, sign-off and
-checks took about an hour and a half when run one by one for release 1.1
-(`runs/release_1_1.rst`). One whole run of main from an empty folder has
-not been timed yet.
+the same checks on it. It runs outside CI. One run on commit d050912, in a
+new clone with an empty build folder, ended with exit 0 after 3 hours
+11 minutes, every step passing and every view sum equal to the release
+records (`runs/release_1_1.rst`, section 1.1).
 
 Long results live under `build/`, which is best made a link to a folder
 outside the checkout. Every stage is redone only when the content of its
