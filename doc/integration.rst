@@ -27,10 +27,12 @@ Release 1.1 (tile run T10) is an ECO on run T9 that adds one status
 register. It keeps run T9's outline, pins, pin order, engine placements,
 rows, supply straps and every placed cell, and its abstract (LEF) equals
 run T9's. Its timing views differ slightly, because the top level was
-routed again, so the 1.1 views (views/tile_eco) replace the 1.0 views at
-integration. The figures of these notes remain run T9's unless a sentence
-names run T10. On run T10 the tile's ``hclk`` port wire reads 91.2 ps at
-SS, and flat timing passes 117 of 117 items (release 1.1 record).
+routed again, so the 1.1 views (views/tile_eco at commit c68866d) replace
+the 1.0 views at integration. The figures of these notes remain run T9's
+unless a sentence names run T10. On run T10 the tile's ``hclk`` port wire
+reads 91.2 ps at SS, and flat timing passes 117 of 117 items (release 1.1
+record). The views in views/tile are those of tile run T11, a full build
+of the sources that hold release 1.1's function, which is not a release.
 
 The two levels of runs T9 and E13 are summarized below.
 

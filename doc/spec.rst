@@ -445,10 +445,10 @@ The ports of both levels, their timing and the registers are specified in
 the interface description of the tile, which also gives the outcome wherever
 two requests can meet on one address or resource.
 
-Release 1.1 adds one status register, FAILED_FRAMES at 0x020, which counts
-the completed frames whose failed-check count is not zero. It is made as an
-ECO on the routed tile of release 1.0, in which 0x020 gets the ERROR
-response. The engines are the same in both releases.
+FAILED_FRAMES at 0x020 counts the completed frames whose failed-check count
+is not zero. Release 1.0 does not have it and answers 0x020 with the ERROR
+response. Release 1.1 added it as an ECO on the routed tile of release 1.0,
+and the RTL has held it since. The engines are the same in every release.
 
 9. Reference model
 ==================

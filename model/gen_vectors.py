@@ -51,6 +51,8 @@ class Case:
         self.syndrome_last = 0
         self.syndrome_total = 0
         self.discarded = 0
+        self.failed_frames = 0
+        self.frame_checks = []
         self.errors_before = 0
         self.errors_after = 0
         self.frame_notes = []
@@ -108,6 +110,8 @@ class Case:
         self.frames += 1
         self.syndrome_last = sum(failed)
         self.syndrome_total = (self.syndrome_total + sum(failed)) & 0xFFFFFFFF
+        self.failed_frames = (self.failed_frames + model.frame_failed(failed)) & 0xFFFFFFFF
+        self.frame_checks.append(sum(failed))
         if codeword is None:
             self.frame_notes.append("%d positions, %s, no codeword, failed checks %s"
                                     % (complete, channel, failed))
@@ -131,19 +135,23 @@ class Case:
             for first, data in self.dec:
                 handle.write("%09x\n" % (int(first) << 32 | data))
 
+        # Release 1.1 appends FAILED_FRAMES and then the failed checks of each
+        # completed frame, in order, after the fields of release 1.0.
         meta = [len(self.llr), len(self.dec), self.length, self.frames,
-                self.syndrome_last, self.syndrome_total, self.discarded]
+                self.syndrome_last, self.syndrome_total, self.discarded,
+                self.failed_frames] + self.frame_checks
         with open(os.path.join(directory, self.name + "_meta.hex"), "w") as handle:
             handle.write(HEADER + "\n")
             handle.write("// llr beats, dec beats, CONTROL, FRAME_COUNT, SYNDROME_LAST, "
-                         "SYNDROME_TOTAL, DISCARD_COUNT\n")
+                         "SYNDROME_TOTAL, DISCARD_COUNT, FAILED_FRAMES, failed checks of each frame\n")
             for value in meta:
                 handle.write("%08x\n" % value)
 
     def report(self):
         print("%s: %d llr beats, %d dec beats, %d frames, SYNDROME_LAST %d, SYNDROME_TOTAL %d, "
-              "DISCARD_COUNT %d" % (self.name, len(self.llr), len(self.dec), self.frames,
-                                    self.syndrome_last, self.syndrome_total, self.discarded))
+              "DISCARD_COUNT %d, FAILED_FRAMES %d" % (self.name, len(self.llr), len(self.dec), self.frames,
+                                                      self.syndrome_last, self.syndrome_total,
+                                                      self.discarded, self.failed_frames))
         for note in self.frame_notes:
             print("  frame: " + note)
 

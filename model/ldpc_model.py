@@ -296,6 +296,12 @@ def failed_checks(current, previous):
     return failed
 
 
+def frame_failed(failed):
+    # FAILED_FRAMES counts a completed frame whose failed-check count, over
+    # all its data positions, is not zero (interface, section 2)
+    return int(sum(failed) != 0)
+
+
 def model_nodes(position):
     return vnu_entries, cnu_entries
 
@@ -703,6 +709,7 @@ def selftest():
                 decisions, failed = decode_frame(noiseless(frame, magnitude))
                 require(decisions == frame, "noiseless frame decoded wrongly")
                 require(failed == [0] * count, "noiseless frame has failed checks")
+                require(frame_failed(failed) == 0, "noiseless frame counted in FAILED_FRAMES")
 
         # invariants on noisy lists
         frame = encode_frame(2, rng)

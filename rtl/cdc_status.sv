@@ -6,24 +6,24 @@ module cdc_status (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic [153:0] snapshot_in,
+  input  logic [185:0] snapshot_in,
   input  logic         hclk,
   input  logic         hresetn,
   input  logic         link_hresetn,
-  output logic [153:0] snapshot_out
+  output logic [185:0] snapshot_out
 );
 
   logic         request_q;
   logic         acknowledge_seen;
   logic         load;
   logic         snapshot_clk;
-  logic [153:0] snapshot_q;
+  logic [185:0] snapshot_q;
 
   logic         request_seen;
   logic         acknowledge_q;
   logic         take;
   logic         copy_clk;
-  logic [153:0] copy_q;
+  logic [185:0] copy_q;
 
   // -------------------------------------------------------------------------
   // clk side
