@@ -11,8 +11,8 @@ BUSPLAN_DOC      ?= doc/bus_plan.rst
 # Routed databases, netlists and sign-off parasitics of one tile run and
 # the engine run it was built on, by default those of the working build
 # and its flat timing run. The run names go into every generated table.
-BUSPLAN_TILE_RUN          ?= T9
-BUSPLAN_ENGINE_RUN        ?= E13
+BUSPLAN_TILE_RUN          ?= T11
+BUSPLAN_ENGINE_RUN        ?= E14
 BUSPLAN_TILE_DB           ?= build/tile/final.odb
 BUSPLAN_ENGINE_DB         ?= build/engine/final.odb
 BUSPLAN_TILE_NETLIST      ?= build/signoff/tile/layout/final.v

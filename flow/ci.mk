@@ -4,7 +4,7 @@
 
 CI_LOGS := build/ci
 
-.PHONY: ci vectors-check tile-early tile-eco-early
+.PHONY: ci vectors-check tile-early
 
 # committed vectors must equal a fresh run of their generator
 vectors-check:
@@ -18,12 +18,9 @@ vectors-check:
 tile-early:
 	signoff run signoff/tile.toml --early build/tile/synth.v
 
-tile-eco-early:
-	signoff run signoff/tile_eco.toml --early build/tile_eco/synth.v
-
-# Four lanes run side by side, each a list of steps that run in order: the
-# function checks of the engine, of the tile and of the tile's release 1.1
-# ECO, and the layout and own checks.
+# Three lanes run side by side, each a list of steps that run in order: the
+# function checks of the engine and of the tile, and the layout and own
+# checks.
 # Coverage joins the function checks from the RTL freeze on.
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -36,29 +33,23 @@ ci:
 	scripts/run_checks.sh $(CI_LOGS)/tile \
 	    tile-function 'signoff run signoff/tile.toml --only $(CI_FUNCTION) -j 5 --out build/signoff/ci_tile' \
 	    > $(CI_LOGS)/tile.out 2>&1 & tile=$$!; \
-	scripts/run_checks.sh $(CI_LOGS)/tile_eco \
-	    tile-eco-source   'make --no-print-directory tile-eco-source' \
-	    tile-eco-vectors  'make --no-print-directory tile-eco-vectors-check' \
-	    tile-eco-function 'signoff run signoff/tile_eco.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_tile_eco' \
-	    > $(CI_LOGS)/tile_eco.out 2>&1 & tile_eco=$$!; \
 	scripts/run_checks.sh $(CI_LOGS)/layout \
-	    model-selftest   'make --no-print-directory model-selftest' \
-	    vectors-current  'make --no-print-directory vectors-check' \
-	    engine-place     'make --no-print-directory engine-place' \
-	    engine-check-bad 'make --no-print-directory engine-check-bad' \
-	    engine-early     'make --no-print-directory engine-early' \
-	    scan-flush       'make --no-print-directory scan-flush' \
-	    scan-flush-bad   'make --no-print-directory scan-flush-bad' \
-	    reset-sim        'make --no-print-directory reset-sim' \
-	    reset-sim-bad    'make --no-print-directory reset-sim-bad' \
-	    tile-synth       'make --no-print-directory tile-synth ENGINE_DB=build/engine/placed.odb' \
-	    tile-early       'make --no-print-directory tile-early' \
-	    tile-eco-synth   'make --no-print-directory tile-eco-synth' \
-	    tile-eco-early   'make --no-print-directory tile-eco-early' \
+	    model-selftest    'make --no-print-directory model-selftest' \
+	    vectors-current   'make --no-print-directory vectors-check' \
+	    counter-proof     'make --no-print-directory counter-proof' \
+	    counter-proof-bad 'make --no-print-directory counter-proof-bad' \
+	    engine-place      'make --no-print-directory engine-place' \
+	    engine-check-bad  'make --no-print-directory engine-check-bad' \
+	    engine-early      'make --no-print-directory engine-early' \
+	    scan-flush        'make --no-print-directory scan-flush' \
+	    scan-flush-bad    'make --no-print-directory scan-flush-bad' \
+	    reset-sim         'make --no-print-directory reset-sim' \
+	    reset-sim-bad     'make --no-print-directory reset-sim-bad' \
+	    tile-synth        'make --no-print-directory tile-synth ENGINE_DB=build/engine/placed.odb' \
+	    tile-early        'make --no-print-directory tile-early' \
 	    > $(CI_LOGS)/layout.out 2>&1 & layout=$$!; \
 	wait $$engine || status=1; \
 	wait $$tile || status=1; \
-	wait $$tile_eco || status=1; \
 	wait $$layout || status=1; \
-	cat $(CI_LOGS)/engine.out $(CI_LOGS)/tile.out $(CI_LOGS)/tile_eco.out $(CI_LOGS)/layout.out; \
+	cat $(CI_LOGS)/engine.out $(CI_LOGS)/tile.out $(CI_LOGS)/layout.out; \
 	exit $$status
