@@ -360,15 +360,15 @@ not shift timing, which is left to the sign-off timing in mode ``shift``.
 Capture mode, the routed databases and the engine's final database have not
 been flushed.
 
-8. Release 1.1 bench
-====================
+8. FAILED_FRAMES
+================
 
-The FAILED_FRAMES register of release 1.1 is tested by the bench and model
-patches of the ECO (eco/tile_eco), on the patched copy of the sources. The
-model writes, for each case, the frames' failed-check counts and the
-FAILED_FRAMES total after the fields of release 1.0, and the bench judges
-the register against them. The bench keeps its twelve runs and adds these
-checks to them:
+FAILED_FRAMES came in with release 1.1 as an ECO, whose bench and model
+changes were patches on a copy of the sources. The sources now hold them,
+and the bench reads its vectors from tests/cases again. The model writes,
+for each case, the frames' failed-check counts and the FAILED_FRAMES total
+after the other fields, and the bench judges the register against them.
+The bench keeps its twelve runs and adds these checks to them:
 
 * every counter check reads 0x020, and every read of SYNDROME_LAST,
   SYNDROME_TOTAL or FAILED_FRAMES that lies between two FRAME_COUNT reads
@@ -384,10 +384,12 @@ checks to them:
 * FAILED_FRAMES is read in the first cycle after ``hresetn`` alone and
   after ``rst_n`` alone, and the reset sweep includes it in its status check
 
-The results on the ECO configuration are listed below.
+The results of the release 1.1 run T10, on the ECO's patched copy, are
+listed below. The same checks on the sources that now hold the change are
+in the run record of runs E14 and T11.
 
 =================== =======================================================
-Check               Result
+Check               Result on run T10
 =================== =======================================================
 bench               16 of 16 items, 13.3 s of simulation
 coverage            941 of 941 lines, 329 of 329 branches
@@ -402,18 +404,33 @@ because the bench's table of the model's counters had no initial value and
 the first reads came before the bench cleared it. The table now starts at
 zero.
 
+The bench reaches a count of 33 at most, so bits 6 to 31 of the counter
+never toggle in it. A formal proof (tb/formal, ``make counter-proof``)
+covers them. It runs ``ldpc_regs`` in SBY with smtbmc and z3, with every
+decoder-side input driven from a flop on ``clk`` and ``test_mode`` held
+low, and proves by k-induction that at every ``clk`` edge the counter
+
+* clears when ``rst_n`` is low,
+* adds exactly one at a completed frame with a failed-check count above
+  zero, wrapping from all ones to zero, and
+* holds otherwise, also between edges.
+
+Its cover task reaches a counted frame at counts 0x3F, 0x7FFFFFFF and
+0xFFFFFFFF, and an uncounted frame at all ones. ``make counter-proof-bad``
+plants bit 20 stuck at zero (scripts/counter_proof/stuck_bit.patch), and
+the proof fails on it in its base case. The proof takes about a second.
+
 No drawn mutant fell in the new logic. Known weaknesses of these checks:
 
 * A lost reset of ``high_index_q`` changes ``ahb_rdata`` only outside a
   read's data phase, where the interface leaves it undefined, so no test
   can see it.
-* FAILED_FRAMES reaches 33 at most, so its bits 6 to 31 never toggle and a
-  stuck-at-0 there would go unseen.
 * Only the ``single`` case has frames that pass, so a counter that also
-  counted passing frames is seen only in the runs that play it.
+  counted passing frames is seen only in the runs that play it. The proof
+  covers it.
 * Which ``hclk`` edge refreshes the copy cannot be seen from the ports. The
   bench shows that each read is one whole snapshot, with OKAY and no wait
-  state.
+  state. The proof does not reach the copy.
 
 9. Not yet run
 ==============
