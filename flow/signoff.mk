@@ -27,12 +27,11 @@ tile-signoff:
 
 # Every step runs even after a failure, so one pass shows every open item.
 # The tile is built while the engine is signed off, and the tile's own run
-# waits for the engine's, whose report it reads. The release 1.1 ECO starts
-# from the routed tile of release 1.0 beside the engine's sign-off, and is
-# signed off and checked once release 1.0 is. Views come from the final
+# waits for the engine's, whose report it reads. Views come from the final
 # databases, and their check compares them with both sign-off runs. The bus
 # plan rewrites its tables in doc/ from the same layouts and parasitics as
-# the flat timing run.
+# the flat timing run. The baseline tables (hold buffers, power by group,
+# clock latency) are read from the final databases and the sign-off runs.
 SIGNOFF_MAKE = make --no-print-directory
 
 signoff:
@@ -43,15 +42,14 @@ signoff:
 	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
 	    engine-views     '$(SIGNOFF_MAKE) -j 3 views-engine' \
 	    engine-signoff   '$(SIGNOFF_MAKE) engine-signoff SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES)' \
+	    engine-baseline  '$(SIGNOFF_MAKE) baseline-engine' \
+	    baseline-bad     '$(SIGNOFF_MAKE) baseline-bad' \
 	    > $(SIGNOFF_LOGS)/engine_steps.out 2>&1 & engine=$$!; \
 	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
 	    tile-build       '$(SIGNOFF_MAKE) tile-final' \
 	    tile-current     '$(SIGNOFF_MAKE) tile-current' \
 	    tile-current-bad '$(SIGNOFF_MAKE) tile-current-bad' \
 	    || status=1; \
-	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
-	    tile-eco-build   '$(SIGNOFF_MAKE) tile-eco-final' \
-	    > $(SIGNOFF_LOGS)/eco_build_steps.out 2>&1 & eco_build=$$!; \
 	wait $$engine || status=1; \
 	cat $(SIGNOFF_LOGS)/engine_steps.out; \
 	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
@@ -72,27 +70,12 @@ signoff:
 	    scan-flush       '$(SIGNOFF_MAKE) scan-flush SCAN_ENGINE_DB=build/engine/final.odb' \
 	    scan-flush-tile  '$(SIGNOFF_MAKE) scan-flush-tile SCAN_ENGINE_DB=build/engine/final.odb SCAN_TILE_DB=build/tile/final.odb' \
 	    reset-sim        '$(SIGNOFF_MAKE) reset-sim' \
+	    counter-proof    '$(SIGNOFF_MAKE) counter-proof' \
+	    tile-baseline    '$(SIGNOFF_MAKE) baseline-tile' \
 	    || status=1; \
 	wait $$timing || status=1; \
 	cat $(SIGNOFF_LOGS)/timing_steps.out; \
-	wait $$eco_build || status=1; \
-	cat $(SIGNOFF_LOGS)/eco_build_steps.out; \
-	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
-	    tile-eco-views    '$(SIGNOFF_MAKE) -j 3 tile-eco-views' \
-	    tile-eco-signoff  '$(SIGNOFF_MAKE) tile-eco-signoff SIGNOFF_CORES=12' \
-	    || status=1; \
-	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
-	    tile-eco-flat-timing  '$(SIGNOFF_MAKE) tile-eco-flat-timing' \
-	    tile-eco-views-check  '$(SIGNOFF_MAKE) -j 4 tile-eco-views-check' \
-	    tile-eco-bus-plan     '$(SIGNOFF_MAKE) tile-eco-bus-plan' \
-	    > $(SIGNOFF_LOGS)/eco_timing_steps.out 2>&1 & eco_timing=$$!; \
-	scripts/run_checks.sh $(SIGNOFF_LOGS)/steps \
-	    tile-eco-final-checks '$(SIGNOFF_MAKE) tile-eco-final-checks' \
-	    tile-eco-scan-flush   '$(SIGNOFF_MAKE) tile-eco-scan-flush' \
-	    tile-eco-reset-sim    '$(SIGNOFF_MAKE) tile-eco-reset-sim' \
-	    || status=1; \
-	wait $$eco_timing || status=1; \
-	cat $(SIGNOFF_LOGS)/eco_timing_steps.out; \
+	cat $(BASELINE_BUILD)/engine.txt $(BASELINE_BUILD)/tile.txt 2>/dev/null || true; \
 	exit $$status
 
 # ============================================================ release
@@ -106,10 +89,7 @@ release:
 	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --release --out $(RELEASE_OUT)/tile \
 	    > $(SIGNOFF_LOGS)/tile_release.out 2>&1 || status=1; \
 	wait $$engine || status=1; \
-	signoff run signoff/tile_eco.toml -j $(SIGNOFF_CORES) --release --out $(RELEASE_OUT)/tile_eco \
-	    > $(SIGNOFF_LOGS)/tile_eco_release.out 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/engine_release.out $(SIGNOFF_LOGS)/tile_release.out $(SIGNOFF_LOGS)/tile_eco_release.out; \
+	tail -n 1 $(SIGNOFF_LOGS)/engine_release.out $(SIGNOFF_LOGS)/tile_release.out; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/engine_release.out || status=1; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/tile_release.out || status=1; \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/tile_eco_release.out || status=1; \
 	exit $$status
