@@ -10,8 +10,8 @@
 # late for -max, as the sign-off's timer counts a reference pin (ps):
 #
 #   clock  reference pin                                               early     late
-#   clk    u_hd.buffer_word[1287]$_DFF_P_/CLK                          254.7    297.1
-#   hclk   u_regs.u_cdc_status.snapshot_out[21]$_SDFF_PN0_/CLK         103.3    120.6
+#   clk    u_coupling.g_link[1].u_v2c_receive.out_data[23]$_DFF_P_/CLK    266.2    307.2
+#   hclk   u_regs.u_cdc_status.snapshot_out[55]$_SDFF_PN0_/CLK          99.9    116.6
 #
 # 20 output delays bound only paths under set_max_delay -ignore_clock_latency
 # and hold the budget alone, since the timer leaves the arrival out there.
@@ -27,7 +27,7 @@ create_clock -name hclk -period 5000.0000 [get_ports {hclk}]
 set_clock_uncertainty -setup 25.0000 hclk
 set_clock_uncertainty -hold 10.0000 hclk
 set_propagated_clock [get_clocks {hclk}]
-set_input_delay 103.3480 -clock [get_clocks {hclk}] -add_delay -min [get_ports { \
+set_input_delay 99.8555 -clock [get_clocks {hclk}] -add_delay -min [get_ports { \
     ahb_addr[0] ahb_addr[10] ahb_addr[11] ahb_addr[1] ahb_addr[2] ahb_addr[3] \
     ahb_addr[4] ahb_addr[5] ahb_addr[6] ahb_addr[7] ahb_addr[8] ahb_addr[9] \
     ahb_ready ahb_sel ahb_size[0] ahb_size[1] ahb_size[2] ahb_trans[0] \
@@ -42,7 +42,7 @@ set_input_delay 103.3480 -clock [get_clocks {hclk}] -add_delay -min [get_ports {
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] \
     scan_in[9] \
 }]
-set_input_delay 1120.6451 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
+set_input_delay 1116.6115 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
     ahb_addr[0] ahb_addr[10] ahb_addr[11] ahb_addr[1] ahb_addr[2] ahb_addr[3] \
     ahb_addr[4] ahb_addr[5] ahb_addr[6] ahb_addr[7] ahb_addr[8] ahb_addr[9] \
     ahb_ready ahb_sel ahb_size[0] ahb_size[1] ahb_size[2] ahb_trans[0] \
@@ -53,7 +53,7 @@ set_input_delay 1120.6451 -clock [get_clocks {hclk}] -add_delay -max [get_ports 
     ahb_wdata[30] ahb_wdata[31] ahb_wdata[3] ahb_wdata[4] ahb_wdata[5] ahb_wdata[6] \
     ahb_wdata[7] ahb_wdata[8] ahb_wdata[9] ahb_write \
 }]
-set_input_delay 254.6876 -clock [get_clocks {clk}] -add_delay -min [get_ports { \
+set_input_delay 266.2290 -clock [get_clocks {clk}] -add_delay -min [get_ports { \
     dec_ready llr_data[0] llr_data[10] llr_data[11] llr_data[12] llr_data[13] \
     llr_data[14] llr_data[15] llr_data[16] llr_data[17] llr_data[18] llr_data[19] \
     llr_data[1] llr_data[20] llr_data[21] llr_data[22] llr_data[23] llr_data[24] \
@@ -153,16 +153,16 @@ set_input_delay 254.6876 -clock [get_clocks {clk}] -add_delay -min [get_ports { 
     tx_in[94] tx_in[95] tx_in[96] tx_in[97] tx_in[98] tx_in[99] \
     tx_in[9] \
 }]
-set_input_delay 742.1301 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
+set_input_delay 752.2434 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
     dec_ready scan_in[0] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
     scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] \
     scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
     scan_in[7] scan_in[8] scan_in[9] \
 }]
-set_input_delay 520.6451 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
+set_input_delay 516.6115 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
     hresetn \
 }]
-set_input_delay 652.1301 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
+set_input_delay 662.2434 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
     llr_data[0] llr_data[10] llr_data[11] llr_data[12] llr_data[13] llr_data[14] \
     llr_data[15] llr_data[16] llr_data[17] llr_data[18] llr_data[19] llr_data[1] \
     llr_data[20] llr_data[21] llr_data[22] llr_data[23] llr_data[24] llr_data[25] \
@@ -173,13 +173,13 @@ set_input_delay 652.1301 -clock [get_clocks {clk}] -add_delay -max [get_ports { 
     llr_data[4] llr_data[5] llr_data[6] llr_data[7] llr_data[8] llr_data[9] \
     llr_first llr_valid \
 }]
-set_input_delay 565.6451 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
+set_input_delay 561.6115 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
     scan_in[0] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
     scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[1] \
     scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] \
 }]
-set_input_delay 697.1301 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
+set_input_delay 707.2434 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
     tx_in[0] tx_in[100] tx_in[101] tx_in[102] tx_in[103] tx_in[104] \
     tx_in[105] tx_in[106] tx_in[107] tx_in[108] tx_in[109] tx_in[10] \
     tx_in[110] tx_in[111] tx_in[112] tx_in[113] tx_in[114] tx_in[115] \
@@ -267,7 +267,7 @@ set_input_delay 697.1301 -clock [get_clocks {clk}] -add_delay -max [get_ports { 
     tx_in[93] tx_in[94] tx_in[95] tx_in[96] tx_in[97] tx_in[98] \
     tx_in[99] tx_in[9] \
 }]
-set_output_delay -103.3480 -clock [get_clocks {hclk}] -add_delay -min [get_ports { \
+set_output_delay -99.8555 -clock [get_clocks {hclk}] -add_delay -min [get_ports { \
     ahb_rdata[0] ahb_rdata[10] ahb_rdata[11] ahb_rdata[12] ahb_rdata[13] ahb_rdata[14] \
     ahb_rdata[15] ahb_rdata[16] ahb_rdata[17] ahb_rdata[18] ahb_rdata[19] ahb_rdata[1] \
     ahb_rdata[20] ahb_rdata[21] ahb_rdata[22] ahb_rdata[23] ahb_rdata[24] ahb_rdata[25] \
@@ -278,7 +278,7 @@ set_output_delay -103.3480 -clock [get_clocks {hclk}] -add_delay -min [get_ports
     scan_out[17] scan_out[18] scan_out[19] scan_out[1] scan_out[2] scan_out[3] \
     scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
 }]
-set_output_delay 879.3549 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
+set_output_delay 883.3885 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
     ahb_rdata[0] ahb_rdata[10] ahb_rdata[11] ahb_rdata[12] ahb_rdata[13] ahb_rdata[14] \
     ahb_rdata[15] ahb_rdata[16] ahb_rdata[17] ahb_rdata[18] ahb_rdata[19] ahb_rdata[1] \
     ahb_rdata[20] ahb_rdata[21] ahb_rdata[22] ahb_rdata[23] ahb_rdata[24] ahb_rdata[25] \
@@ -286,7 +286,7 @@ set_output_delay 879.3549 -clock [get_clocks {hclk}] -add_delay -max [get_ports 
     ahb_rdata[31] ahb_rdata[3] ahb_rdata[4] ahb_rdata[5] ahb_rdata[6] ahb_rdata[7] \
     ahb_rdata[8] ahb_rdata[9] ahb_readyout ahb_resp \
 }]
-set_output_delay -254.6876 -clock [get_clocks {clk}] -add_delay -min [get_ports { \
+set_output_delay -266.2290 -clock [get_clocks {clk}] -add_delay -min [get_ports { \
     dec_data[0] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] \
     dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[1] \
     dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] \
@@ -383,7 +383,7 @@ set_output_delay -254.6876 -clock [get_clocks {clk}] -add_delay -min [get_ports 
     tx_out[92] tx_out[93] tx_out[94] tx_out[95] tx_out[96] tx_out[97] \
     tx_out[98] tx_out[99] tx_out[9] \
 }]
-set_output_delay 147.8699 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
+set_output_delay 137.7566 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
     dec_data[0] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] \
     dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[1] \
     dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] \
@@ -394,7 +394,7 @@ set_output_delay 147.8699 -clock [get_clocks {clk}] -add_delay -max [get_ports {
     scan_out[17] scan_out[18] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
     scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
 }]
-set_output_delay 57.8699 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
+set_output_delay 47.7566 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
     llr_ready \
 }]
 set_output_delay 445.0000 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
@@ -406,10 +406,10 @@ set_output_delay 445.0000 -clock [get_clocks {hclk}] -add_delay -max [get_ports 
 set_output_delay 445.0000 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
     scan_out[19] \
 }]
-set_output_delay 324.3549 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
+set_output_delay 328.3885 -clock [get_clocks {hclk}] -add_delay -max [get_ports { \
     scan_out[19] \
 }]
-set_output_delay 102.8699 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
+set_output_delay 92.7566 -clock [get_clocks {clk}] -add_delay -max [get_ports { \
     tx_out[0] tx_out[100] tx_out[101] tx_out[102] tx_out[103] tx_out[104] \
     tx_out[105] tx_out[106] tx_out[107] tx_out[108] tx_out[109] tx_out[10] \
     tx_out[110] tx_out[111] tx_out[112] tx_out[113] tx_out[114] tx_out[115] \
