@@ -363,3 +363,59 @@ take up.
      - GDS views are summed with their date fields cleared.
      - ``make gds-sum-bad``; two writes of each release 1.0 layout give
        equal sums (release 1.0 record, section 4)
+
+4. Review of release 1.1
+========================
+
+The findings below were read from the ECO's run record, its sign-off
+configuration and stage script, the release 1.1 record, the verification
+record and the layout pictures. S1, the reroute of every signal net of the
+top level by the ECO, stays with the release 1.1 record and the ECO's run
+record (section 3). S2 and S5 belong to the area and power recovery, whose
+starting point is runs E14 and T11 of the sources that hold release 1.1's
+function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - S2
+     - The routed-database repair stage still leaves 8 markers at held
+       neighbours after its cleanup (``make eco-demo`` on run E13), and the
+       tile has no such stage.
+     - moderate
+     - not taken up: the stage's scripts are release 1.0's, and the fix
+       belongs to the recovery job
+     - open; the baseline tables of runs E14 and T11 give the stage that
+       inserted every hold buffer (runs E14 and T11 record, section 3)
+   * - S3
+     - FAILED_FRAMES reaches 33 in the bench, so bits 6 to 31 never toggle.
+     - minor
+     - A formal proof of the counter in SBY (smtbmc, z3): it adds exactly
+       one at a counted failed frame, holds otherwise, clears on the
+       decoder reset and wraps from all ones to zero.
+     - ``make counter-proof`` in CI and in ``make signoff``; ``make
+       counter-proof-bad`` fails on bit 20 stuck at zero (verification
+       record, section 8)
+   * - S4
+     - The ECO's bench patch read its vectors from the ECO's copy, so the
+       patched bench could not run on main's sources.
+     - minor
+     - The sources hold the change, and the bench reads tests/cases.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on both
+       levels in CI
+   * - S5
+     - Release 1.1 keeps release 1.0's clock and hold picture (4,766 hold
+       buffers at the tile top, 1,868 in each engine; engine setup +10.0 ps
+       and hold +1.8 ps).
+     - moderate
+     - not taken up here: the recovery job starts from the baseline of
+       runs E14 and T11
+     - open; hold buffers by class and stage, power by group, clock
+       latency and slack of runs E14 and T11 in their run record
+
