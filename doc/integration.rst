@@ -221,9 +221,9 @@ that buffer's input is 104.6 ps at SS. The clock arrival at the pins and at
 the reference register of each clock, the register nearest the mean
 arrival from which the port budgets count, is listed below. The latencies
 to the reference registers are those of run T9, as the headers of its
-hand-off SDC files give them (section 8.2), and the other rows are those
-of run T8. Latency counts from the tile's clock pin, and early and late
-are the two sides of the on-chip variation.
+hand-off SDC files at commit 237366a give them (section 8.2), and the
+other rows are those of run T8. Latency counts from the tile's clock pin,
+and early and late are the two sides of the on-chip variation.
 
 ======================================================== ============ ============ ============ ======
 Item                                                     SS           TT           FF           Run
@@ -372,8 +372,9 @@ all, 41,321 scan flops are on a chain.
 ``make views`` writes the views of both levels from their final databases
 into build/views/engine and build/views/tile. The inputs are make
 variables (``VIEWS_ENGINE_DB`` and ``VIEWS_TILE_DB``, by default the final
-database of each level's build), and the text views of engine run E13 and
-tile run T9 are committed in views/. The files are listed below, where
+database of each level's build). The text views of engine run E14 and
+tile run T11 are committed in views/, and those of the releases at their
+commits (237366a for release 1.0, c68866d for release 1.1). The files are listed below, where
 CORNER is slow (SS), fast (FF) or typical (TT).
 
 =============================== ============ ===============================================

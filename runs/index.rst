@@ -47,6 +47,8 @@ T10d   tile    6     350.568 x 357.48   routed                                 0
 T10e   tile    6     350.568 x 357.48   stopped                                         5,870
 T10f   tile    6     350.568 x 357.48   stopped                                0        0
 T10    tile    6     350.568 x 357.48   routed    +44.7     0         +3.2     0        0           28,754   4,250
+E14    engine  6     129.6 x 172.8      routed    @@E14ROW@@
+T11    tile    6     350.568 x 357.48   routed    +34.2     0         +4.5     0        0           28,641   4,244
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -80,7 +82,9 @@ T10c stopped on DRT-1231, T10d's is the router checker's markers on
 changed nets after three repair rounds, T10e stopped 30% into its first
 pass with 5,870 violations, and T10f routed to 0 violations and then
 crashed in the router's write to the database. Run T10 is the ECO as released, routed again
-from the incremental global route's guides.
+from the incremental global route's guides. Runs E14 and T11 are the full
+build of the sources that hold release 1.1's function, made by one ``make
+signoff`` from an empty build folder. They are not a release.
 
 Run records:
 
@@ -97,3 +101,4 @@ Run records:
   the repair stage and the hand-off views
 * tile_eco.rst covers the release 1.1 ECO, runs T10a to T10f and T10, and
   release_1_1.rst its release
+* baseline.rst covers runs E14 and T11 and their baseline tables

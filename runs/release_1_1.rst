@@ -41,6 +41,10 @@ Command                                      Minutes  Result
                                                       rewritten on runs T10 and E13
 ============================================ ======== ================================================
 
+The sources of main have since held the ECO's function, and main's build
+no longer makes the ECO. Release 1.1 is rebuilt by ``make signoff`` on
+commit 63e6717, which holds the ECO's patches, configuration and scripts.
+
 1.1 Clean rebuild
 -----------------
 

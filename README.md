@@ -12,61 +12,85 @@ the project's own Tcl hooks.
 
 ![Routed tile, run T10 (release 1.1): engines grey, signal wires blue, clock wires magenta](runs/tile_t10_routed.png)
 
-**Status: release 1.1 (signed off).** Release 1.1 adds the status register
-FAILED_FRAMES at 0x020, made as an ECO on the routed tile of release 1.0:
-tile run T10, built on release 1.0's tile run T9 and engine run E13, at
-commit c68866d. Its own sign-off configuration (`signoff/tile_eco.toml`)
-holds the same locked limits, a `[frozen]` table on run T9 and targets of
-its own. Release 1.0 (commit 237366a, engine run E13 and tile run T9) is
-signed off and unchanged. The release records are `runs/release.rst`
-(1.0) and `runs/release_1_1.rst` (1.1), and the ECO's run record is
-`runs/tile_eco.rst`.
+**Latest release: 1.1 (signed off).** Release 1.1 added the status
+register FAILED_FRAMES at 0x020 as an ECO on the routed tile of release
+1.0 (tile run T10 on release 1.0's tile run T9 and engine run E13). Main
+now holds that function in its RTL, and its full build from an empty
+build folder is engine run E14 and tile run T11. Runs E14 and T11 are not
+a release. They are the starting point of the area and power recovery
+(`runs/baseline.rst`).
 
 ## Releases
 
-Each release is built from a checkout by one command, as listed below.
+Each release is rebuilt from its own commit by one command, as listed
+below. Main is built the same way.
 
-| Release | Commit | Layouts | Built by | Sign-off |
+| Build | Commit | Layouts | Built by | Sign-off |
 |---|---|---|---|---|
-| 1.0 | 237366a | engine E13, tile T9 | `make signoff` on commit 237366a | engine and tile SIGNOFF PASS |
-| 1.1 | c68866d | engine E13, tile T10 (ECO on T9) | `make signoff` on main, which builds release 1.0 first and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 |
+| Release 1.0 | 237366a | engine E13, tile T9 | `make signoff` on commit 237366a | engine and tile SIGNOFF PASS (`runs/release.rst`) |
+| Release 1.1 | c68866d | engine E13, tile T10 (ECO on T9) | `make signoff` on commit 63e6717, which builds release 1.0 and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 (`runs/release_1_1.rst`) |
+| Main, not a release | this commit | engine E14, tile T11 | `make signoff` | @@VERDICT@@ (`runs/baseline.rst`) |
 
-Release 1.0's RTL, bench, constraints and flow stay as they are on main,
-and `make signoff` builds release 1.0 before the ECO starts. The ECO's RTL, bench and model
-changes are patches in `eco/tile_eco`, which make applies to a copy of the
-sources in `build/tile_eco/src`.
+The release 1.1 ECO's RTL, bench and model patches, its sign-off
+configuration and its stage scripts are kept at commit 63e6717 in
+`eco/tile_eco/`, `signoff/tile_eco.toml`, `designs/tile_eco.json`,
+`flow/tile_eco.mk`, `flow/tile_eco_checks.mk` and `flow/tile_eco/`, with
+the ECO's run record in `runs/tile_eco.rst`. Main holds the patched RTL,
+bench, model and vectors in its sources, and builds the tile from them in
+full.
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of both
-releases. Release 1.0 is engine run E13 and tile run T9, and release 1.1
-the same engine with tile run T10, each from its whole sign-off run and
-flat timing across both levels (`runs/release.rst`,
-`runs/release_1_1.rst`). Paths through the SRAM macros rest on their
+releases and of main's build. Release 1.0 is engine run E13 and tile run
+T9, release 1.1 the same engine with tile run T10, and main engine run E14
+with tile run T11, each from its whole sign-off run and flat timing across
+both levels (`runs/release.rst`, `runs/release_1_1.rst`,
+`runs/baseline.rst`). Paths through the SRAM macros rest on their
 typical-only timing views, and power and IR drop on the SRAMs' stated
 figures, so those are estimates.
 
-| Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) |
-|---|---|---|---|
-| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine |
-| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes |
-| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +216.2 ps, hold +12.3 ps (117 of 117 flat items pass) |
-| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | met: input +127.0 ps and output +220.3 ps of setup at SS, hold +17.4 ps and +42.8 ps at FF |
-| Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | 2,667 |
-| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | 195,590 (28,754 top, 492 added by the ECO) |
-| Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | the same engine |
-| Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um | unchanged (`frozen` holds outline, pins and pin order) |
-| SLVT share | at most 25% | engine 1.2%, tile top 3.1% | tile top 3.2% |
-| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps |
-| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS |
-| DRC, LVS, routing | clean | pass at both levels | pass |
-| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links |
-| Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | tile 225.4 mW (estimate) |
-| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | all pass, with the FAILED_FRAMES checks |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | 100% of lines and branches |
-| Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | tile 29 of 30 and 16 of 20 |
-| Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs, and no control output is unknown after reset | pass; 20 chains with 97 more flops flush, reset simulation of the patched RTL passes |
-| ECO targets | no released cell moved; cells added at most twice the estimate of about 300 | | 0 moved or removed; 492 added (at most 600); 16 port buffers swapped to SLVT in place |
+| Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) | Main, not a release (E14, T11) |
+|---|---|---|---|---|
+| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine | @@E14_TIMING@@ |
+| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes | setup +26.5 ps and hold +4.5 ps in both modes |
+| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +216.2 ps, hold +12.3 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +181.9 ps, hold +14.1 ps; **116 of 117 flat items pass**: scan input 12 misses setup by 46.1 ps in mode func at SS (pending) |
+| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | met: input +127.0 ps and output +220.3 ps of setup at SS, hold +17.4 ps and +42.8 ps at FF | met: input +118.7 ps and output +202.1 ps of setup at SS, hold +24.8 ps and +40.2 ps at FF |
+| Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | 2,667 | 2,667 |
+| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | 195,590 (28,754 top, 492 added by the ECO) | 195,477 (4 x 41,709 engine + 28,641 top) |
+| Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | the same engine | the same outline and utilization |
+| Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um | unchanged (`frozen` holds outline, pins and pin order) | unchanged, LEF equal to release 1.0's |
+| SLVT share | at most 25% | engine 1.2%, tile top 3.1% | tile top 3.2% | engine 1.2%, tile top 3.3% |
+| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps | engine 68.2 ps at SS; tile `hclk` port wire 90.9 ps at SS, every other pin within 80 ps |
+| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS | @@E14_IR@@; tile 1.62% VDD, 1.85% VSS |
+| DRC, LVS, routing | clean | pass at both levels | pass | pass at both levels |
+| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links | engine 1,868, tile 4,528 (by class and stage in `runs/baseline.rst`) |
+| Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | tile 225.4 mW (estimate) | engine 51.2 mW, tile 225.4 mW (estimates) |
+| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | all pass, with the FAILED_FRAMES checks | all pass at both levels, with the FAILED_FRAMES checks |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | 100% of lines and branches | 100% of lines and branches at both levels |
+| Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | tile 29 of 30 and 16 of 20 | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 |
+| Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs, and no control output is unknown after reset | pass; 20 chains with 97 more flops flush, reset simulation of the patched RTL passes | pass at both levels |
+| FAILED_FRAMES counter | | (absent) | bits 0 to 5 seen by the bench | proved for all 32 bits (SBY, smtbmc with z3) |
+| ECO targets | no released cell moved; cells added at most twice the estimate of about 300 | | 0 moved or removed; 492 added (at most 600); 16 port buffers swapped to SLVT in place | |
+
+## Open items
+
+* Flat timing and the bus plan of runs E14 and T11 miss setup on the scan
+  inputs in mode func at SS (scan input 12 by 46.1 ps; inputs 4, 5 and 8
+  by 2.9 to 18.6 ps), listed in `signoff/pending`. Each port's BUFx2
+  drives a long wire into the engine's hold delay cell, which the tile
+  times only through the engine's view, and the flat reference register
+  arrives 27.6 ps later than on run T9 (`runs/baseline.rst`, section 4).
+* The release 1.1 ECO rerouted every signal net of the top level (review
+  item S1, `runs/tile_eco.rst`, section 3).
+* The routed-database repair stage still leaves 8 markers at held
+  neighbours in `make eco-demo`, and the tile has no such stage (S2,
+  `runs/eco_stage.rst`, section 7).
+* Hold buffers and clock arrival (Q4, S5) and the engine's margin of
+  +10.0 ps setup and +1.8 ps hold (Q6) are left to the area and power
+  recovery, which starts from the tables of runs E14 and T11.
+* Blind spots of the FAILED_FRAMES bench that no test reaches are listed
+  in `runs/verification.rst`, section 8.
 
 ## Layout of the repository
 
@@ -97,17 +121,15 @@ The test command of the project, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs four lanes side by side: `signoff run --only
-lock,design,bench,coverage,mutants` on the engine, on the tile and on the
-release 1.1 ECO (after its patched sources are made and their vectors are
-compared with a fresh run of the patched model), and a lane with the model
-self-test, a check that the committed vectors equal a fresh run of their
-generator, the engine through global placement with its checks, the
-engine's scan flush, the four-state reset simulation of the tile, the
-tile's synthesis and the ECO's, and `signoff run --early` on every
-configuration. Each of the project's own checks is also run once on a
-broken input, where it must fail. Each lane closes with `N passed, N
-failed`.
+It runs three lanes side by side: `signoff run --only
+lock,design,bench,coverage,mutants` on the engine and on the tile, and a
+lane with the model self-test, a check that the committed vectors equal a
+fresh run of their generator, the formal proof of the FAILED_FRAMES
+counter, the engine through global placement with its checks, the engine's
+scan flush, the four-state reset simulation of the tile, the tile's
+synthesis and `signoff run --early` on both configurations. Each of the
+project's own checks is also run once on a broken input, where it must
+fail. Each lane closes with `N passed, N failed`.
 
 Other targets:
 
@@ -115,30 +137,25 @@ Other targets:
 |---|---|
 | `make vectors` | regenerate `tests/cases` from the reference model |
 | `make bench` | build and run the tile testbench with Verilator |
+| `make counter-proof` | the SBY proof of the FAILED_FRAMES counter (`counter-proof-bad` plants a stuck bit) |
 | `make engine-place` | engine synthesis, floorplan and placement with checks |
 | `make engine-final` | engine clock tree, routing, repair stage, fill and GDS |
+| `make tile-place` | tile views, synthesis, floorplan and placement with checks |
 | `make tile-final` | tile clock tree, routing, fill and GDS on the engine's views |
 | `make flat-timing`, `make final-checks` | flat timing of both levels and the final layout checks, clock-tree slew included |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make bus-plan` | the bus plan's tables from the routed databases and flat timing |
+| `make baseline` | hold buffers by class and stage, power by group, clock latency, slack and size of both levels |
 | `make signoff` | every level to GDS, the sign-off and the project's own checks |
 | `make release` | the release bars of `signoff` on both levels, after `make signoff SIGNOFF_FLAGS=--record` |
-| `make tile-place` | tile views, synthesis, floorplan and placement with checks |
-| `make tile-eco-final` | the release 1.1 ECO: patched sources, their synthesis, the ECO stage on release 1.0's routed tile, fill and GDS |
-| `make tile-eco-views`, `make tile-eco-signoff` | hand-off views and the whole sign-off of the ECO tile |
-| `make tile-eco-flat-timing`, `tile-eco-final-checks`, `tile-eco-scan-flush`, `tile-eco-reset-sim`, `tile-eco-bus-plan` | the project's own checks on the ECO tile |
 | `make reset-sim`, `make scan-flush` | the project's own reset and scan simulations |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the engine beside the tile's flow and then that of the
 tile, builds and checks the hand-off views, and runs flat timing across
-both levels, the final layout checks, the scan flushes of both levels and
-the reset simulation. It then makes the release 1.1 ECO on release 1.0's
-routed tile (built beside the engine's sign-off), signs it off and runs
-the same checks on it. It runs outside CI. One run on commit d050912, in a
-new clone with an empty build folder, ended with exit 0 after 3 hours
-11 minutes, every step passing and every view sum equal to the release
-records (`runs/release_1_1.rst`, section 1.1).
+both levels, the final layout checks, the scan flushes of both levels, the
+reset simulation, the counter proof and the baseline tables of both
+levels. It runs outside CI. @@SIGNOFF_TIME@@
 
 Long results live under `build/`, which is best made a link to a folder
 outside the checkout. Every stage is redone only when the content of its
