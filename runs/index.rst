@@ -47,7 +47,7 @@ T10d   tile    6     350.568 x 357.48   routed                                 0
 T10e   tile    6     350.568 x 357.48   stopped                                         5,870
 T10f   tile    6     350.568 x 357.48   stopped                                0        0
 T10    tile    6     350.568 x 357.48   routed    +44.7     0         +3.2     0        0           28,754   4,250
-E14    engine  6     129.6 x 172.8      routed    @@E14ROW@@
+E14    engine  6     129.6 x 172.8      routed    +19.1     0         +1.8     0        0     50.7% 41,709   6,677
 T11    tile    6     350.568 x 357.48   routed    +34.2     0         +4.5     0        0           28,641   4,244
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 

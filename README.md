@@ -29,7 +29,7 @@ below. Main is built the same way.
 |---|---|---|---|---|
 | Release 1.0 | 237366a | engine E13, tile T9 | `make signoff` on commit 237366a | engine and tile SIGNOFF PASS (`runs/release.rst`) |
 | Release 1.1 | c68866d | engine E13, tile T10 (ECO on T9) | `make signoff` on commit 63e6717, which builds release 1.0 and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 (`runs/release_1_1.rst`) |
-| Main, not a release | this commit | engine E14, tile T11 | `make signoff` | @@VERDICT@@ (`runs/baseline.rst`) |
+| Main, not a release | main (runs made on 4e2fb51) | engine E14, tile T11 | `make signoff` | engine and tile SIGNOFF PASS; flat timing and bus plan miss on four scan inputs, listed in `signoff/pending` (`runs/baseline.rst`) |
 
 The release 1.1 ECO's RTL, bench and model patches, its sign-off
 configuration and its stage scripts are kept at commit 63e6717 in
@@ -52,7 +52,7 @@ figures, so those are estimates.
 
 | Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) | Main, not a release (E14, T11) |
 |---|---|---|---|---|
-| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine | @@E14_TIMING@@ |
+| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine | setup +10.0 ps, hold +1.8 ps, both modes; netlist equal to run E13's |
 | Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes | setup +26.5 ps and hold +4.5 ps in both modes |
 | Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +216.2 ps, hold +12.3 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +181.9 ps, hold +14.1 ps; **116 of 117 flat items pass**: scan input 12 misses setup by 46.1 ps in mode func at SS (pending) |
 | Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | met: input +127.0 ps and output +220.3 ps of setup at SS, hold +17.4 ps and +42.8 ps at FF | met: input +118.7 ps and output +202.1 ps of setup at SS, hold +24.8 ps and +40.2 ps at FF |
@@ -62,7 +62,7 @@ figures, so those are estimates.
 | Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um | unchanged (`frozen` holds outline, pins and pin order) | unchanged, LEF equal to release 1.0's |
 | SLVT share | at most 25% | engine 1.2%, tile top 3.1% | tile top 3.2% | engine 1.2%, tile top 3.3% |
 | Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps | engine 68.2 ps at SS; tile `hclk` port wire 90.9 ps at SS, every other pin within 80 ps |
-| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS | @@E14_IR@@; tile 1.62% VDD, 1.85% VSS |
+| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS |
 | DRC, LVS, routing | clean | pass at both levels | pass | pass at both levels |
 | Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links | engine 1,868, tile 4,528 (by class and stage in `runs/baseline.rst`) |
 | Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | tile 225.4 mW (estimate) | engine 51.2 mW, tile 225.4 mW (estimates) |
@@ -77,10 +77,10 @@ figures, so those are estimates.
 
 * Flat timing and the bus plan of runs E14 and T11 miss setup on the scan
   inputs in mode func at SS (scan input 12 by 46.1 ps; inputs 4, 5 and 8
-  by 2.9 to 18.6 ps), listed in `signoff/pending`. Each port's BUFx2
-  drives a long wire into the engine's hold delay cell, which the tile
-  times only through the engine's view, and the flat reference register
-  arrives 27.6 ps later than on run T9 (`runs/baseline.rst`, section 4).
+  by 2.9 to 18.6 ps), listed in `signoff/pending`. The port buffer drives
+  a long wire into the engine's hold delay cell, whose delay rises with
+  the slew (273 ps against 167 ps on run T10), and the tile times that pin
+  only through the engine's view (`runs/baseline.rst`, section 4).
 * The release 1.1 ECO rerouted every signal net of the top level (review
   item S1, `runs/tile_eco.rst`, section 3).
 * The routed-database repair stage still leaves 8 markers at held
@@ -97,7 +97,7 @@ figures, so those are estimates.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, and the plain-write SRAM models in `rtl/models/` |
-| `tb/` | the self-checking tile testbench and a clock-gate cell model for the project's own simulations |
+| `tb/` | the self-checking tile testbench, and the formal proof of the FAILED_FRAMES counter in `tb/formal/` |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/cases/` | vectors generated by `model/gen_vectors.py` |
 | `constraints/` | SDC of each level and mode |
@@ -155,7 +155,11 @@ whole sign-off of the engine beside the tile's flow and then that of the
 tile, builds and checks the hand-off views, and runs flat timing across
 both levels, the final layout checks, the scan flushes of both levels, the
 reset simulation, the counter proof and the baseline tables of both
-levels. It runs outside CI. @@SIGNOFF_TIME@@
+levels. It runs outside CI. One run on commit 4e2fb51, in a new clone with
+an empty build folder, took 2 hours 22 minutes: both sign-off runs gave
+SIGNOFF PASS and every step passed but flat timing and the bus plan, whose
+misses are listed in `signoff/pending`, so the command exited with 2
+(`runs/baseline.rst`, section 1).
 
 Long results live under `build/`, which is best made a link to a folder
 outside the checkout. Every stage is redone only when the content of its
