@@ -28,8 +28,8 @@ vector check shows that tests/cases equals a fresh run of the model.
 ``make signoff`` was run once on commit 4e2fb51 in a new clone, with
 build/ linked to an empty folder under /var/cache and HOME set to an empty
 folder. Later commits change only records. It ended with exit 2 after
-141.5 minutes (8,491 s). The steps and
-their times, as the steps printed them, are listed below.
+141.5 minutes (8,491 s). The steps and their times, as the steps printed
+them, are listed below.
 
 =============================================== ======= ======== ==================================================
 Step                                            Seconds Result   Group
