@@ -6,6 +6,11 @@ BASELINE_BUILD    := build/baseline
 BASELINE_OPENROAD  = openroad -no_init -no_splash -threads 1 -exit
 BASELINE_CORNERS   = slow fast
 
+# Goals of the area and power recovery that no sign-off figure carries
+BASELINE_ENGINE_HOLDS = 1200
+BASELINE_TILE_HOLDS   = 1500
+BASELINE_SLVT_PCT     = 5
+
 .PHONY: baseline baseline-engine baseline-tile baseline-bad
 
 baseline: baseline-engine baseline-tile
@@ -46,7 +51,8 @@ baseline-engine:
 	    --stage "global route=$(BASELINE_BUILD)/engine/routed.names:$(call baseline_logs,engine)/5_1_grt.log" \
 	    --stage "routed repair=$(BASELINE_BUILD)/engine/eco.names:$(call baseline_logs,engine)/5_eco.log" \
 	    --final-cells $(BASELINE_BUILD)/engine/final.log --signoff build/signoff/engine \
-	    $(call baseline_clock,engine) --out $(BASELINE_BUILD)/engine.txt
+	    $(call baseline_clock,engine) --out $(BASELINE_BUILD)/engine.txt \
+	    --max-holds $(BASELINE_ENGINE_HOLDS) --max-slvt-pct $(BASELINE_SLVT_PCT)
 
 # The tile has no repair on the routed database
 baseline-tile:
@@ -55,15 +61,29 @@ baseline-tile:
 	    --stage "clock tree=$(BASELINE_BUILD)/tile/cts.names:$(call baseline_logs,tile)/4_1_cts.log" \
 	    --stage "global route=$(BASELINE_BUILD)/tile/routed.names:$(call baseline_logs,tile)/5_1_grt.log" \
 	    --final-cells $(BASELINE_BUILD)/tile/final.log --signoff build/signoff/tile \
-	    $(call baseline_clock,tile) --out $(BASELINE_BUILD)/tile.txt
+	    $(call baseline_clock,tile) --out $(BASELINE_BUILD)/tile.txt \
+	    --max-holds $(BASELINE_TILE_HOLDS) --max-slvt-pct $(BASELINE_SLVT_PCT)
 
-# With the clock-tree stage alone, the later hold buffers belong to no stage
+# With the clock-tree stage alone, the later hold buffers belong to no
+# stage. With a bound below the engine's count, the bound must fail.
+baseline_engine_args = --level engine --holds $(BASELINE_BUILD)/engine/holds.txt \
+	--final-cells $(BASELINE_BUILD)/engine/final.log --signoff build/signoff/engine \
+	$(call baseline_clock,engine) --out $(BASELINE_BUILD)/bad.txt
+
 baseline-bad:
-	@if python3 scripts/baseline/summary.py --level engine --holds $(BASELINE_BUILD)/engine/holds.txt \
+	@if python3 scripts/baseline/summary.py $(baseline_engine_args) \
 	        --stage "clock tree=$(BASELINE_BUILD)/engine/cts.names:$(call baseline_logs,engine)/4_1_cts.log" \
-	        --final-cells $(BASELINE_BUILD)/engine/final.log --signoff build/signoff/engine \
-	        $(call baseline_clock,engine) --out $(BASELINE_BUILD)/bad.txt > $(BASELINE_BUILD)/bad.log 2>&1; then \
+	        --max-holds $(BASELINE_ENGINE_HOLDS) --max-slvt-pct $(BASELINE_SLVT_PCT) \
+	        > $(BASELINE_BUILD)/bad.log 2>&1; then \
 	    echo "baseline-bad: the tables were made from the clock-tree stage alone"; exit 1; \
 	fi
 	@grep "in no stage database" $(BASELINE_BUILD)/bad.log
+	@if python3 scripts/baseline/summary.py $(baseline_engine_args) \
+	        --stage "clock tree=$(BASELINE_BUILD)/engine/cts.names:$(call baseline_logs,engine)/4_1_cts.log" \
+	        --stage "global route=$(BASELINE_BUILD)/engine/routed.names:$(call baseline_logs,engine)/5_1_grt.log" \
+	        --stage "routed repair=$(BASELINE_BUILD)/engine/eco.names:$(call baseline_logs,engine)/5_eco.log" \
+	        --max-holds 1 --max-slvt-pct $(BASELINE_SLVT_PCT) > $(BASELINE_BUILD)/bad_bound.log 2>&1; then \
+	    echo "baseline-bad: a bound of one hold buffer passed"; exit 1; \
+	fi
+	@grep "above the bound of 1$$" $(BASELINE_BUILD)/bad_bound.log
 	@echo "baseline-bad: the tables failed as expected"

@@ -49,7 +49,8 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/synth.sha256 \
                           flow/scripts/scan_swap.tcl flow/scripts/supply_check.tcl
 ENGINE_PLACE_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/floorplan.sha256 \
                           flow/scripts/scan_stitch.tcl flow/scripts/global_connect.tcl
-ENGINE_LATE_INPUTS      = $(ENGINE_COMMON_INPUTS) flow/engine/late.mk flow/scripts/calibrated_rc.tcl
+ENGINE_LATE_INPUTS      = $(ENGINE_COMMON_INPUTS) flow/engine/late.mk flow/scripts/calibrated_rc.tcl \
+                          flow/scripts/hold_tally.tcl
 ENGINE_CTS_INPUTS       = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/placed.sha256 flow/scripts/scan_restitch.tcl flow/scripts/clock_slew_repair.tcl \
                           flow/scripts/gate_balance.tcl flow/engine/cts_pre.tcl flow/engine/cts_post.tcl
 ENGINE_ROUTE_INPUTS     = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/cts.sha256

@@ -52,14 +52,14 @@ TILE_COMMON_INPUTS    = flow/tile.mk flow/tile/config.mk constraints/tile_func.s
 # The engine's ORFS settings only lend the corner Liberty lists to the
 # views, so their edits alone do not rebuild the tile.
 # A placed engine, as in CI, has no GDS yet. The merge itself insists on it.
-TILE_VIEWS_INPUTS     = flow/tile.mk flow/tile/views.tcl scripts/views/outline_obstructions.tcl $(ENGINE_SDC) $(ENGINE_DB) $(wildcard $(ENGINE_GDS))
+TILE_VIEWS_INPUTS     = flow/tile.mk flow/tile/views.tcl scripts/views/outline_obstructions.tcl scripts/views/input_limit.tcl $(ENGINE_SDC) $(ENGINE_DB) $(wildcard $(ENGINE_GDS))
 TILE_SYNTH_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/views.sha256 $(TILE_BUILD)/views.content $(TILE_RTL)
 TILE_FLOORPLAN_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/synth.sha256 \
                         flow/tile/outline.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/pdn.tcl \
                         flow/scripts/scan_swap.tcl flow/scripts/supply_check.tcl
 TILE_PLACE_INPUTS     = $(TILE_COMMON_INPUTS) $(TILE_BUILD)/floorplan.sha256 \
                         flow/tile/preplace.tcl flow/tile/release.tcl flow/scripts/scan_stitch.tcl
-TILE_LATE_INPUTS      = $(TILE_COMMON_INPUTS) flow/tile/late.mk
+TILE_LATE_INPUTS      = $(TILE_COMMON_INPUTS) flow/tile/late.mk flow/scripts/hold_tally.tcl
 TILE_CTS_INPUTS       = $(TILE_LATE_INPUTS) $(TILE_BUILD)/placed.sha256 flow/scripts/scan_restitch.tcl flow/scripts/clock_slew_repair.tcl \
                         flow/tile/cts_pre.tcl flow/tile/cts_post.tcl flow/tile/clock_procs.tcl
 TILE_ROUTE_INPUTS     = $(TILE_LATE_INPUTS) $(TILE_BUILD)/cts.sha256 flow/tile/route_pre.tcl

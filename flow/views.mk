@@ -153,7 +153,7 @@ endef
 define views_corner
 $(VIEWS_BUILD)/$(1)/ldpc_$(1)_$(2).spef: $(VIEWS_BUILD)/$(1)/ldpc_$(1)_$(2).lib ;
 
-$(VIEWS_BUILD)/$(1)/ldpc_$(1)_$(2).lib: $(call views_db,$(1)) scripts/views/views.tcl scripts/views/outline_obstructions.tcl \
+$(VIEWS_BUILD)/$(1)/ldpc_$(1)_$(2).lib: $(call views_db,$(1)) scripts/views/views.tcl scripts/views/outline_obstructions.tcl scripts/views/input_limit.tcl \
         constraints/$(1)_func.sdc $(call views_extra,$(1),$(2))
 	@mkdir -p $$(@D) $(VIEWS_WORK)/$(1)
 	@VIEWS_DESIGN=ldpc_$(1) VIEWS_CORNER=$(2) VIEWS_DB=$(call views_db,$(1)) \

@@ -80,3 +80,39 @@ built     = "build/views/engine/*.lib"
 [[rebuilt]]
 committed = "views/engine/*.sdc"
 built     = "build/views/engine/*.sdc"
+
+# ---------------------------------------------------------------------------
+# Goals of the area and power recovery (release 1.2)
+# ---------------------------------------------------------------------------
+# The project's own targets against runs E14 and T11. Power without the
+# macros leaves out the specification's SRAM estimate and the models'
+# clock-pin energy, which no change of the logic can reach. Hold-buffer
+# and SLVT bounds are checked by the baseline step of make signoff.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 18.2
+
+[[goal]]
+figure = "power_mw"
+max    = 51.24
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 6620
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.015
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.003
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.003

@@ -150,3 +150,35 @@ built     = "build/views/tile/*.lib"
 [[rebuilt]]
 committed = "views/tile/*.sdc"
 built     = "build/views/tile/*.sdc"
+
+# ---------------------------------------------------------------------------
+# Goals of the area and power recovery (release 1.2)
+# ---------------------------------------------------------------------------
+# The project's own targets against runs E14 and T11. The macros of the top
+# are the four engines, so power without them is the top's own logic.
+# Hold-buffer and SLVT bounds are checked by the baseline step of make
+# signoff.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 18.4
+
+[[goal]]
+figure = "power_mw"
+max    = 225.42
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4100
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.025
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.004

@@ -30,3 +30,4 @@ report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+source [file join [file dirname [info script]] .. scripts hold_tally.tcl]

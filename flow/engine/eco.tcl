@@ -240,6 +240,7 @@ proc side_route {step db_in db_out} {
         [file join [file dirname $::extract_script] eco_route.tcl] >@ stdout 2>@ stderr
 }
 
+source [file join [file dirname $::extract_script] hold_tally.tcl]
 write_db $results/5_eco_placed.odb
 side_route access $results/5_eco_placed.odb $results/5_eco_access.odb
 side_route route  $results/5_eco_access.odb $results/5_eco_routed.odb

@@ -26,7 +26,8 @@ export HOLD_SLACK_MARGIN    = 10
 # Sign-off read setup 2 to 3 ps below the flow's final report on runs E7
 # and E8, so setup repair keeps 5 ps in hand.
 export SETUP_SLACK_MARGIN = 5
-export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW)/calibrated_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(SHARED_FLOW)/calibrated_rc.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SHARED_FLOW)/hold_tally.tcl
 # The routed-database repair keeps a little setup in hand for sign-off's
 # own extraction.
 export ECO_SETUP_MARGIN  = 3

@@ -224,3 +224,4 @@ report_checks -path_delay min -format end -group_path_count 5
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+source [file join [file dirname [info script]] .. scripts hold_tally.tcl]

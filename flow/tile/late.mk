@@ -29,7 +29,8 @@ export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 5
 
 # ============================================================ routing
-export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SHARED_FLOW)/hold_tally.tcl
 
 # ============================================================ finish
 # The stock report's drop analysis runs before the SPEF is read for each

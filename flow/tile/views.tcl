@@ -7,6 +7,7 @@
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
 source [file join [file dirname [file normalize [info script]]] .. .. scripts views outline_obstructions.tcl]
+source [file join [file dirname [file normalize [info script]]] .. .. scripts views input_limit.tcl]
 
 switch -- $corner {
     slow    { set libs $::env(SLOW_LIB_FILES) }
@@ -87,9 +88,11 @@ if {$routed || $tree} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+limit_view_inputs
 
 # ------------------------------------------------------------------ views
 write_timing_model -library_name ldpc_engine_$corner -cell_name ldpc_engine $views/ldpc_engine_$corner.lib
+write_input_limits $views/ldpc_engine_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/ldpc_engine.lef
     set widened [widen_obstructions $views/ldpc_engine.lef $block]

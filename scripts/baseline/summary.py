@@ -47,22 +47,32 @@ def read_names(path):
 
 
 def read_repairs(path):
-    """Margins of the hold repairs that a stage log shows, and what they inserted."""
+    """Margins of the hold repairs that a stage log shows, and its own count."""
     text = read_text(path)
     margins = sorted({float(value) for value in
                       re.findall(r"^repair_timing .*-hold_margin (\S+)", text, re.M)})
-    inserted = sum(int(value) for value in re.findall(r"Inserted (\d+) hold buffers", text))
+    tallies = re.findall(r"FLW-1410\] hold buffers in the database: (\d+)", text)
+    tally = int(tallies[-1]) if tallies else None
     kept = "FLW-1303" in text
-    return margins, inserted, kept
+    return margins, tally, kept
 
 
 def hold_table(level, holds, stages):
     """stages: list of (label, names, log) in flow order"""
     rows = []
     placed = set()
+    before = 0
     for label, names_path, log_path in stages:
         names = read_names(names_path)
-        margins, inserted, kept = read_repairs(log_path)
+        margins, tally, kept = read_repairs(log_path)
+        if tally is None and kept:
+            tally = before
+        if tally is None:
+            fail(f"{log_path}: the stage logged no count of its hold buffers (FLW-1410)")
+        if tally != len(names):
+            fail(f"{log_path}: the stage logged {tally} hold buffers, its database holds {len(names)}")
+        inserted = tally - before
+        before = tally
         mine = {name for name in holds if name in names and name not in placed}
         placed |= mine
         counts = {cls: sum(1 for name in mine if holds[name] == cls) for cls in CLASSES}
@@ -92,8 +102,8 @@ def hold_table(level, holds, stages):
                      f"{total:>9,}{inserted:>9,}")
     lines.append(f"{'final database':<34}" + "".join(f"{totals[cls]:>9,}" for cls in CLASSES) +
                  f"{len(holds):>9,}")
-    lines.append("(logged: what the stage's log says its repair inserted; buffers that a later "
-                 "stage removed are not in the final database)")
+    lines.append("(logged: the change of the stage's own count of its database, which equals "
+                 "the count read here; buffers that a later stage removed are not in the final database)")
     return lines
 
 
@@ -219,7 +229,7 @@ def size_table(level, figures, cells_path):
                  f"wire length {figures['wire_length_um']:,.0f} um")
     lines.append(f"threshold LVT {lvt:,}, RVT {rvt:,}, SLVT {slvt:,} of {total:,} standard cells "
                  f"(SLVT {100.0 * slvt / total:.1f}%)")
-    return lines
+    return lines, 100.0 * slvt / total
 
 
 def main():
@@ -232,6 +242,8 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--max-holds", type=int, required=True)
+    parser.add_argument("--max-slvt-pct", type=float, required=True)
     args = parser.parse_args()
 
     holds = read_holds(args.holds)
@@ -248,10 +260,23 @@ def main():
     power_lines, figures = power_table(args.level, args.signoff, holds)
     lines += [""] + power_lines
     lines += [""] + clock_table(args.level, args.clock)
-    lines += [""] + size_table(args.level, figures, args.final_cells)
+    size_lines, slvt = size_table(args.level, figures, args.final_cells)
+    lines += [""] + size_lines
+
+    # ------------------------------------------------------------ bounds
+    misses = []
+    if len(holds) > args.max_holds:
+        misses.append(f"{len(holds):,} hold buffers, above the bound of {args.max_holds:,}")
+    if slvt > args.max_slvt_pct:
+        misses.append(f"SLVT {slvt:.1f}% of cells, above the bound of {args.max_slvt_pct:g}%")
+    lines += ["", f"Bounds: at most {args.max_holds:,} hold buffers and {args.max_slvt_pct:g}% SLVT"]
     text = "\n".join(lines) + "\n"
     Path(args.out).write_text(text)
     print(text, end="")
+    if misses:
+        for miss in misses:
+            print(f"baseline: FAIL: {args.level}: {miss}")
+        sys.exit(1)
     print(f"BASELINE PASS {args.level}")
 
 
