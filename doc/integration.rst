@@ -393,6 +393,14 @@ corner, from the functional SDC without its driving cell, with clocks
 propagated and no source latency. The tile's views are timed through the
 engine's view of the same corner.
 
+Every data input of the engine's view carries a transition limit of 60 ps
+(``max_transition``). Its setup constraints are written with a 60 ps edge at
+the pin and its hold constraints with an ideal edge, so each holds for any
+slew within the limit. The level above must keep every engine input within
+the limit, and the tile's repair and sign-off check it. Most engine inputs
+enter an HB4xp67 hold cell, whose delay grows quickly with slew, so an input
+driven beyond the limit can be much slower than the view says.
+
 8.2 Constraints
 ---------------
 

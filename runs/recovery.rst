@@ -1,0 +1,116 @@
+.. ===========================================================================
+.. recovery.rst : area and power recovery runs
+.. ===========================================================================
+
+=========================
+Area and power recovery
+=========================
+
+1. Starting point
+=================
+
+The recovery starts from runs E14 and T11, the full build of the folded
+sources (runs/baseline.rst). Its goals are written into the sign-off
+configurations as ``[[goal]]`` entries, except the hold-buffer and SLVT
+bounds, which the baseline step of ``make signoff`` checks. The goals and
+the baseline figures are listed in the following table.
+
+=============================== =============== =============== =========== ===========
+Figure                          Engine E14      Engine goal     Tile T11    Tile goal
+=============================== =============== =============== =========== ===========
+hold buffers, final database    1,868           at most 1,200   4,528       at most 1,500
+power without macros (mW)       20.16           at most 18.2    20.47       at most 18.4
+power (mW)                      51.24           at most 51.24   225.42      at most 225.42
+cell area (um2)                 6,676.6         at most 6,620   4,243.9     at most 4,100
+setup at SS, both modes (ps)    +10.0           at least +15    +26.5       at least +25
+hold, both modes (ps)           +1.8 (FF)       at least +3     +4.5        at least +4
+SLVT share of cells             1.2%            at most 5%      3.3%        at most 5%
+=============================== =============== =============== =========== ===========
+
+The testbench, the counter proof and the vectors are locked for this
+work. The bench is run unchanged on every candidate.
+
+2. Hold buffers of the clock-tree stage
+=======================================
+
+The clock-tree stage of run T11 logged 1,975 hold buffers inserted while
+its database held 4,035. All 4,035 come from the one ``repair_timing``
+command in flow/tile/cts_post.tcl. The resizer names its hold buffers in
+one running sequence, and the names in ``cts.odb`` run from hold6130 to
+hold10167 with three single gaps::
+
+    hold6130 .. hold7891    1,762 buffers
+    hold7893 .. hold7910       18 buffers
+    hold7912 .. hold8191      280 buffers
+    hold8193 .. hold10167   1,975 buffers
+
+The buffer column of the repair's progress table starts again from zero
+at each gap (1,762 at iteration 1,130, then 10 at iteration 1,140, 2 at
+1,150 and 8 at 1,440), and the closing RSZ-0032 line repeats the count of
+the last pass only. The missing name at each restart is a buffer that the
+resizer inserted and took back out before it started again. On run T9 the
+repair ran in one pass, so its log and database agreed (4,067), and the
+engine's clock-tree stage of run E14 also ran in one pass (hold3082 to
+hold4839, 1,758, as logged).
+
+The same table shows where the buffers went. From iteration 890 to 2,210
+the total negative slack stayed at -414.4 ps while about 1,300 buffers were
+inserted, mostly on scan links (SI pins) of distinct registers. Those
+endpoints met hold already and were lifted from between 0 and 14 ps to the
+stage's 14 ps margin, so the margin alone costs well over a thousand
+buffers at the top.
+
+Each stage now counts the hold buffers of its own database after its
+repair (flow/scripts/hold_tally.tcl, FLW-1410, at the end of the
+clock-tree stage, after global route and in the engine's routed repair),
+and the baseline tables take the logged column from that count. They fail
+when a stage's count and its database differ, which was seen once on a
+copy of run E14's log with the count changed by one::
+
+    baseline: FAIL: .../4_1_cts.log: the stage logged 1757 hold buffers, its database holds 1758
+
+3. Engine input transitions
+===========================
+
+The engine's timing views are written without the driving cell of the
+engine's SDC, so every input constraint is taken at an ideal edge, and the
+views carried no transition limit. The tile could therefore drive an engine
+input at any slew. On run T11, read at SS with the tile's extracted
+parasitics, the engine's 996 data inputs had a median slew of 27 ps and a
+90th percentile of 50 ps, but some groups were far slower. The following
+table lists every group with a pin over 40 ps.
+
+============== ===== ======== ========= ======== ======== ========
+Input group    Pins  Mean     Worst     Over 40  Over 60  Over 80
+============== ===== ======== ========= ======== ======== ========
+scan_in        16    144.3    292.2     15       15       15
+ctl_step       4     235.9    270.6     4        4        4
+ctl_role       8     131.1    266.9     6        6        6
+feed_bank      4     102.4    228.9     4        3        1
+feed_data      512   25.2     226.2     84       41       24
+scan_en        4     150.2    211.8     4        4        4
+feed_valid     4     52.3     97.4      2        1        1
+rst_n          4     66.7     84.6      3        3        1
+test_mode      4     56.8     72.2      4        2        0
+v2c_in_data    196   31.2     55.5      26       0        0
+feed_addr      32    32.9     53.9      4        0        0
+ctl_bank       4     41.8     54.2      2        0        0
+c2v_in_data    196   27.4     46.8      1        0        0
+============== ===== ======== ========= ======== ======== ========
+
+Slew is in ps. Most engine inputs enter an HB4xp67 hold cell, whose delay
+rises steeply with its input slew (273 ps at 135 ps against 167 ps on run
+T10 for ``scan_in[12]``), which is the flat-timing miss of runs/baseline.rst,
+section 4.
+
+The engine's views now state a transition limit of 60 ps on every data
+input (scripts/views/input_limit.tcl, used by both the hand-off views and
+the tile's own views). Setup constraints are written with a 60 ps input
+transition and hold constraints at an ideal edge, so each is the worse
+case for its check within the limit. Each data input pin of the Liberty
+view carries ``max_transition : 60``, which the tile's ``repair_design``
+meets and its sign-off checks. Against run E14's committed slow view the
+setup constraints rise by 17.7 to 20.3 ps (9.4 ps on ``test_mode``) and the
+hold constraints are unchanged. Read with the new view, run T11 breaks the
+limit on 79 engine pins, with ``u_engine3/scan_in[0]`` the worst at
+292.2 ps against 60 ps.
