@@ -20,14 +20,22 @@ TILE_VIEWS   = $(abspath $(TILE_BUILD))/views
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_* \
                 ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-            DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
-            WORK_HOME=$(TILE_WORK) \
-            TILE_RTL="$(abspath $(TILE_RTL))" \
-            TILE_VIEWS=$(TILE_VIEWS) \
-            NUM_CORES=$(TILE_CORES) \
-            DONT_USE_CELLS="$(TILE_DONT_USE)" \
-            ENGINE_GDS=$(abspath $(ENGINE_GDS))
+TILE_ORFS_BASE = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
+                 WORK_HOME=$(TILE_WORK) \
+                 TILE_RTL="$(abspath $(TILE_RTL))" \
+                 TILE_VIEWS=$(TILE_VIEWS) \
+                 NUM_CORES=$(TILE_CORES) \
+                 ENGINE_GDS=$(abspath $(ENGINE_GDS))
+TILE_ORFS      = $(TILE_ORFS_BASE) DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+# From the clock tree on, hold repair may use the HB delay cells, as in the
+# engine. Each stands in for two to four BUFx2 on the tile's hold paths.
+TILE_LATE_DONT_USE = *x1p*_ASAP7* SDFL* DFFHQx4_* \
+                     ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+                     A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* \
+                     O2A1O1*xp* OAI*xp* XNOR2xp* XOR2xp*
+TILE_ORFS_LATE     = $(TILE_ORFS_BASE) DONT_USE_CELLS="$(TILE_LATE_DONT_USE)"
 
 # ============================================================ engine views
 # The routed engine by default. The engine's own ORFS settings give the
@@ -132,26 +140,26 @@ tile-final: tile-route
 tile-cts-run:
 	cp $(TILE_BUILD)/placed.odb $(TILE_RESULTS)/3_place.odb
 	cp $(TILE_BUILD)/placed.sdc $(TILE_RESULTS)/3_place.sdc
-	$(TILE_ORFS) clean_cts
-	$(TILE_ORFS) do-cts
+	$(TILE_ORFS_LATE) clean_cts
+	$(TILE_ORFS_LATE) do-cts
 	cp $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/cts.odb
 	cp $(TILE_RESULTS)/4_cts.sdc $(TILE_BUILD)/cts.sdc
 
 tile-route-run:
 	cp $(TILE_BUILD)/cts.odb $(TILE_RESULTS)/4_cts.odb
 	cp $(TILE_BUILD)/cts.sdc $(TILE_RESULTS)/4_cts.sdc
-	$(TILE_ORFS) clean_route
-	$(TILE_ORFS) do-5_1_grt
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_ORFS_LATE) clean_route
+	$(TILE_ORFS_LATE) do-5_1_grt
+	$(TILE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_BUILD)/routed.odb
 	cp $(TILE_RESULTS)/5_route.sdc $(TILE_BUILD)/routed.sdc
 
 tile-final-run:
 	cp $(TILE_BUILD)/routed.odb $(TILE_RESULTS)/5_route.odb
 	cp $(TILE_BUILD)/routed.sdc $(TILE_RESULTS)/5_route.sdc
-	$(TILE_ORFS) clean_finish
-	$(TILE_ORFS) do-finish
-	$(TILE_ORFS) do-gds
+	$(TILE_ORFS_LATE) clean_finish
+	$(TILE_ORFS_LATE) do-finish
+	$(TILE_ORFS_LATE) do-gds
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/final.odb
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
 	cp $(TILE_RESULTS)/6_final.v   $(TILE_BUILD)/final.v
