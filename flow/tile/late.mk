@@ -24,9 +24,11 @@ export CLOCK_SLEW_TARGET = 64
 # and extraction on run T3 (runs/hold.rst), and the tile has no repair on
 # extracted parasitics, so repair keeps 14 ps in hand.
 export HOLD_SLACK_MARGIN = 14
-# Sign-off read setup 2 to 3 ps below the flow's final report on runs E7
-# and E8, so setup repair keeps 5 ps in hand.
-export SETUP_SLACK_MARGIN = 5
+# The tile must keep +25 ps of setup at sign-off, which read 9.5 ps above
+# the global-route estimate on run T11. Hold repair spends setup down to
+# this margin, and a delay cell on a port input can take 13 ps of it, so
+# both repairs keep 20 ps in hand.
+export SETUP_SLACK_MARGIN = 20
 
 # ============================================================ routing
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_pre.tcl
