@@ -209,6 +209,48 @@ estimate_parasitics -placement
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 
+# ------------------------------------------------------------------ scan steps on one leaf
+# A scan step between two flops of one leaf holds by clock to QN less the
+# SI hold time and the 10 ps hold uncertainty. With SDFHx1_L that reads 12
+# to 14 ps at FF, just under the margin, and each such step took a hold
+# buffer on run T11. The launching flop takes its RVT twin instead, which
+# holds about 6 ps longer at FF, wherever its setup slack at SS can pay
+# for the slower QN (24 ps) and the longer setup time at D (11 ps).
+set scan_flop   SDFHx1_ASAP7_75t_L
+set scan_twin   SDFHx1_ASAP7_75t_R
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set swaps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_flop} {
+        continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    set step {}
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [[[$iterm getInst] findITerm CLK] getNet] eq $leaf} {
+            set step $iterm
+        }
+    }
+    if {$step eq {}} {
+        continue
+    }
+    set name [$inst getName]
+    set hold [get_property [sta::find_pin "[[$step getInst] getName]/SI"] slack_min]
+    if {$hold >= $hold_margin + 3 || $hold < $hold_margin - 5} {
+        continue
+    }
+    if {[get_property [sta::find_pin $name/QN] slack_max] < 60 ||
+        [get_property [sta::find_pin $name/D] slack_max] < 40} {
+        continue
+    }
+    lappend swaps $name
+}
+foreach name $swaps {
+    replace_cell $name $scan_twin
+}
+estimate_parasitics -placement
+utl::info FLW 1173 "[llength $swaps] scan flops launching a step on their own leaf swapped to $scan_twin"
+
 # Every scan link and every port input needs hold buffers at the fast
 # corner, more than the resizer's default share of the instances.
 repair_timing_helper -max_buffer_percent 60
