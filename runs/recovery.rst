@@ -114,3 +114,78 @@ setup constraints rise by 17.7 to 20.3 ps (9.4 ps on ``test_mode``) and the
 hold constraints are unchanged. Read with the new view, run T11 breaks the
 limit on 79 engine pins, with ``u_engine3/scan_in[0]`` the worst at
 292.2 ps against 60 ps.
+
+4. Tile hold buffers
+====================
+
+4.1 Cause by class
+------------------
+
+Run T11's clock-tree stage was run again from its placement at six
+threads, and the database was kept just before its hold repair. It gave
+run T11's figures exactly (2,623 endpoints under the margin, 1,975 buffers
+in the last pass, 493 at global route). The hold slack of each class before
+repair is given in the following table, at FF against the stage's 14 ps
+margin, with the clock arrivals as medians (launch early, capture late).
+
+=================================== ========= ========================= ==========================================
+Class                               Endpoints Slack before repair (ps)  Cause
+=================================== ========= ========================= ==========================================
+scan, both flops on one leaf        1,319     12.2 to 14.0, median 13.6 clock to QN of SDFHx1_L, less the SI hold
+                                                                        time and 10 ps uncertainty, just under the
+                                                                        margin; 1,524 of run T11's 1,965 scan
+                                                                        buffers sit on such steps, one each
+scan, across leaves                 321       median +5.4               early and late derating between branches
+                                                                        (launch 283 ps, capture 328 ps)
+pass-through                        512       median -11.6, worst -24.3 reference register early (266 ps) with a
+                                                                        0 ps input delay against stage 1 captured
+                                                                        late (325 ps), about 26 ps a bit
+link                                221       median -7.5               engine output registers (clock pin 137 ps
+                                                                        early) against stations captured late
+                                                                        (331 ps)
+other                               242       median +5.0, worst -33    mostly ``llr_data`` and ``dec_ready`` into
+                                                                        the intake and ``u_hd``
+=================================== ========= ========================= ==========================================
+
+4.2 Trials at global route
+--------------------------
+
+Three trials ran from run T11's placement through the clock tree and
+global route at six threads, with run T11's engine views: t0 is run T11's
+flow, t1 allows the HB delay cells for hold from the clock tree on, as the
+engine does, and t2 adds a setup margin of 20 ps in repair and a swap of
+the launching flop of every one-leaf scan step that sits near the margin
+to its RVT twin, where its setup slack allows. Their figures are listed in
+the following table.
+
+=================================== ==================== =================== ====================
+Figure at global route              t0 (run T11's flow)  t1, delay cells     t2, kept
+=================================== ==================== =================== ====================
+hold cells after the clock tree     4,035                2,591               1,229
+hold cells after global route       4,528                2,842               1,289
+  scan / link / pass-through        1,965 / 633 / 1,588  1,866 / 244 / 512   347 / 241 / 512
+  other                             342                  220                 189
+hold cell type                      BUFx2_R              HB4xp67_R           HB4xp67_R
+setup at SS (ps)                    +17.0                +8.5                +24.3
+hold at FF (ps)                     +12.9                +11.9               +13.8
+cell area (um2)                     4,243.9              4,202.2             4,043.8
+SLVT cells                          941                  942                 942 (3.7%)
+RVT swaps of scan flops             none                 none                3,925
+=================================== ==================== =================== ====================
+
+The delay cells cut the pass-through class to one cell a bit and the link
+class by two thirds, but hold repair then spent setup down to the old 5 ps
+margin (t1, +8.5 ps). With 20 ps kept in hand, and the one-leaf scan
+steps lifted by the RVT launch flop (about 6 ps more hold at FF) instead
+of a cell each, t2 holds 1,289 cells, 3,239 fewer than run T11. No hold
+cell drives more than 19.7 um or one load. The figures rest on global-route
+estimates. Detailed route, extraction and sign-off were not run in these
+trials.
+
+Two levers were dropped after reading the slack. An earlier tap for the
+first pass-through stage would move the need to the first-to-second
+segment, which holds only 18.1 ps at FF, and an earlier tap for the
+sending stations would move it to the second link hop, which holds as
+little as 20.4 ps. Lock-up latches on the 321 scan steps across leaves
+would each need about 10 ps, which one delay cell gives in a third of the
+area.

@@ -29,6 +29,11 @@ export HOLD_SLACK_MARGIN = 14
 # this margin, and a delay cell on a port input can take 13 ps of it, so
 # both repairs keep 20 ps in hand.
 export SETUP_SLACK_MARGIN = 20
+# Setup repair took out the repeaters that repair_design had put on the
+# long scan inputs to the engines (six on run T12), which left them at up
+# to 181 ps against the engine view's 60 ps input limit, and no later step
+# checks slew. Buffers stay where repair_design put them.
+export SKIP_BUFFER_REMOVAL = 1
 
 # ============================================================ routing
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/route_pre.tcl
