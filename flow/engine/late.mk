@@ -12,6 +12,12 @@ export POST_CTS_TCL           = $(ENGINE_FLOW)/cts_post.tcl
 export ENGINE_CTS_SDC         = $(PROJECT_ROOT)/constraints/engine_func.sdc
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
+# The tree builder's dummy loads (486 inverters and buffers on run E14,
+# 71.6 um2, a third of them SLVT) only even out the loads of its own H-tree
+# and toggle on every edge. The tree is balanced after it is built instead.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -buf_list {$(CTS_BUF_LIST)}
+
 # The SDC limits clock-path transition to 80 ps. The tree's drivers are
 # sized and split until the estimate reads at most 64 ps, which leaves
 # 20% for extraction.
