@@ -51,7 +51,7 @@ ENGINE_PLACE_INPUTS     = $(ENGINE_COMMON_INPUTS) $(ENGINE_BUILD)/floorplan.sha2
                           flow/scripts/scan_stitch.tcl flow/scripts/global_connect.tcl
 ENGINE_LATE_INPUTS      = $(ENGINE_COMMON_INPUTS) flow/engine/late.mk flow/scripts/calibrated_rc.tcl
 ENGINE_CTS_INPUTS       = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/placed.sha256 flow/scripts/scan_restitch.tcl flow/scripts/clock_slew_repair.tcl \
-                          flow/scripts/gate_balance.tcl flow/engine/cts_pre.tcl flow/engine/cts_post.tcl
+                          flow/scripts/clock_taps.tcl flow/scripts/gate_balance.tcl flow/engine/cts_pre.tcl flow/engine/cts_post.tcl
 ENGINE_ROUTE_INPUTS     = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/cts.sha256
 ENGINE_ECO_INPUTS       = $(ENGINE_LATE_INPUTS) $(ENGINE_BUILD)/routed.sha256 \
                           flow/engine/eco.tcl \

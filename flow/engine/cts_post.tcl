@@ -7,6 +7,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_CTS_SDC)
 
+# ------------------------------------------------------------------ clock taps
+source [file join [file dirname [info script]] .. scripts clock_taps.tcl]
+
 # ------------------------------------------------------------------ clock slew
 source [file join [file dirname [info script]] .. scripts clock_slew_repair.tcl]
 
