@@ -524,9 +524,14 @@ the engine's timing views, because every link hop launches on one tree and
 captures on the other. ``hclk`` has its own small tree in the register
 region.
 
-Inside the engine, the tree builder balances each gated clock net on its
-own. A gated branch can therefore reach its registers well before the rest
-(65 ps on run E11, against the port-skew limit of 5% of the period). After
-the tree is built, each clock gate whose registers arrive more than 12 ps
-before the mean of all registers gets a buffer ahead of its clock pin,
-round by round, until no branch is early.
+Inside the engine, one register tree carries the clock from the pin to
+every register, with no dummy loads. The tree builder gives the clock
+gates and the SRAM clock pins a second tree from the pin, which is taken
+apart once the tree is built. Each gate, and the last clock buffer of each
+SRAM, is then fed through a buffer of its own from the register tree net
+whose arrival brings its branch nearest the mean register arrival, so that
+gated and ungated registers share the trunk. The SRAM clocks are aimed
+40 ps ahead of the registers because of the macros' 50 ps hold time on
+their data inputs. Each clock gate whose registers still arrive more than
+12 ps before the mean of all registers gets a buffer ahead of its clock
+pin, round by round, until no branch is early.
