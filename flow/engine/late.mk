@@ -18,6 +18,11 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASA
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
                   -buf_list {$(CTS_BUF_LIST)}
 
+# SRAM clocks are tapped this far (ps, at SS) ahead of the mean register
+# arrival. Their write inputs hold 50 ps after the edge, while their input
+# setup kept more than 150 ps at SS with the SRAMs tapped 40 ps ahead.
+export TAP_SRAM_LEAD = 80
+
 # The SDC limits clock-path transition to 80 ps. The tree's drivers are
 # sized and split until the estimate reads at most 64 ps, which leaves
 # 20% for extraction.
