@@ -531,7 +531,7 @@ apart once the tree is built. Each gate, and the last clock buffer of each
 SRAM, is then fed through a buffer of its own from the register tree net
 whose arrival brings its branch nearest the mean register arrival, so that
 gated and ungated registers share the trunk. The SRAM clocks are aimed
-40 ps ahead of the registers because of the macros' 50 ps hold time on
+80 ps ahead of the registers because of the macros' 50 ps hold time on
 their data inputs. Each clock gate whose registers still arrive more than
 12 ps before the mean of all registers gets a buffer ahead of its clock
 pin, round by round, until no branch is early.
