@@ -12,6 +12,17 @@ export POST_CTS_TCL           = $(ENGINE_FLOW)/cts_post.tcl
 export ENGINE_CTS_SDC         = $(PROJECT_ROOT)/constraints/engine_func.sdc
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
+# The tree builder's dummy loads (486 inverters and buffers on run E14,
+# 71.6 um2, a third of them SLVT) only even out the loads of its own H-tree
+# and toggle on every edge. The tree is balanced after it is built instead.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -buf_list {$(CTS_BUF_LIST)}
+
+# SRAM clocks are tapped this far (ps, at SS) ahead of the mean register
+# arrival. Their write inputs hold 50 ps after the edge, while their input
+# setup kept more than 150 ps at SS with the SRAMs tapped 40 ps ahead.
+export TAP_SRAM_LEAD = 80
+
 # The SDC limits clock-path transition to 80 ps. The tree's drivers are
 # sized and split until the estimate reads at most 64 ps, which leaves
 # 20% for extraction.
