@@ -21,6 +21,12 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# ------------------------------------------------------------------ test controls
+# Functional mode is defined by test_mode at 0, as at the tile, which leaves
+# the clock gates to their enables. Timed as data, the pin reached the SE
+# input of the output lists' gate, whose clock the taps reach early.
+set_case_analysis 0 [get_ports test_mode]
+
 # ------------------------------------------------------------------ port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]

@@ -189,3 +189,34 @@ sending stations would move it to the second link hop, which holds as
 little as 20.4 ps. Lock-up latches on the 321 scan steps across leaves
 would each need about 10 ps, which one delay cell gives in a third of the
 area.
+
+5. Run T12: the input limit at the tile
+=======================================
+
+Run T12 is the tile's flow of run T11 with the engine views' 60 ps input
+limit and the stage counts of section 2, built from synthesis on run E14's
+engine at four threads (``make -f flow/tile.mk tile-final TILE_CORES=4``,
+commit 960740c). Its clock-tree stage logged one repair pass of 3,934 hold
+buffers and global route 607 (4,541), each log line equal to its database.
+Sign-off's ``parasitics``, ``slack`` and ``electrical`` checks were run on
+it alone, and flat timing at SS and FF in mode func on its outputs and
+those of run E14.
+
+The limit reached almost every input. The slowest group of run T11,
+``ctl_step`` at up to 270.6 ps, read 29.4 ps, and of the 996 data inputs
+990 stayed within 60 ps (median 25.6 ps). Six long scan inputs did not::
+
+    fail slew/func/SS: 6 pins over; worst u_engine2/scan_in[0] 0.1808 ns (at most 0.06), u_engine1/scan_in[0] 0.1392 ns (at most 0.06)
+
+At placement each of them was driven through two repeaters, a BUFx3 and a
+BUFx2 beside the engine. The clock-tree stage's setup repair removed six
+buffers and global route's seven (RSZ-0059), among them the BUFx2 beside
+the engine on each of these nets, and no later step checks slew. Flat
+timing failed on the same input (102 of 103 items)::
+
+    FAIL  func/SS whole design   setup -8.9 ps scan_in[8] -> u_engine2/v2c_in_data_q[34]$_DFF_P_/SI
+
+against -46.1 ps on run T11, and the tile's own hold at FF read -0.23 ps
+on ``scan_in[16]`` to ``u_passthru.stage2_q[499]``. The tile's repair now
+skips buffer removal (``SKIP_BUFFER_REMOVAL``), so the repeaters that
+repair_design places stay.

@@ -34,9 +34,9 @@ export CLOCK_SLEW_TARGET = 64
 # (99.9th percentile, runs/hold.rst), and the routed-database repair takes
 # the rest.
 export HOLD_SLACK_MARGIN    = 10
-# Sign-off read setup 2 to 3 ps below the flow's final report on runs E7
-# and E8, so setup repair keeps 5 ps in hand.
-export SETUP_SLACK_MARGIN = 5
+# The engine must keep +15 ps of setup at sign-off, which read 2.6 ps above
+# the global-route estimate on run E14, so repair keeps 15 ps in hand.
+export SETUP_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL  = $(SHARED_FLOW)/calibrated_rc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SHARED_FLOW)/hold_tally.tcl
 # The routed-database repair keeps a little setup in hand for sign-off's

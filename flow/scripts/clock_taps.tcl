@@ -57,7 +57,7 @@ proc tap_is_buffer {inst} {
 # ------------------------------------------------------------------ register trunk
 set ::regs_net [$block findNet "[$::root_net getName]_regs"]
 if {$::regs_net eq "NULL"} {
-    utl::error FLW 1410 "no register tree net [$::root_net getName]_regs"
+    utl::error FLW 1420 "no register tree net [$::root_net getName]_regs"
 }
 set ::regs_root [[tap_driver $::regs_net] getInst]
 set pads 0
@@ -65,7 +65,7 @@ set net [[$::regs_root findITerm A] getNet]
 while {$net ne $::root_net} {
     set driver [tap_driver $net]
     if {$driver eq "" || ![tap_is_buffer [$driver getInst]]} {
-        utl::error FLW 1411 "register tree root [$::regs_root getName] is not reached from the clock port through buffers"
+        utl::error FLW 1421 "register tree root [$::regs_root getName] is not reached from the clock port through buffers"
     }
     set net [[[$driver getInst] findITerm A] getNet]
     incr pads
@@ -73,7 +73,7 @@ while {$net ne $::root_net} {
 set input [$::regs_root findITerm A]
 $input disconnect
 $input connect $::root_net
-utl::info FLW 1412 "register tree root [$::regs_root getName] moved to the clock port, $pads pad buffers bypassed"
+utl::info FLW 1422 "register tree root [$::regs_root getName] moved to the clock port, $pads pad buffers bypassed"
 
 # ------------------------------------------------------------------ tree walk
 # Register tree nets that drive buffers, and the registers of each gate
@@ -290,7 +290,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             incr changes
         }
     }
-    utl::info FLW 1413 [format "round %d: target %.1f ps, worst branch offset %.1f ps, %d taps changed" \
+    utl::info FLW 1423 [format "round %d: target %.1f ps, worst branch offset %.1f ps, %d taps changed" \
         $round $target $worst $changes]
     if {$changes == 0} {
         break
@@ -358,7 +358,7 @@ while {$found} {
         }
     }
 }
-utl::info FLW 1414 "[llength $movers] gates and SRAM clock buffers moved onto the register tree, $removed buffers removed"
+utl::info FLW 1424 "[llength $movers] gates and SRAM clock buffers moved onto the register tree, $removed buffers removed"
 
 foreach name {pads round rounds changes worst removed found movers taps target sum count sram_lead tap_of index kept
               clock_port tap_cell net input driver buffer old best best_cost best_at x y bx by span stage
