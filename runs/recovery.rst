@@ -220,3 +220,157 @@ against -46.1 ps on run T11, and the tile's own hold at FF read -0.23 ps
 on ``scan_in[16]`` to ``u_passthru.stage2_q[499]``. The tile's repair now
 skips buffer removal (``SKIP_BUFFER_REMOVAL``), so the repeaters that
 repair_design places stay.
+
+6. Engine clock tree
+====================
+
+6.1 Diagnosis
+-------------
+
+Run E14's tree was read on its clock-tree database with the SS and FF
+views, the engine's SDC, propagated clocks and the fitted placement RC.
+The tree builder had built two trees from the clock pin. The 4,106
+ungated registers hung on one (a five-level H-tree), and the 33 clock
+gates and six SRAM clock pins on another, and both were padded to one
+latency with 47 BUFx12f delay buffers: 87 ps ahead of the register tree,
+up to 136 ps ahead of the gates and 160 to 253 ps ahead of the SRAMs. The
+latest sink of the design was an SRAM clock (371.6 ps at SS). A register's
+mean arrival at SS of 327 ps was made of 32 ps of port and pin, 74.5 ps of
+padding, 7.8 ps of gate balance, 19.4 ps of gate and 193 ps of tree
+buffers, 9 to 12 cells from the pin.
+
+Gated and ungated registers shared nothing below the clock pin, so every
+path between them carried the on-chip variation of both trees. Of the
+1,099 'other' hold buffers of the clock-tree stage, 533 sat on such paths,
+509 between the branches of two gates and 57 inside one branch, with a
+mean skew of 31.5 ps (capture late less launch early, at FF). A further
+207 fed SRAM write inputs through logic, because the SRAM clocks arrived
+about 60 ps late at FF against the macros' 50 ps hold time. The tree
+builder had also added 486 dummy loads (71.6 um2, 175 of them SLVT),
+which were the 337 'tree inverters' and 63 of the 802 'tree buffers' of
+the baseline table.
+
+6.2 Trials at global route
+--------------------------
+
+Four trials ran from run E14's placement through the clock tree and global
+route at six threads. T1 builds the tree without dummy loads. T2 adds
+flow/scripts/clock_taps.tcl after the tree is built: the padding ahead of
+the register tree is bypassed, each clock gate and each SRAM's last clock
+buffer gets a tap buffer on the register-tree net whose arrival brings its
+branch nearest the mean register arrival (the SRAMs 40 ps ahead), and the
+second tree is removed. T3 adds copies of the two gates whose registers
+spread widest. T4 is T2 with the SRAMs tapped 80 ps ahead. The figures
+are those of one-corner sessions at each stage, with global-route
+parasitics and the stage's SDC, which reproduce run E14's logged setup of
++7.46 ps. They are listed in the following table.
+
+=================================== ================= ================= ================= ================= =================
+Figure                              E14               T1                T2                T3                T4, kept
+=================================== ================= ================= ================= ================= =================
+hold buffers, clock tree            1,758             1,590             1,219             1,321             1,114
+  scan / link / sram / other        369/233/57/1,099  344/271/49/926    284/273/0/662     298/289/0/734     286/281/0/547
+hold buffers, global route          1,868             1,657             1,264             not run           1,162
+tree buffers / inverters / gates    802/337/33        736/0/33          716/0/33          751/0/43          719/0/33
+insertion delay at SS (ps)          246.6 to 372.8    222.5 to 341.8    163.5 to 307.7    213.5 to 323.0    141.5 to 325.8
+insertion delay at FF (ps)          152.2 to 216.7    136.8 to 195.7    106.2 to 178.7    128.2 to 182.8    89.6 to 184.0
+setup at SS (ps)                    +7.46             +13.57            +8.48             -21.59            +8.03
+hold at FF (ps)                     +10.09            +10.02            +10.01            +9.28             +10.02
+cell area (um2)                     6,673.4           6,569.1           6,523.6           6,528.7           6,513.8
+SLVT cells                          515               226               316               269               321
+=================================== ================= ================= ================= ================= =================
+
+T3's figures are at the clock-tree stage only. From T2 on the earliest
+sinks are the SRAMs, clocked early on purpose. In T4 the registers alone
+arrive over 277.9 to 323.5 ps at SS, at most 27.1 ps from their mean.
+With the trees joined, 22 of T2's 662 'other' buffers have no common point
+against 533 before, and tapping the SRAMs 80 ps ahead removes the buffers
+on register-to-SRAM write paths (their input setup kept more than 150 ps
+at SS). A clock-power estimate with the flow's default activity fell from
+9.28 to 7.75 mW (typical corner), which is not the sign-off's figure.
+
+T3 gave more hold buffers and lost setup, so it was dropped. The setup
+loss of T2 (+8.5 against T1's +13.6 ps) came from the ``test_mode`` input
+into the SE pin of the output lists' gate, whose clock the taps reach
+early (105 ps). Functional mode now defines ``test_mode`` at 0 in the
+engine's SDC, as the tile's does, and the engine's repair keeps 15 ps of
+setup in hand instead of 5 ps.
+
+7. Clock gating study
+=====================
+
+The workload run of the bench (``+test=workload``, 17,703 cycles) was
+repeated in a Verilator build with counters bound into the RTL, which
+counted at every clock edge after reset whether each register bank loaded
+or held. The banks that hold most of the time and are not yet behind a
+gate are listed in the following table, with flop counts from the
+synthesized netlists of runs E14 and T11. The power each wastes is an
+estimate: flops, times the hold share, times the clock-pin energy of
+SDFHx1 while holding (1.25 fJ in the kit's TT view) at 1.125 GHz, plus
+0.1 uW a flop for its hold multiplexer.
+
+================================================ ===== ========= ======== ================
+Bank (unit)                                      Flops Hold      Enable   Waste (uW, est.)
+================================================ ===== ========= ======== ================
+bubble value and symbol of each node (cnu)       648   76%       yes      761
+build_list entries 1 to 5 of each node (cnu)     640   77%       yes      752
+bubble pointers of each node (cnu)               378   66%       yes      389
+build_list entry 0 of each node (cnu)            144   83%       yes      183
+feed input registers (engine)                    137   82%       none     157
+variable-node pipeline (vnu)                     1,370 8%        none     145
+candidates at window start (cnu)                 198   42%       none     118
+intake feed stations (top)                       356   85%       none     423
+coupling stations (top)                          1,200 23%       none     393
+decision output beat (top)                       66    94%       yes      93
+intake beat buffer entries 0 and 1 (top)         114   55%, 74%  yes      115
+window step tables (top)                         37    99.8%     yes      56
+================================================ ===== ========= ======== ================
+
+Gating every bank with an enable (one gate for each bubble pointer,
+bubble pair and build_list entry of the 18 nodes, 250 gates an engine,
+and 12 more gates for the slot records, the intake, the window and the
+decision output) was estimated to save 1.82 mW an engine, against the
+1.96 mW that the engine's goal needs, and 0.30 mW at the top against
+2.07 mW. Most of the top's register power lies in banks with no enable.
+On that RTL the locked bench passed at both levels, coverage stayed at
+100% of lines and branches, and the mutants check passed with two new
+survivors in the engine (a gated receive record's valid stuck at 1, and the
+enable of the sixth build_list entry of one node stuck at 0, an entry that
+the bench rarely fills). Compared edge by edge with the sources, every
+tile and engine output was equal on the workload, stall, AHB, truncation
+and drain tests. In the reset tests, registers without a reset behind a
+new gate load their input at the edge on which reset starts, because a
+gate opens during reset, so one engine's ``hd_index`` differed on that edge
+while the spine's stations were already in reset. No tile output
+differed.
+
+The gated engine was placed (37,519 cells and 6,135.7 um2 against 38,601
+and 6,217.9 um2 for run E14 placed, with 279 clock gates) and taken into
+the clock-tree stage of run E14's flow at four threads. Its setup repair
+started at -104.7 ps on 6,925 endpoints, all of them SE pins of scan flops
+and clock gates, on ``scan_en`` and ``test_mode``, which the engine's
+functional SDC timed as data. After 860 iterations it stood at -11.3 ps
+on the same endpoints and was stopped. A second trial held ``scan_en`` at 0 in the engine's functional SDC, as the
+tile's does, on the flow of section 6 (clock taps, 15 ps setup margin),
+and ran through global route at four threads. It is compared with the
+same flow on the ungated sources in the following table (the clock-tree
+and global-route stages of run E15, section 8, whose SDC still times
+``scan_en`` as data).
+
+=================================== ============= =============
+Figure at global route              Ungated       Gated
+=================================== ============= =============
+clock gates                         33            279
+delay buffers ahead of gates        6             206
+hold buffers, clock tree            1,235         1,821
+hold buffers, global route          1,303         1,896
+setup at SS (ps)                    +30.8         +37.9
+hold at FF (ps)                     +10.0         +10.0
+standard-cell area (um2)            6,610.5       6,830.5
+=================================== ============= =============
+
+The 246 added gates meet timing, but their branches cost 593 more hold
+buffers and 200 more delay buffers, so the gated engine would trade the
+area and hold-buffer goals for about 1.8 mW (estimate). The gating was not
+taken into the sources. Fewer and coarser gates (one for the bubble
+registers of a whole node, say) are the next step.

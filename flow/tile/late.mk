@@ -14,10 +14,12 @@ export POST_CTS_TCL           = $(TILE_FLOW)/cts_post.tcl
 export TILE_CTS_SDC           = $(PROJECT_ROOT)/constraints/tile_func.sdc
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
-# The SDC limits clock-path transition to 80 ps. The tree's drivers are
-# sized and split until the estimate reads at most 64 ps, which leaves
-# 20% for extraction.
-export CLOCK_SLEW_TARGET = 64
+# Sign-off limits clock-pin slew to 60 ps at the typical corner, which binds
+# before the SDC's 80 ps at SS. On run T13 the worst clock pin read 1.22
+# times its SS estimate when extracted at TT (a 72 um leaf, 57.7 ps
+# estimated, 69.0 ps at TT), so the tree's drivers are sized and split
+# until the estimate reads at most 50 ps.
+export CLOCK_SLEW_TARGET = 50
 
 # ============================================================ timing repair
 # Fast-corner hold of the tile lost at most 13.2 ps between global route
