@@ -56,8 +56,8 @@ eco-demo-signoff:
 
 # ============================================================ bad input
 # The demonstration's router output, before its cleanup, must stop the
-# stage when no cleanup round is allowed. It carries the markers that the
-# router did not count at held metal.
+# stage when no cleanup round is allowed. It carries markers that the
+# router did not count (four of one new net on run E14).
 ECO_DEMO_RESULTS = $(abspath $(ECO_DEMO_BUILD))/orfs/results/asap7/engine/base
 ECO_DEMO_BAD     = $(abspath $(ECO_DEMO_BUILD))/bad
 

@@ -245,9 +245,9 @@ side_route access $results/5_eco_placed.odb $results/5_eco_access.odb
 side_route route  $results/5_eco_access.odb $results/5_eco_routed.odb
 
 # ------------------------------------------------------------------ cleanup
-# The router does not judge corner spacing between its new wires and held
-# metal. The rerouted nets are checked with every net ordinary, and the
-# nets near each marker are routed again, for up to three rounds.
+# The router sees held metal only through its copies, so the rerouted nets
+# are checked again with every net ordinary, and the nets near each marker
+# are routed again, for up to three rounds.
 set cleanup_rounds 3
 if {[env_var_exists_and_non_empty ECO_CLEANUP_ROUNDS]} {
     set cleanup_rounds $::env(ECO_CLEANUP_ROUNDS)

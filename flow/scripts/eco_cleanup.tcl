@@ -2,8 +2,8 @@
 # eco_cleanup.tcl        Rule check and local reroute after an ECO route
 # ----------------------------------------------------------------------------
 
-# The router holds unchanged nets as special wires and does not judge corner
-# spacing between its new wires and that metal. The check step runs the
+# The router holds unchanged nets as special wires, with obstruction copies
+# near the nets it routes (eco_hold_wires.tcl). The check step runs the
 # router's own checker with every net ordinary over the area of the nets
 # that were routed. The repair step routes again, with every net near a
 # marker released from the held metal. Each step runs in a session of its
