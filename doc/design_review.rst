@@ -389,10 +389,11 @@ function.
        neighbours after its cleanup (``make eco-demo`` on run E13), and the
        tile has no such stage.
      - moderate
-     - not taken up: the stage's scripts are release 1.0's, and the fix
-       belongs to the recovery job
-     - open; the baseline tables of runs E14 and T11 give the stage that
-       inserted every hold buffer (runs E14 and T11 record, section 3)
+     - engine: held metal near the routed nets is copied as obstructions,
+       whose corners the router judges (Repair stage on the routed engine,
+       section 8); tile: not taken up
+     - engine: ``make eco-demo`` on run E14, one cleanup round, sign-off
+       routing and drc pass; tile: open
    * - S3
      - FAILED_FRAMES reaches 33 in the bench, so bits 6 to 31 never toggle.
      - minor

@@ -26,7 +26,8 @@ steps:
 * ``odb::dbWire_destroy`` on each net whose pins changed or whose cells
   moved or changed footprint, then ``global_route -end_incremental``
 * pin access in a side session, then ``detailed_route`` in another side
-  session with every unchanged routed net held as fixed metal
+  session with every unchanged routed net held as fixed metal, and copied
+  as obstructions near the changed nets (section 8)
 * fill, ``global_connect``
 * check the rerouted nets with the router's checker and every net
   ordinary, and route the nets that each marker names again (section 5)
@@ -393,7 +394,176 @@ the stage's first check and the stage stopped::
     [INFO FLW-1337] marker Corner Spacing on M2 at 115.0480 92.8080 um: net:net2463 net:net4956
     eco-demo-bad: the repair stage stopped on its router output, as it must
 
-8. Open and not checked
+8. Fix on run E14
+=================
+
+Run E14's routed engine is byte-identical to the file that run eco_e13
+started from (SHA-256 ``c0d01bd2...``). Its sign-off SPEF files differ
+from run E13's, but the stage read the same slack from them up to the
+repair. Run eco_e14a is the demonstration on run E14 with the stage's
+scripts as they were for run eco_e13. Run eco_e14 is the same
+demonstration with the fix of section 8.2.
+
+8.1 Cause
+---------
+
+The router does not judge corner spacing between its new wires and
+special wires. The router's checker was run on run eco_e13's router output
+over a box 1 um wider than each corner-spacing marker of the stage's first
+check, once with every net ordinary and once in a session with the
+unchanged nets held as in the route. It found all nine markers the first
+way and none of them the second way. In each of them a via pad or a patch
+of a new wire lies on the track beside a via pad of held metal, 18 nm away
+across the track and 0 to 3 nm along it, so the corners are 18.0 to
+18.3 nm apart against the 20 nm rule of M2 and M3.
+
+The eight markers left after round 1 of run eco_e13 are listed in the
+following table, from the DEF of its router output. The offset is the
+marker box.
+
+=========== ===== ====================== ========================================================== ============ ===========
+Routed net  Layer New shape              Held net                                                   Held shape   Offset (nm)
+=========== ===== ====================== ========================================================== ============ ===========
+``_01218_`` M3    patch at a VIA34       ``_08831_``                                                VIA23 pad    18 x 3
+``_01204_`` M3    patch at a VIA34 (3)   ``clknet_leaf_77_clk_regs``                                VIA23 pad    18 x 3
+``_06455_`` M2    patch at a VIA12       ``clknet_2_3__leaf_u_cnu.backward_node[3].u_ecn.hold_clk`` VIA23 pad    3 x 18
+``net4975`` M3    patch at a VIA23       ``_15421_``                                                VIA34 pad    18 x 0
+``net2537`` M3    VIA34 pad              ``_04731_``                                                VIA23 pad    18 x 2
+``net4956`` M2    patch at a VIA12       ``net2463``                                                VIA23 pad    3 x 18
+=========== ===== ====================== ========================================================== ============ ===========
+
+The patch of ``_01204_`` carries three markers (corner spacing, minimum
+width and end-of-line keep-out). No marker involves the pin of a cell.
+
+A cleanup round routes the named nets again beside the same held metal, so
+it puts the same shapes back. The eight markers of round 1 lie at exactly
+the coordinates of round 0. Rounds 2 and 3 released the short nets within
+0.3 and 0.6 um as well, and their new wires met other held metal in the
+same way (3 and 10 new corner-spacing markers). Each marker of the three
+rounds pairs a net routed in that round with a net held in it. The release
+rules of section 7.1 only decided which net moved, and the router's blind
+spot made every marker.
+
+A second gap was found on the way. The wire path iterator that builds the
+special copies skips the router's RECT patches, so the 68,524 patches of
+the held nets were missing from the router's view. None of the markers
+above involves one.
+
+8.2 Fix
+-------
+
+``flow/scripts/eco_hold_wires.tcl`` now builds the held metal as follows:
+
+* Patches are read from the wire's opcodes and copied into the special
+  wire with the segments and vias.
+* The gcells under the guides of the nets to be routed, one gcell wider on
+  each side, are collected. In the route these are the changed nets, and
+  in a cleanup round the released nets.
+* Each held net's metal on a layer that reaches those gcells is merged
+  along its tracks and laid down again as obstructions. The router judges
+  corner spacing against obstructions. The merge is needed because each
+  obstruction's own corners count, and a wire end inside a via pad would
+  read as a corner.
+* The obstructions are removed with the special copies before fill.
+
+With the copies, the same checker session as in section 8.1 finds all nine
+markers, at the same boxes, and no other. The cleanup, its release rules
+and the check are unchanged.
+
+8.3 Demonstration
+-----------------
+
+Run eco_e14 was made with ``make eco-demo ECO_DEMO_BUILD=build/eco_e14/demo
+ECO_DEMO_OUT=build/signoff/eco_e14 ECO_DEMO_CORES=2`` and the default
+plant ``hold3280``. Run eco_e14a ran the targets ``eco-demo-prepare`` and
+``eco-demo-run`` alike, from a copy of the sources before the fix, into
+``build/eco_e14/base_demo``. Both stages planted and repaired the miss
+as on run eco_e13, with the same slack up to the repair (section 7)::
+
+    [INFO FLW-1312] planted: hold3280 removed between _05643_ and u_cnu.out_parity$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 64 hold buffers.
+    [INFO FLW-1302] 155 nets changed, 79 of them routed at the start, 0 old wires removed
+
+Run eco_e14's route and cleanup read::
+
+    [INFO FLW-1320] 41673 routed nets held as fixed metal (775338 shapes, 68524 patches), 43506 obstruction copies within a gcell of 4334 guided gcells
+    [INFO FLW-1322] detailed route left 0 violations
+    [INFO FLW-1339] 4 markers on routed nets, 60 between unchanged nets, 29 boxes checked
+    [INFO FLW-1341] 1 nets released near 4 markers, 0 of them held until now (0 guides made)
+    [INFO FLW-1345] cleanup round 1 leaves 0 markers
+    [INFO FLW-1346] routed nets clean after 1 cleanup rounds
+
+Run eco_e14a wrote the same four marker files as run eco_e13, byte for
+byte, and stopped as it did::
+
+    [INFO FLW-1339] 14 markers on routed nets, 60 between unchanged nets, 29 boxes checked
+    [INFO FLW-1345] cleanup round 3 leaves 12 markers
+    [ERROR FLW-1343] 8 markers left on routed nets after 3 cleanup rounds, fewest after round 1, see .../5_eco_cleanup/markers_1.txt
+
+The four markers of run eco_e14's first check all lie on one new net
+(``_08020_``, M3 at 99.720 66.623 um). They are a metal-spacing marker and
+three end-of-line keep-out markers between two of its own VIA23 pads,
+8 nm apart. Run eco_e13's first
+check had them too.
+
+The two runs are compared in the following table.
+
+==================================== ======================== ========================
+Item                                 Run eco_e14a             Run eco_e14
+==================================== ======================== ========================
+router passes, violations            40, 1, 1, 0              80, 0
+router, elapsed and peak             7 min 41 s, 7.0 GB       8 min 55 s, 7.7 GB
+first check, markers on new wires    14 (9 corner spacing)    4 (none corner spacing)
+cleanup                              8, 9, 12, FLW-1343       0 after round 1
+FF hold after cleanup (flow's RC)    not reached              +6.6 ps
+sign-off ``routing``                 not run                  PASS
+sign-off ``drc``                     not run                  PASS
+``make eco-demo``                    31 min 1 s, stopped      42 min 33 s
+==================================== ======================== ========================
+
+The stage of run eco_e14 took about 22 minutes at 2 threads: 7 minutes of
+pin access, 9 minutes 32 seconds of route with the held metal built, a
+2 minute 43 second check, and 57 seconds for the round and its check.
+Sign-off's run on the copy (``build/signoff/eco_e14``, at 2 threads) passed
+both checks::
+
+    PASS  routing      6 of 6 items passed, 406 s
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  drc          3 of 3 items passed, 1007 s
+        note: the deck ran on 47 of the die's 234 windows; --seed draws others
+
+The slack of run eco_e14 after the cleanup, from the flow's own extraction
+of the result, is listed below with the steps before it.
+
+=================== ========= ========= ========= ========= ==========
+Step                SS setup  SS hold   FF setup  FF hold   FF hold TNS
+=================== ========= ========= ========= ========= ==========
+routed (run E14)    +12.8     +24.0     +131.8    +1.8      0
+planted             +12.8     -30.6     +131.8    -33.9     -33.9
+repaired            +12.8     +25.3     +131.8    +10.0     0
+routed and cleaned  +12.8     +25.3     +131.8    +6.6      0
+=================== ========= ========= ========= ========= ==========
+
+Slack is in ps. Hold repair timed its 64 new nets without wire load
+(section 6), so the extracted result reads 3.4 ps under the repair's
+figure at FF. It still meets hold.
+
+Run eco_e14 was made with the fix before it was committed, and the commit
+differs from it in comments only. Run eco_e14b repeats the demonstration
+on the commit, into ``build/eco_e14b/demo`` with sign-off output
+``build/signoff/eco_e14b``. Its router output and its repaired database
+are byte-identical to run eco_e14's (SHA-256 ``54135eb0...`` for
+``eco.odb``). Sign-off passed routing (6 of 6 items, 401 s) and drc
+(3 of 3 items, 985 s) on its copy, and the whole target took 40 minutes
+49 seconds.
+
+``make eco-demo-bad`` on run eco_e14's router output stopped the stage as
+it must, on the four markers of ``_08020_``, in 2 minutes 34 seconds::
+
+    [ERROR FLW-1343] 4 markers left on routed nets after 0 cleanup rounds, fewest after round 0, see .../bad/markers_0.txt
+    eco-demo-bad: the repair stage stopped on its router output, as it must
+
+9. Open and not checked
 =======================
 
 * The stops FLW-1305 (router markers), FLW-1306 and FLW-1342 (unrouted
@@ -404,22 +574,30 @@ the stage's first check and the stage stopped::
   marker between held metal and the pins or obstructions of a new or moved
   cell names no net of the stage and would be counted as the database's
   own. None occurred here.
-* A marker between a rerouted net and a clock net that the stage did not
-  route, or a held net longer than 15 um, releases only the rerouted net,
-  which can route the same way again. The stage then stops with FLW-1343
-  after three rounds. Run eco_e13 stopped this way (section 7.1), and the
-  stage has not yet repaired a routed miss of run E13.
+* Obstruction copies are made only within a gcell of the routed nets'
+  guides. A new wire outside that ring meets held metal as before, and
+  only the cleanup's check would find a corner there.
+* Held shapes of one net on one layer are merged only where they share a
+  track. Where a held net jogs, its pieces stay separate obstructions, and
+  the router keeps clear of their inner corners although no rule asks for
+  it.
+* The release rules of the cleanup are those of run eco_e13. A marker
+  between a rerouted net and a held clock net or a held net longer than
+  15 um still releases only the rerouted net. Run eco_e14 met no such
+  marker.
+* The markers of ``_08020_`` were found by the stage's check over its 29
+  merged boxes but not by the checker over a 1 um box around them on run
+  eco_e13's router output, so they depend on the box. They were not
+  judged further, and one round clears them. ``make eco-demo-bad`` now
+  rests on them alone. A router output without any marker would make that
+  target fail, although the stage would be right to pass it.
 * Released held nets are routed again over their whole length, so their
   slack is not the same as before. The stage's slack after the cleanup is
   the flow's own extraction, not sign-off's.
-* The stage's input list in ``flow/engine.mk`` holds ``eco.tcl`` but not
-  the scripts it runs (``eco_route.tcl``, ``eco_hold_wires.tcl``,
-  ``eco_cleanup.tcl``), so a change to one of them alone does not rerun the
-  stage.
 * Sign-off ran only its routing and drc checks on the copy, so the run
   reads PARTIAL and the copy is not signed off. Its slack was not judged by
   sign-off.
-* The drc deck ran on 51 of the die's 252 windows (its default draw). The
+* The drc deck ran on 47 of the die's 234 windows (its default draw). The
   routing check, which found the corner-spacing markers of run eco_p2,
   covers the whole die.
 * The hold margin was 10 ps as set in the engine's late settings at the

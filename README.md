@@ -83,9 +83,10 @@ figures, so those are estimates.
   only through the engine's view (`runs/baseline.rst`, section 4).
 * The release 1.1 ECO rerouted every signal net of the top level (review
   item S1, `runs/tile_eco.rst`, section 3).
-* The routed-database repair stage still leaves 8 markers at held
-  neighbours in `make eco-demo`, and the tile has no such stage (S2,
-  `runs/eco_stage.rst`, section 7).
+* The routed-database repair stage now clears the planted miss of
+  `make eco-demo` on run E14 in one cleanup round, and sign-off's routing
+  and drc pass on the copy (S2, Repair stage on the routed engine,
+  section 8). The tile has no such stage.
 * Hold buffers and clock arrival (Q4, S5) and the engine's margin of
   +10.0 ps setup and +1.8 ps hold (Q6) are left to the area and power
   recovery, which starts from the tables of runs E14 and T11.
