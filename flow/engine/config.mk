@@ -67,5 +67,9 @@ export SCAN_OUT_PORTS    = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 export SCAN_ENABLE       = scan_en
 export SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export SCAN_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# test_mode is held by case analysis in both modes, so the resizer leaves
+# its net alone. On run E15 the one net read 561 ps at the SE pins of the
+# clock gates, against 320 ps.
+export SCAN_STATIC_PORTS = test_mode
 
 include $(ENGINE_FLOW)/late.mk
