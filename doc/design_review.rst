@@ -420,3 +420,58 @@ function.
      - open; hold buffers by class and stage, power by group, clock
        latency and slack of runs E14 and T11 in their run record
 
+
+5. Review of runs E14 and T11
+=============================
+
+The findings below were read from the run record of runs E14 and T11, its
+baseline tables, the pending list, the counter proof, the engine's Liberty
+view and the routed picture of run T11. They are worked in the area and
+power recovery, whose runs are recorded in runs/recovery.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - T1
+     - The engine's Liberty view takes every input at an ideal edge and
+       states no transition limit, so the tile drove engine inputs at up to
+       292 ps unseen; flat timing read -46.1 ps on ``scan_in[12]`` where the
+       tile's sign-off read +26.5 ps.
+     - serious
+     - The view states a 60 ps transition limit on every data input, with
+       setup written at that edge and hold at an ideal edge; the tile's
+       repair meets the limit and keeps its repeaters.
+     - run T12 (990 of 996 inputs within the limit, the six misses traced
+       to buffer removal) and the full build of the recovery (recovery
+       record, sections 3, 5 and 8)
+   * - T2
+     - The clock-tree stage of run T11 logged 1,975 hold buffers while its
+       database held 4,035.
+     - moderate
+     - One ``repair_timing`` made all of them in four passes, and RSZ-0032
+       counts the last pass only. Every stage now logs its own count, and
+       the baseline tables fail where the log and the database disagree.
+     - recovery record, section 2; the stage counts of runs T12 to T15
+   * - T3
+     - The SRAM models charge clock-pin energy on every edge and each macro
+       carries the specification's estimate, so a saving at the macros
+       would be overstated.
+     - minor
+     - No change was made at the macros. The goals are set on power
+       without the macros, and the gating study gives its savings as
+       estimates of register power only.
+     - recovery record, sections 1 and 7
+   * - T4
+     - Unshared clock arrival drives the link, pass-through and scan hold
+       buffers at the tile and the engine's 'other' class.
+     - moderate
+     - Engine: no dummy loads, gates and SRAM clocks tapped on the register
+       tree. Tile: delay cells, RVT launch flops on one-leaf scan steps;
+       earlier taps were judged and dropped.
+     - recovery record, sections 4, 6 and 8

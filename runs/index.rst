@@ -49,6 +49,8 @@ T10f   tile    6     350.568 x 357.48   stopped                                0
 T10    tile    6     350.568 x 357.48   routed    +44.7     0         +3.2     0        0           28,754   4,250
 E14    engine  6     129.6 x 172.8      routed    +19.1     0         +1.8     0        0     50.7% 41,709   6,677
 T11    tile    6     350.568 x 357.48   routed    +34.2     0         +4.5     0        0           28,641   4,244
+T12    tile    6     350.568 x 357.48   routed    +31.5     0         -2.6     0        0           28,944   4,270
+T13    tile    6     350.568 x 357.48   routed    +37.0     0         +5.4     0        0           25,729   4,075
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer

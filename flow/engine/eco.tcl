@@ -119,9 +119,9 @@ if {$planted} {
 
 # Setup is repaired by sizing and threshold swaps alone. Rebuffering a
 # routed net stops on guides that miss one of its pins (RSZ-0074).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
     -max_buffer_percent 40
 slack_summary repaired
 
