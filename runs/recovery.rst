@@ -374,3 +374,69 @@ buffers and 200 more delay buffers, so the gated engine would trade the
 area and hold-buffer goals for about 1.8 mW (estimate). The gating was not
 taken into the sources. Fewer and coarser gates (one for the bubble
 registers of a whole node, say) are the next step.
+
+8. Runs E15 and T14
+===================
+
+Runs E15 and T14 are ``make signoff`` on the sources with the levers of
+sections 3 to 6 (commit 71c328f, in a new clone whose build folder kept the
+engine's stages up to the detailed route of an interrupted run of commit
+69e5695; no input of those stages differs between the two commits). The
+engine's sign-off failed on four checks::
+
+    FAIL  electrical   slew/func/SS: 34 pins over; worst u_cnu.backward_node[1].u_ecn.u_hold_gate.u_icg/SE 0.5613 ns (at most 0.32)
+    FAIL  rebuilt      views/engine/ldpc_engine_slow.lib: 1823 entries differ from build/views/engine/ldpc_engine_slow.lib
+    FAIL  goals        logic_power_mw
+    FAIL  record       (runs/signoff.csv holds release 1.0's engine rows)
+
+The slew miss is the ``test_mode`` net. With ``test_mode`` held by case
+analysis in both of the engine's modes, the resizer left its one net to
+the 33 clock gates' SE pins unbuffered. The engine now builds a buffer tree
+for it in scan stitching (``SCAN_STATIC_PORTS``), as the tile does.
+``rebuilt`` compares the committed views with the build's, which differ
+after any change of the layout, and ``record`` compares the figures with
+the recorded release rows. The baseline step stopped on the routed repair,
+which had inserted 61 hold buffers without printing its command, so the
+stage now logs it. The engine's tables, made by the same script from the
+build with the command line added to a copy of the stage's log, are given
+below.
+
+::
+
+    Hold buffers of the engine by class and by the stage that inserted them
+    Stage           Margin                 scan     link passthru     sram    other    total   logged
+    clock tree      10 ps                   284      356        0        0      595    1,235    1,235
+    global route    10 ps                     5       27        0        0       36       68       68
+    routed repair   10 ps                    20        0        0        0       41       61       61
+    final database                          309      383        0        0      672    1,364
+
+    Power of the engine on the sign-off's workload activity (typical corner)
+    Group                         mW    share
+    clock network               5.06    10.1%
+    registers                   8.82    17.6%
+    combinational logic         5.01    10.0%
+    hold buffers                0.04     0.1%
+    macros                     31.08    62.1%
+    total                      50.02
+
+    Clock latency of the engine from its clock pin, rising edge, early/late (ps)
+    Clock   Item                                      SS              FF
+    clk     reference register               216.0/259.7     128.8/151.2
+    clk     over all sinks                   136.8/282.5      80.4/172.7
+    Clock tree cells of this level: 700 buffers, 0 inverters, 33 clock gates
+
+    Slack, size and wire length of the engine
+    func   setup at SS +15.5 ps, hold +8.1 ps (worst of SS and FF)
+    shift  setup at SS +1865.6 ps, hold +8.1 ps (worst of SS and FF)
+    cells 40,656, cell area 6,527.4 um2, wire length 262,098 um
+    threshold LVT 15,019, RVT 25,348, SLVT 217 of 40,584 standard cells (SLVT 0.5%)
+
+Against run E14 the engine holds 504 fewer hold buffers (1,364 against
+1,868), 1,053 fewer cells and 149.2 um2 less area, draws 1.22 mW less
+(18.94 against 20.16 mW without the macros, 1.19 mW of it in the clock
+network), and keeps +15.5 ps of setup and +8.1 ps of hold against +10.0
+and +1.8 ps. The 'link' class, the hold buffers on the engine's port
+inputs, grew from 243 to 383, and many inputs now pass two HB4 cells. Its
+worst setup path is such an input (``feed_data[12]``, +15.5 ps), timed
+from a gated reference register that arrives 259.7 ps late at SS. The
+cause of the larger link class was not traced in this job.

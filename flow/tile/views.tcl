@@ -88,11 +88,11 @@ if {$routed || $tree} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-limit_view_inputs
+limit_view_inputs $views/engine_views_$corner.sdc
 
 # ------------------------------------------------------------------ views
 write_timing_model -library_name ldpc_engine_$corner -cell_name ldpc_engine $views/ldpc_engine_$corner.lib
-write_input_limits $views/ldpc_engine_$corner.lib
+write_input_limits $views/ldpc_engine_$corner.lib $views/engine_views_$corner.sdc
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/ldpc_engine.lef
     set widened [widen_obstructions $views/ldpc_engine.lef $block]

@@ -8,15 +8,37 @@
 # max_transition for the tile's repair and sign-off to meet.
 set ::view_input_limit 60
 
-proc limit_view_inputs {} {
-    set_input_transition -max $::view_input_limit [all_inputs -no_clocks]
-    set_input_transition -min 0 [all_inputs -no_clocks]
+# Inputs that the SDC holds by case analysis (test_mode) are never timed
+# as data, so the view has no arc to keep valid for them and they carry no
+# limit.
+proc limited_inputs {sdc} {
+    set held {}
+    set file [open $sdc]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> name]} {
+            lappend held [string trim $name]
+        }
+    }
+    close $file
+    set ports {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni $held} {
+            lappend ports $port
+        }
+    }
+    return $ports
 }
 
-# Adds the limit to every data input pin of a written view
-proc write_input_limits {path} {
+proc limit_view_inputs {sdc} {
+    set ports [limited_inputs $sdc]
+    set_input_transition -max $::view_input_limit $ports
+    set_input_transition -min 0 $ports
+}
+
+# Adds the limit to every limited input pin of a written view
+proc write_input_limits {path sdc} {
     set inputs {}
-    foreach port [all_inputs -no_clocks] {
+    foreach port [limited_inputs $sdc] {
         dict set inputs [get_full_name $port] 1
     }
 

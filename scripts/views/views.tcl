@@ -84,13 +84,13 @@ set_propagated_clock [all_clocks]
 # Source latency stays out of the model, since the next level adds its own
 set_clock_latency -source 0 [all_clocks]
 if {$design eq "ldpc_engine"} {
-    limit_view_inputs
+    limit_view_inputs $::env(VIEWS_WORK)/${design}_$corner.sdc
 }
 
 # ------------------------------------------------------------------ timing view
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 if {$design eq "ldpc_engine"} {
-    write_input_limits $out/${design}_$corner.lib
+    write_input_limits $out/${design}_$corner.lib $::env(VIEWS_WORK)/${design}_$corner.sdc
 }
 set header [list "/* $rule" \
     [format " * %-28s %s" ${design}_$corner.lib "Timing view of $design, $corner corner"] " * $rule" \
