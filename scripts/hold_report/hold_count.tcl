@@ -255,9 +255,17 @@ if {$list_file ne ""} {
 
 # Delay cells under another name would mean the naming rule above has
 # stopped matching the repair's output.
+# repair_design may take a delay cell as a long-wire repeater (wire<N>)
+# where the delay cells are usable, which is no hold repair.
 set other_delay 0
+set wire_delay 0
 foreach inst [$block getInsts] {
-    if {![is_hold $inst] && [regexp {^HB} [[$inst getMaster] getName]]} {
+    if {[is_hold $inst] || ![regexp {^HB} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^wire[0-9]+$} [$inst getName]]} {
+        incr wire_delay
+    } else {
         incr other_delay
     }
 }
@@ -274,6 +282,7 @@ puts "by source and sink kinds"
 foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
     puts [format "  %-28s %8d" $pair $count]
 }
+puts "delay cells as long-wire repeaters: $wire_delay"
 puts "delay cells not named hold: $other_delay"
 if {$other_delay > 0} {
     fail "$other_delay HB delay cells are not named hold<N>"
