@@ -440,3 +440,155 @@ inputs, grew from 243 to 383, and many inputs now pass two HB4 cells. Its
 worst setup path is such an input (``feed_data[12]``, +15.5 ps), timed
 from a gated reference register that arrives 259.7 ps late at SS. The
 cause of the larger link class was not traced in this job.
+
+The tile, run T14, was built on run E15's views at eight threads. Its
+sign-off failed on six checks. ``rebuilt`` and ``record`` fail as at the
+engine, and ``levels`` on the engine's FAIL. The other three are listed
+below::
+
+    FAIL  electrical   slew/func/SS: 4 pins over; worst u_engine2/test_mode 0.09687 ns (at most 0.06)
+    FAIL  slack        setup/func/SS: -0.029963 ns (at least 0), scan_in[1] to u_engine0/scan_in[1]
+    FAIL  goals        setup_slack_func_SS_ns -0.029963 (at least 0.025), logic_power_mw 19.545 (at most 18.4)
+
+The view had put its 60 ps limit on ``test_mode`` too, which the tile
+holds by case analysis and drives through a static tree. No arc of the
+view depends on that pin once the engine's SDC holds it at 0, so an input
+held by case analysis in the view's SDC no longer carries the limit. The
+setup miss is a scan input timed in mode func: run E15's view asks for
+scan data 105.8 ps before the engine's clock pin, where run E14's allowed
+it 88 ps after, because the engine's scan inputs now pass two HB4 cells
+(about 213 ps at SS) and their first flops are clocked earlier. Flat
+timing shows the same path at -83.9 ps (116 of 117 items), the
+pass-through bus and every link hop pass at both corners, and the scan
+flushes of both levels, the reset simulation and the counter proof pass.
+The final checks fail on one item, the engine's routed utilization
+(50.0% against 52% +- 2 points), because the recovery took 149 um2 of
+cells out of an outline that it keeps. The tile's tables are given below.
+The tile's baseline step had stopped on 17 HB1 delay cells that
+repair_design had placed as long-wire repeaters once the tile's late stages
+allowed the delay cells; the hold count now reports those apart.
+
+::
+
+    Hold buffers of the tile by class and by the stage that inserted them
+    Stage           Margin                 scan     link passthru     sram    other    total   logged
+    clock tree      14 ps                   350       59      512        0      156    1,077    1,077
+    global route    14 ps                     4       20        0        0        6       30       30
+    final database                          354       79      512        0      162    1,107
+
+    Power of the tile on the sign-off's workload activity (typical corner)
+    Group                         mW    share
+    clock network               4.63     2.1%
+    registers                   7.89     3.6%
+    combinational logic         6.86     3.1%
+    hold buffers                0.17     0.1%
+    macros                    200.06    91.1%
+    total                     219.61
+
+    Clock latency of the tile from its clock pin, rising edge, early/late (ps)
+    Clock   Item                                      SS              FF
+    clk     reference register               347.1/407.1     218.5/252.8
+    clk     over all sinks                   186.0/425.8     116.7/266.7
+    hclk    reference register               175.2/207.3     107.4/125.1
+    hclk    over all sinks                   171.7/219.7     104.6/134.7
+    Clock tree cells of this level: 522 buffers, 229 inverters, 13 clock gates
+
+    Slack, size and wire length of the tile
+    func   setup at SS -30.0 ps, hold +8.6 ps (worst of SS and FF)
+    shift  setup at SS +3183.2 ps, hold +8.6 ps (worst of SS and FF)
+    cells 25,527, cell area 4,064.6 um2, wire length 415,195 um
+    threshold LVT 7,782, RVT 16,583, SLVT 966 of 25,331 standard cells (SLVT 3.8%)
+
+Against run T11 the top holds 3,421 fewer hold buffers (1,107 against
+4,528), 3,114 fewer cells and 179.3 um2 less area, and draws 0.92 mW less
+on its own logic (19.55 against 20.47 mW): 1.30 mW less in hold buffers
+and 0.24 mW less in registers (the RVT launch flops), against 0.49 mW
+more in combinational logic and 0.13 mW more in the clock network. The
+spine's clock arrives about 100 ps earlier (reference register 407.1
+against 507.3 ps, late, SS), following the engines' shorter insertion
+delay. Its worst clock-pin slew is 41.4 ps at TT against 57.0 ps.
+
+9. Run E16 and the unfinished run T15
+=====================================
+
+``make signoff`` on commit 15890fe, with the engine's ``test_mode`` tree,
+started in a new clone and picked up commits aafe032 (the routed repair's
+logged commands) and 95c0e3b (no limit on inputs held by case analysis)
+before the stages that read them. Its engine, run E16, passed every
+sign-off check but ``rebuilt``, ``record`` and the power goal::
+
+    SIGNOFF FAIL engine (not signed off): 26 passed; failed: rebuilt, goals, record
+
+Run E16 gives setup +21.8 ps at SS and hold +4.7 ps at FF in both modes,
+18.97 mW without the macros (50.04 mW in all), 6,522.4 um2 in 40,547
+cells, a worst clock-pin slew of 31.8 ps, and 1,250 hold buffers (1,169
+from the clock tree, 81 at global route, none from the routed repair,
+which found no miss). Its routed utilization is 49.96%. The baseline step
+failed on its hold-buffer bound alone, and ``baseline-bad`` failed both of
+its planted cases as it must (a stage missing, and a bound of one
+buffer). The engine's tables are given below.
+
+::
+
+    Hold buffers of the engine by class and by the stage that inserted them
+    Stage           Margin                 scan     link passthru     sram    other    total   logged
+    clock tree      10 ps                   278      353        0        0      538    1,169    1,169
+    global route    10 ps                    16       11        0        0       54       81       81
+    routed repair   not run, no miss          0        0        0        0        0        0        0
+    final database                          294      364        0        0      592    1,250
+
+    Power of the engine on the sign-off's workload activity (typical corner)
+    Group                         mW    share
+    clock network               5.10    10.2%
+    registers                   8.82    17.6%
+    combinational logic         5.01    10.0%
+    hold buffers                0.04     0.1%
+    macros                     31.07    62.1%
+    total                      50.04
+
+    Clock latency of the engine from its clock pin, rising edge, early/late (ps)
+    Clock   Item                                      SS              FF
+    clk     reference register               215.2/257.1     127.7/150.3
+    clk     over all sinks                   133.8/282.4      78.5/170.0
+    Clock tree cells of this level: 692 buffers, 0 inverters, 33 clock gates
+
+    Slack, size and wire length of the engine
+    func   setup at SS +21.8 ps, hold +4.7 ps (worst of SS and FF)
+    shift  setup at SS +1871.9 ps, hold +4.7 ps (worst of SS and FF)
+    cells 40,547, cell area 6,522.4 um2, wire length 261,592 um
+    threshold LVT 14,922, RVT 25,234, SLVT 319 of 40,475 standard cells (SLVT 0.8%)
+
+The tile of that build, run T15, and the steps after it had not finished
+when this record was written, so nothing is stated of them here.
+
+10. Open
+========
+
+The goals met and missed by the last complete runs are listed in the
+following table, with the engine from run E16 and the tile from run T14.
+
+=============================== =============== =============== ============ ===============
+Figure                          Engine E14      Engine E16      Tile T11     Tile T14
+=============================== =============== =============== ============ ===============
+hold buffers (goal)             1,868           1,250 (1,200)   4,528        1,107 (1,500)
+power without macros, mW        20.16           18.97 (18.2)    20.47        19.55 (18.4)
+power, mW                       51.24           50.04           225.42       219.61
+cell area, um2                  6,676.6         6,522.4 (6,620) 4,243.9      4,064.6 (4,100)
+setup at SS, ps                 +10.0           +21.8 (+15)     +26.5        -30.0 (+25)
+hold, ps                        +1.8            +4.7 (+3)       +4.5         +8.6 (+4)
+SLVT share                      1.2%            0.8% (5%)       3.3%         3.8% (5%)
+=============================== =============== =============== ============ ===============
+
+The next steps are, in order:
+
+* the engine's port inputs, which now pass two HB4 cells, so that the
+  tile's scan inputs meet setup in mode func and flat timing passes: the
+  engine's input registers against the reference register of its port
+  budgets, or a minimum input delay that the tile's stations provide
+* the engine's power, by fewer and coarser clock gates than the study of
+  section 7
+* the tile's combinational power, which grew by 0.49 mW with the input
+  limit's repeaters and the larger setup margin
+* the engine's utilization against the outline that the recovery keeps
+* the routed repair stage at the tile (review finding S2), after which
+  the pre-route hold margins can come down
