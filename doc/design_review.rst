@@ -415,10 +415,11 @@ function.
        buffers at the tile top, 1,868 in each engine; engine setup +10.0 ps
        and hold +1.8 ps).
      - moderate
-     - not taken up here: the recovery job starts from the baseline of
-       runs E14 and T11
-     - open; hold buffers by class and stage, power by group, clock
-       latency and slack of runs E14 and T11 in their run record
+     - the area and power recovery: joined engine trees, delay cells and
+       RVT launch flops at the tile (see T4 in section 5)
+     - in progress: hold buffers 1,250 in the engine (run E16) and 1,107
+       at the tile top (run T14), engine setup +21.8 ps and hold +4.7 ps;
+       tables before and after in the recovery record, sections 8 to 10
 
 
 5. Review of runs E14 and T11
