@@ -476,3 +476,63 @@ power recovery, whose runs are recorded in runs/recovery.rst.
        tree. Tile: delay cells, RVT launch flops on one-leaf scan steps;
        earlier taps were judged and dropped.
      - recovery record, sections 4, 6 and 8
+
+6. Review of the changed engine clock plan
+==========================================
+
+The engine's clock structure changed in the recovery (the register tree
+joined with the gates and SRAM clocks through tap buffers), so the changed
+plan was read once more against the requirements alone, with no run
+record, by a reviewer who had no part in it. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - U1
+     - The plan opened the clock gates only in test, so during a
+       functional reset with the window empty a gate's enable stays low
+       and the flops behind it keep their state.
+     - serious
+     - The plan now states what the design does: the gate wrapper opens
+       while its domain's reset is asserted (finding R5).
+     - the four-state reset simulation and the bench's reset tests (R5),
+       both passing on run T14's build
+   * - U2
+     - The 80 ps SRAM lead, set at SS, shrinks at FF with the tree, and the
+       macros' 50 ps hold time rests on a typical-only model.
+     - moderate
+     - The plan marks SRAM input timing as an estimate. Hold at every SRAM
+       data pin is timed at FF by sign-off with the 10% SRAM derates.
+     - sign-off hold at FF of run E16, +4.7 ps over all endpoints
+   * - U3
+     - Gated branches are bounded only on the early side, so a late branch
+       can cost hold on a scan step in shift and setup in func.
+     - moderate
+     - The plan states that a late branch is judged by sign-off's setup
+       and hold at SS and FF in both modes; a two-sided window in the tap
+       script is not taken up.
+     - sign-off slack of run E16 in both modes (+21.8 ps setup, +4.7 ps
+       hold)
+   * - U4
+     - The spine's tree cannot match the engine's insertion delay at every
+       corner, because the two trees scale differently from SS to FF.
+     - moderate
+     - The plan now says that the spine is balanced at SS and that the FF
+       remainder is covered by the link hops' hold repair and checked by
+       flat timing at FF.
+     - flat timing at FF of runs E15 and T14: every link hop holds, worst
+       +12.9 ps
+   * - U5
+     - The mean that the taps aim at was defined over registers that the
+       taps themselves move.
+     - minor
+     - The plan defines it as the mean arrival of the ungated registers
+       at SS.
+     - the plan

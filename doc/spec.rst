@@ -434,7 +434,9 @@ cycles.
 --------
 
 ``test_mode`` enables every clock gate and bypasses the decoder reset
-synchronizer. ``scan_en`` selects the scan path of every scan flop. The tile
+synchronizer. Outside test, every clock gate also opens while the reset of
+its clock domain is asserted, so every flop behind a gate sees the edges
+that clear it. ``scan_en`` selects the scan path of every scan flop. The tile
 has 20 scan chains, four in each engine and four in the spine, each on one
 clock.
 
@@ -519,19 +521,25 @@ IR-drop budget                   1.0% in the engine, 2.0% from the tile feed
 The decoder clock enters on the north edge at the spine centre. A trunk
 carries it to the centre of the tile and out to the four engine clock pins
 at the middle of each engine's spine-facing edge. The spine's tree is
-balanced at each corner to the routed engine's insertion delay, read from
-the engine's timing views, because every link hop launches on one tree and
-captures on the other. ``hclk`` has its own small tree in the register
+balanced at SS to the routed engine's register arrival, the engine clock
+pin's arrival plus the insertion delay read from the engine's slow timing
+view, because every link hop launches on one tree and captures on the
+other. The trees do not scale alike from SS to FF, so the spine's taps
+come out a few ps early at FF, which the link hops' hold repair covers and
+flat timing at FF checks. ``hclk`` has its own small tree in the register
 region.
 
 Inside the engine, one register tree carries the clock from the pin to
-every register, with no dummy loads. The tree builder gives the clock
-gates and the SRAM clock pins a second tree from the pin, which is taken
-apart once the tree is built. Each gate, and the last clock buffer of each
-SRAM, is then fed through a buffer of its own from the register tree net
-whose arrival brings its branch nearest the mean register arrival, so that
-gated and ungated registers share the trunk. The SRAM clocks are aimed
-80 ps ahead of the registers because of the macros' 50 ps hold time on
-their data inputs. Each clock gate whose registers still arrive more than
-12 ps before the mean of all registers gets a buffer ahead of its clock
-pin, round by round, until no branch is early.
+every ungated register, with no dummy loads. The tree builder gives the
+clock gates and the SRAM clock pins a second tree from the pin, which is
+taken apart once the tree is built. Each gate, and the last clock buffer of
+each SRAM, is then fed through a buffer of its own from the register tree
+net whose arrival at SS brings its branch nearest the mean arrival of the
+ungated registers, so that gated and ungated registers share the trunk.
+The SRAM clocks are aimed 80 ps ahead of that mean at SS because of the
+macros' 50 ps hold time on their data inputs, which is a figure of the
+typical-only SRAM model, so SRAM input timing at SS and FF is an estimate.
+Each clock gate whose registers still arrive more than 12 ps before the
+mean of all registers gets a buffer ahead of its clock pin, round by round,
+until no branch is early. A late branch is not bounded by the tree, and
+sign-off's setup and hold at SS and FF in both modes judge it.
