@@ -458,8 +458,10 @@ setup miss is a scan input timed in mode func: run E15's view asks for
 scan data 105.8 ps before the engine's clock pin, where run E14's allowed
 it 88 ps after, because the engine's scan inputs now pass two HB4 cells
 (about 213 ps at SS) and their first flops are clocked earlier. Flat
-timing shows the same path at -83.9 ps (116 of 117 items), the
-pass-through bus and every link hop pass at both corners, and the scan
+timing shows the same path at -83.9 ps (116 of 117 items), and the bus
+plan fails seven scan inputs the same way (142 of 149 items; its tables in
+doc/bus_plan.rst stay those of run T11). The pass-through bus and every
+link hop pass at both corners, and the scan
 flushes of both levels, the reset simulation and the counter proof pass.
 The final checks fail on one item, the engine's routed utilization
 (50.0% against 52% +- 2 points), because the recovery took 149 um2 of
