@@ -54,6 +54,7 @@ T13    tile    6     350.568 x 357.48   routed    +37.0     0         +5.4     0
 E15    engine  6     129.6 x 172.8      routed    +3.4      0         +8.1     0        0     50.0% 40,656   6,527
 T14    tile    6     350.568 x 357.48   routed    -36.9     -40.5     +8.6     0        0           25,527   4,065
 E16    engine  6     129.6 x 172.8      routed    +35.4     0         +4.7     0        0     50.0% 40,547   6,522
+T15    tile    6     350.568 x 357.48   routed    -3.4      -3.4      +10.6    0        0           25,493   4,063
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -93,9 +94,8 @@ signoff`` from an empty build folder. They are not a release. Runs T12 and
 T13 are tile trials of the area and power recovery on run E14's engine:
 run T12 with the engine views' input transition limit, run T13 with the
 tile's hold levers as well. Runs E15 and T14 are the recovery's first full
-build and run E16 its second engine; none of them is signed off, and the
-tile of the second build was not finished (recovery.rst, sections 5, 8
-and 9).
+build, and runs E16 and T15 its second; none of them is signed off
+(recovery.rst, sections 5, 8 and 9).
 
 Run records:
 
@@ -104,7 +104,7 @@ Run records:
 * engine_signoff.rst covers the sign-off runs of the engine and runs E6 and E7
 * tile_route.rst covers runs T2 to T4, and tile_signoff.rst the tile's sign-off run
 * flat_timing.rst covers flat timing of both levels and the final layout checks
-* recovery.rst covers the area and power recovery, runs T12 to T14, E15 and E16
+* recovery.rst covers the area and power recovery, runs T12 to T15, E15 and E16
 * freeze.rst records the RTL freeze and the outlines
 * verification.rst covers the testbench and mutant runs
 * closure.rst covers runs E8 to E12 and T5 to T7, release.rst the release

@@ -510,8 +510,8 @@ spine's clock arrives about 100 ps earlier (reference register 407.1
 against 507.3 ps, late, SS), following the engines' shorter insertion
 delay. Its worst clock-pin slew is 41.4 ps at TT against 57.0 ps.
 
-9. Run E16 and the unfinished run T15
-=====================================
+9. Runs E16 and T15
+===================
 
 ``make signoff`` on commit 15890fe, with the engine's ``test_mode`` tree,
 started in a new clone and picked up commits aafe032 (the routed repair's
@@ -560,33 +560,48 @@ buffer). The engine's tables are given below.
     cells 40,547, cell area 6,522.4 um2, wire length 261,592 um
     threshold LVT 14,922, RVT 25,234, SLVT 319 of 40,475 standard cells (SLVT 0.8%)
 
-The tile of that build, run T15, and the steps after it had not finished
-when this record was written, so nothing is stated of them here.
+The tile of that build, run T15, holds 1,058 hold buffers (1,000 from the
+clock tree, 58 at global route). Its sign-off failed only on ``rebuilt``,
+``record``, ``levels`` (the engine's FAIL) and two goals::
+
+    SIGNOFF FAIL tile (not signed off): 26 passed; failed: rebuilt, levels, goals, record
+        fail logic_power_mw: 19.441 (at most 18.4)
+        fail setup_slack_func_SS_ns: 0.007982 (at least 0.025)
+
+With the limit off ``test_mode``, ``electrical`` passes, and the scan input
+that missed on run T14 now meets setup: the worst path is ``scan_in[5]``
+into ``u_engine1`` at +8.0 ps, against the goal of +25 ps. Hold is +9.4 ps,
+the top's own logic draws 19.44 mW (219.61 mW in all), its cell area is
+4,062.6 um2 in 25,493 cells, its worst clock-pin slew 45.5 ps at TT and
+its IR drop 1.81%. Flat timing, the bus plan and the tile's baseline step
+of that build had not finished when this record was written.
 
 10. Open
 ========
 
-The goals met and missed by the last complete runs are listed in the
-following table, with the engine from run E16 and the tile from run T14.
+The goals met and missed by the last runs are listed in the following
+table, with the engine from run E16 and the tile from run T15 (hold
+buffers and SLVT from run T14's tables where run T15 has none).
 
 =============================== =============== =============== ============ ===============
-Figure                          Engine E14      Engine E16      Tile T11     Tile T14
+Figure                          Engine E14      Engine E16      Tile T11     Tile T15
 =============================== =============== =============== ============ ===============
-hold buffers (goal)             1,868           1,250 (1,200)   4,528        1,107 (1,500)
-power without macros, mW        20.16           18.97 (18.2)    20.47        19.55 (18.4)
+hold buffers (goal)             1,868           1,250 (1,200)   4,528        1,058 (1,500)
+power without macros, mW        20.16           18.97 (18.2)    20.47        19.44 (18.4)
 power, mW                       51.24           50.04           225.42       219.61
-cell area, um2                  6,676.6         6,522.4 (6,620) 4,243.9      4,064.6 (4,100)
-setup at SS, ps                 +10.0           +21.8 (+15)     +26.5        -30.0 (+25)
-hold, ps                        +1.8            +4.7 (+3)       +4.5         +8.6 (+4)
-SLVT share                      1.2%            0.8% (5%)       3.3%         3.8% (5%)
+cell area, um2                  6,676.6         6,522.4 (6,620) 4,243.9      4,062.6 (4,100)
+setup at SS, ps                 +10.0           +21.8 (+15)     +26.5        +8.0 (+25)
+hold, ps                        +1.8            +4.7 (+3)       +4.5         +9.4 (+4)
+SLVT share                      1.2%            0.8% (5%)       3.3%         3.8% (5%, T14)
 =============================== =============== =============== ============ ===============
 
 The next steps are, in order:
 
 * the engine's port inputs, which now pass two HB4 cells, so that the
-  tile's scan inputs meet setup in mode func and flat timing passes: the
-  engine's input registers against the reference register of its port
-  budgets, or a minimum input delay that the tile's stations provide
+  tile's scan inputs meet the +25 ps goal in mode func and flat timing
+  passes: the engine's input registers against the reference register of
+  its port budgets, or a minimum input delay that the tile's stations
+  provide
 * the engine's power, by fewer and coarser clock gates than the study of
   section 7
 * the tile's combinational power, which grew by 0.49 mW with the input

@@ -21,8 +21,9 @@ and power recovery (`runs/baseline.rst`). Main now also holds the
 recovery's first changes to the flow: joined clock trees in the engine,
 delay cells for hold at the tile, a transition limit on the engine's
 inputs, and a routed repair stage that finishes clean. Their builds,
-engine runs E15 and E16 and tile run T14, are not signed off, and the tile
-misses setup on a scan input (`runs/recovery.rst`).
+engine runs E15 and E16 and tile runs T14 and T15, are not signed off:
+the power goals of both levels and the tile's setup goal are missed
+(`runs/recovery.rst`).
 
 ## Releases
 
@@ -34,7 +35,7 @@ below. Main is built the same way.
 | Release 1.0 | 237366a | engine E13, tile T9 | `make signoff` on commit 237366a | engine and tile SIGNOFF PASS (`runs/release.rst`) |
 | Release 1.1 | c68866d | engine E13, tile T10 (ECO on T9) | `make signoff` on commit 63e6717, which builds release 1.0 and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 (`runs/release_1_1.rst`) |
 | Recovery baseline | 4e2fb51 | engine E14, tile T11 | `make signoff` on commit 4e2fb51 | engine and tile SIGNOFF PASS; flat timing and bus plan miss on four scan inputs (`runs/baseline.rst`) |
-| Main, not a release | main (runs made on 71c328f and 15890fe) | engine E16 (and E15), tile T14 | `make signoff` | not signed off: the engine misses its power goal, the tile setup on a scan input; listed in `signoff/pending` (`runs/recovery.rst`) |
+| Main, not a release | main (runs made on 71c328f and 15890fe) | engine E16, tile T15 (first build E15, T14) | `make signoff` | not signed off: both levels miss their power goals and the tile its setup goal; listed in `signoff/pending` (`runs/recovery.rst`) |
 
 The release 1.1 ECO's RTL, bench and model patches, its sign-off
 configuration and its stage scripts are kept at commit 63e6717 in
@@ -49,17 +50,18 @@ full.
 The table compares the specification's targets with the figures of both
 releases and of main's build. Release 1.0 is engine run E13 and tile run
 T9, release 1.1 the same engine with tile run T10, and main engine run E16
-with tile run T14 (flat timing, size and the final checks of the build of
-engine run E15 with tile run T14), each from its whole sign-off run
+with tile run T15 (flat timing, the bus plan, size and the final checks of
+the build of engine run E15 with tile run T14), each from its whole
+sign-off run
 (`runs/release.rst`, `runs/release_1_1.rst`, `runs/recovery.rst`). The
 recovery baseline, runs E14 and T11, is given in `runs/baseline.rst`. Paths through the SRAM macros rest on their
 typical-only timing views, and power and IR drop on the SRAMs' stated
 figures, so those are estimates.
 
-| Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) | Main, not a release (E16 and E15, T14) |
+| Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) | Main, not a release (E16, T15; flat E15, T14) |
 |---|---|---|---|---|
 | Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine | setup +21.8 ps, hold +4.7 ps, both modes (E16; E15 +15.5 ps and +8.1 ps) |
-| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes | **setup -30.0 ps in mode func at SS** on a scan input into an engine (pending); hold +8.6 ps; both modes (T14) |
+| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes | setup +8.0 ps and hold +9.4 ps in both modes (T15; the project's goal is +25 ps); T14 missed by 30.0 ps on a scan input |
 | Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +216.2 ps, hold +12.3 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +178.2 ps, hold +12.9 ps; **116 of 117 flat items pass**: scan input 1 misses setup by 83.9 ps in mode func at SS (pending) |
 | Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | met: input +127.0 ps and output +220.3 ps of setup at SS, hold +17.4 ps and +42.8 ps at FF | met: input +112.1 ps and output +237.3 ps of setup at SS, hold +35.8 ps and +40.5 ps at FF |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | 2,667 | 2,667 |
@@ -70,8 +72,8 @@ figures, so those are estimates.
 | Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps | every clock pin of both levels within its limit at every corner and mode (E15, T14); tile worst 41.4 ps at TT |
 | Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS | engine 0.57%, tile 1.81% (worst rail, sign-off) |
 | DRC, LVS, routing | clean | pass at both levels | pass | pass at both levels |
-| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links | engine 1,250 (E16), tile 1,107 (T14), by class and stage in `runs/recovery.rst` |
-| Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | tile 225.4 mW (estimate) | engine 50.0 mW, tile 219.6 mW (estimates) |
+| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links | engine 1,250 (E16), tile 1,058 (T15), by class and stage in `runs/recovery.rst` |
+| Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | tile 225.4 mW (estimate) | engine 50.0 mW, tile 219.6 mW (estimates; top's own logic 19.4 mW) |
 | Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | all pass, with the FAILED_FRAMES checks | all pass at both levels |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | 100% of lines and branches | 100% of lines and branches at both levels |
 | Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | tile 29 of 30 and 16 of 20 | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 |
@@ -85,23 +87,24 @@ The area and power recovery is in progress (`runs/recovery.rst`). Its
 goals stand in `signoff/engine.toml` and `signoff/tile.toml`, and the
 hold-buffer and SLVT bounds in the baseline step of `make signoff`.
 
-* The tile misses setup in mode func at SS on scan inputs into the engines
-  (-30.0 ps in its own sign-off on run T14, -83.9 ps in flat timing): the
-  engine's input ports now pass two hold delay cells, which raised the
-  view's setup constraint on a scan input from -88 to +106 ps. The
-  engine's input hold budget is the next step.
+* Scan inputs into the engines in mode func: the tile's own sign-off reads
+  +8.0 ps on run T15 against its +25 ps goal (-30.0 ps on run T14), and
+  flat timing of runs E15 and T14 misses by 83.9 ps. The engine's input
+  ports now pass two hold delay cells, which raised the view's setup
+  constraint on a scan input from -88 to +106 ps. The engine's input hold
+  budget is the next step.
 * Power without the macros: engine 18.97 mW (run E16) against 18.2 mW, tile
-  top 19.55 mW (run T14) against 18.4 mW. Clock gating of the elementary
+  top 19.44 mW (run T15) against 18.4 mW. Clock gating of the elementary
   nodes was studied and not taken (recovery record, section 7).
-* Hold buffers: engine 1,250 (run E16) against 1,200; the tile top's 1,107
-  (run T14) meets its 1,500.
+* Hold buffers: engine 1,250 (run E16) against 1,200; the tile top's 1,058
+  (run T15) meets its 1,500.
 * The engine's routed utilization is 50.0% against the specification's
   52% (the project's check allows 2 points), because the recovery keeps
   the outline while it removes cell area.
 * The committed views and `runs/signoff.csv` stay those of runs E14 and
   T11 and of the releases until a build passes sign-off at both levels.
-* The tile of the second recovery build (run T15) had not finished when
-  these notes were written.
+* Flat timing, the bus plan and the baseline tables of the second build
+  (runs E16 and T15) had not finished when these notes were written.
 * The routed-database repair stage clears the planted miss of
   `make eco-demo` on run E14 in one cleanup round, and sign-off's routing
   and drc pass on the copy (S2, Repair stage on the routed engine,
