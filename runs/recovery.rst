@@ -573,8 +573,13 @@ that missed on run T14 now meets setup: the worst path is ``scan_in[5]``
 into ``u_engine1`` at +8.0 ps, against the goal of +25 ps. Hold is +9.4 ps,
 the top's own logic draws 19.44 mW (219.61 mW in all), its cell area is
 4,062.6 um2 in 25,493 cells, its worst clock-pin slew 45.5 ps at TT and
-its IR drop 1.81%. Flat timing, the bus plan and the tile's baseline step
-of that build had not finished when this record was written.
+its IR drop 1.81%. The final checks of that build fail on two items, the
+engine's routed utilization (49.96%) as on run E15, and the tile's
+clock-pin slew at SS, where the ``hclk`` port wire reaches its first
+buffer (``wire7186``, BUFx12f) at 124.8 ps against the SDC's 120 ps
+(90.9 ps on run T11). Its cause was not traced. The scan flushes of both
+levels pass. Flat timing, the bus plan and the tile's baseline step of
+that build had not finished when this record was written.
 
 10. Open
 ========
