@@ -578,8 +578,11 @@ engine's routed utilization (49.96%) as on run E15, and the tile's
 clock-pin slew at SS, where the ``hclk`` port wire reaches its first
 buffer (``wire7186``, BUFx12f) at 124.8 ps against the SDC's 120 ps
 (90.9 ps on run T11). Its cause was not traced. The scan flushes of both
-levels pass. Flat timing, the bus plan and the tile's baseline step of
-that build had not finished when this record was written.
+levels pass. Flat timing passes 116 of 117 items: the whole design misses
+setup in mode func at SS by 45.1 ps from ``scan_in[5]`` into ``u_engine1``,
+the same kind of path as on runs E15 and T14, and every link hop and the
+pass-through bus pass. The bus plan and the tile's baseline step of that
+build had not finished when this record was written.
 
 10. Open
 ========

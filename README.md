@@ -89,7 +89,8 @@ hold-buffer and SLVT bounds in the baseline step of `make signoff`.
 
 * Scan inputs into the engines in mode func: the tile's own sign-off reads
   +8.0 ps on run T15 against its +25 ps goal (-30.0 ps on run T14), and
-  flat timing of runs E15 and T14 misses by 83.9 ps. The engine's input
+  flat timing misses by 45.1 ps (runs E16 and T15; 83.9 ps on runs E15 and
+  T14). The engine's input
   ports now pass two hold delay cells, which raised the view's setup
   constraint on a scan input from -88 to +106 ps. The engine's input hold
   budget is the next step.
@@ -103,8 +104,8 @@ hold-buffer and SLVT bounds in the baseline step of `make signoff`.
   the outline while it removes cell area.
 * The committed views and `runs/signoff.csv` stay those of runs E14 and
   T11 and of the releases until a build passes sign-off at both levels.
-* Flat timing, the bus plan and the baseline tables of the second build
-  (runs E16 and T15) had not finished when these notes were written.
+* The bus plan and the tile's baseline tables of the second build (runs
+  E16 and T15) had not finished when these notes were written.
 * The routed-database repair stage clears the planted miss of
   `make eco-demo` on run E14 in one cleanup round, and sign-off's routing
   and drc pass on the copy (S2, Repair stage on the routed engine,
