@@ -8,6 +8,7 @@ module cdc_config (
   input  logic [7:0] control_in,
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       decoder_rst_n,
   output logic [7:0] frame_length,
   output logic       frame_length_valid
 );
@@ -63,20 +64,26 @@ module cdc_config (
     .data_out (request_seen)
   );
 
-  // word_q last changed together with request_q, at least two clk edges back.
-  // The valid flag stays low after a reset until the first word arrives, so
-  // the intake never starts a frame with the reset value in place of CONTROL.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge_q        <= 1'b0;
+    if (!rst_n)
+      acknowledge_q <= 1'b0;
+    else
+      acknowledge_q <= request_seen;
+  end
+
+  // word_q last changed together with request_q, at least two clk edges back.
+  // The valid flag stays low after a decoder reset until the first word
+  // arrives, so the intake never starts a frame with the reset value in place
+  // of CONTROL. A fabric reset restarts only the toggle pair above: the intake
+  // reads the flag on every beat, and the decoder keeps the last length until
+  // the next word crosses.
+  always_ff @(posedge clk) begin
+    if (!decoder_rst_n) begin
       frame_length_q       <= LENGTH_RESET;
       frame_length_valid_q <= 1'b0;
-    end else begin
-      acknowledge_q <= request_seen;
-      if (request_seen != acknowledge_q) begin
-        frame_length_q       <= word_q;
-        frame_length_valid_q <= 1'b1;
-      end
+    end else if (rst_n && request_seen != acknowledge_q) begin
+      frame_length_q       <= word_q;
+      frame_length_valid_q <= 1'b1;
     end
   end
 

@@ -7,6 +7,7 @@ module ldpc_hd
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      port_rst_n,
   input  logic                      test_mode,
 
   // window
@@ -378,10 +379,22 @@ module ldpc_hd
     end
   end
 
+  // port_rst_n runs one edge ahead of rst_n, so dec_valid is already low in
+  // the cycle that ends with the rest of the output entering reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      dec_valid <= 1'b0;
+      dec_first <= 1'b0;
+    end else if (output_load) begin
+      dec_valid <= 1'b1;
+      dec_first <= first_q[output_parity_q] & output_word_q[0];
+    end else if (dec_ready) begin
+      dec_valid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dec_valid       <= 1'b0;
-      dec_first       <= 1'b0;
       dec_last_q      <= 1'b0;
       output_word_q   <= BEATS'(1);
       output_parity_q <= 1'b0;
@@ -389,17 +402,12 @@ module ldpc_hd
     end else begin
       position_done <= dec_valid & dec_ready & dec_last_q;
       if (output_load) begin
-        dec_valid     <= 1'b1;
-        dec_first     <= first_q[output_parity_q] & output_word_q[0];
         dec_last_q    <= output_word_q[BEATS-1];
         output_word_q <= {output_word_q[BEATS-2:0], output_word_q[BEATS-1]};
         if (output_word_q[BEATS-1])
           output_parity_q <= ~output_parity_q;
-      end else begin
-        if (dec_ready)
-          dec_valid <= 1'b0;
-        if (output_switch)
-          output_parity_q <= ~output_parity_q;
+      end else if (output_switch) begin
+        output_parity_q <= ~output_parity_q;
       end
     end
   end

@@ -7,6 +7,7 @@ module ldpc_intake
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      port_rst_n,
 
   // channel input
   input  logic                      llr_valid,
@@ -71,14 +72,20 @@ module ldpc_intake
 
   // Ready is high at most every other cycle, never before the first frame
   // length has arrived and never while a terminating position is built.
+  // port_rst_n runs one edge ahead of rst_n, so llr_ready is already low in
+  // the cycle that ends with the rest of the intake entering reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      llr_ready    <= 1'b0;
+    if (!rst_n || !port_rst_n)
+      llr_ready <= 1'b0;
+    else
+      llr_ready <= frame_length_valid & ~llr_ready & ~terminating_next & (beat_count_next != 2'd2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       beat_count_q <= '0;
-    end else begin
-      llr_ready    <= frame_length_valid & ~llr_ready & ~terminating_next & (beat_count_next != 2'd2);
+    else
       beat_count_q <= beat_count_next;
-    end
   end
 
   // An entry that is not valid afterwards may load anything, so the enables

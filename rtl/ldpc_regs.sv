@@ -127,11 +127,12 @@ module ldpc_regs (
   end
 
   cdc_config u_cdc_config (
-    .hclk         (hclk),
-    .hresetn      (link_hresetn),
-    .control_in   (control_q),
-    .clk          (clk),
-    .rst_n        (link_rst_n),
+    .hclk               (hclk),
+    .hresetn            (link_hresetn),
+    .control_in         (control_q),
+    .clk                (clk),
+    .rst_n              (link_rst_n),
+    .decoder_rst_n      (rst_n),
     .frame_length       (frame_length),
     .frame_length_valid (frame_length_valid)
   );

@@ -238,6 +238,7 @@ module ldpc_tile
   ldpc_intake u_intake (
     .clk                  (clk),
     .rst_n                (spine_rst_n),
+    .port_rst_n           (synchronized_rst_n),
     .llr_valid            (llr_valid),
     .llr_ready            (llr_ready),
     .llr_first            (llr_first),
@@ -306,6 +307,7 @@ module ldpc_tile
   ldpc_hd u_hd (
     .clk                  (clk),
     .rst_n                (spine_rst_n),
+    .port_rst_n           (synchronized_rst_n),
     .test_mode            (test_mode),
     .slot_cycle           (slot_cycle),
     .active_slot          (active_slot),

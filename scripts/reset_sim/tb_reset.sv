@@ -18,8 +18,9 @@ module tb_reset;
   localparam int  ERROR_MAX     = 20;
 
   // The two synchronizer stages and the distribution register delay the
-  // reset by three edges, so the output flops are cleared on the fourth.
-  localparam int  ENTRY_EDGES   = 4;
+  // reset by three edges. The port flops take the synchronizer's output as
+  // well, so they are cleared on the third.
+  localparam int  ENTRY_EDGES   = 3;
 
   localparam logic [1:0] TRANS_IDLE   = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
