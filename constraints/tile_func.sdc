@@ -21,8 +21,8 @@ set_max_transition -clock_path 120 [get_clocks hclk]
 # Functional mode is defined by test_mode at 0, which leaves the clock
 # gates to their enables and the decoder reset to its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
-# Every scan flop takes its functional input. The scan enable is static in
-# this mode and its tree across the tile is timed in shift mode only.
+# Every scan flop takes its functional input. Mode shift holds the scan
+# enable at 1, so its tree across the tile is timed in neither mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------ variation

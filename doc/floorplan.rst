@@ -218,8 +218,8 @@ edge. The south runs sit half a pitch (0.096 um) off the north runs, so
 that no north pin of one tile meets a south pin of the tile above. The AHB-Lite ports and ``hresetn``
 are centred on the west channel, alternating M4 and M6. ``hclk`` lies on
 M6 at the south end of that run, two empty slots beyond the last output,
-and its wire through the channel is routed at double width and five times
-the spacing, because the channel holds no buffer and the wire's coupling to
+and its wire through the channel is routed at three times the width on M4
+and M6 and five times the spacing, because the channel holds no buffer and the wire's coupling to
 the AHB-Lite wires beside it broke the clock-path transition limit on run
 T5.
 
@@ -249,8 +249,11 @@ straps (0.544 um at 21.6 um), which leave most M7 tracks to the bus.
 5. Constraints
 --------------
 Every input is driven by BUFx4_ASAP7_75t_R and every output carries 5 fF,
-as at the engine. In mode ``func``, ``test_mode`` and ``scan_en`` are held at
-0 by case analysis, so the scan-enable tree is timed in mode ``shift`` only.
+as at the engine. ``scan_en`` is held at 0 by case analysis in mode ``func``
+and at 1 in mode ``shift``, so the tile's scan-enable tree (the port to the
+spine's scan flops and to the engine pins) is timed in neither mode. Each
+engine's own tree is timed in the engine's mode ``func``, where ``scan_en``
+is free and takes the engine's input budget.
 The scan ports take the 445 ps budget of the decoded output, and ``hresetn``
 arrives 400 ps after ``hclk``, which leaves its combinational path to
 ``ahb_readyout`` 575 ps. The clock crossings and ``rst_n`` are bounded to one

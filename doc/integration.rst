@@ -274,8 +274,11 @@ Reset       Minimum length             Effect of this reset alone
 =========== ========================== ==========================================================
 
 ``rst_n`` is asynchronous and passes a two-flop synchronizer on both edges,
-which mode ``shift`` bypasses. After it rises, ``llr_ready`` stays low for up
-to 16 ``clk`` cycles while the frame length crosses from the registers.
+which mode ``shift`` bypasses. ``llr_ready`` and ``dec_valid`` are low from
+the third rising edge of ``clk`` after it falls. After it rises,
+``llr_ready`` stays low while the frame length crosses from the registers,
+for at most 16 ``clk`` cycles after ``rst_n`` rises, or after ``hresetn``
+rises if a fabric reset ends later.
 ``hresetn`` has no synchronizer and must be released in step with ``hclk``,
 400 ps after its edge at most.
 
@@ -329,9 +332,11 @@ through the engine pin, except for the scan groups, whose paths start or end
 at a tile port and take the tile's 445 ps budget of the south edge. The
 worst scan-input path at SS runs from ``scan_in[5]`` through the engine's
 port hold buffer to the scan input of
-``u_engine1/u_cnu.u_merge6.out_list[40]``. ``scan_en`` and ``test_mode`` are
-held at 0 in mode func and have no path there. In mode shift they feed the
-scan-enable trees, which each level times in its own sign-off.
+``u_engine1/u_cnu.u_merge6.out_list[40]``. At the tile ``scan_en`` and
+``test_mode`` are held at 0 in mode func and at 1 in mode shift, so the
+tile's scan-enable tree is timed in neither mode. The engine's own tree,
+from its ``scan_en`` pin to its scan flops, is timed in the engine's mode
+func, where the pin is free and takes the engine's input budget.
 
 7. Test
 =======

@@ -41,6 +41,7 @@ A beat is transferred on a rising edge of ``clk`` at which valid and ready
 are both high. The channel beat layout is given in the specification,
 section 3.1. ``llr_first`` marks the first beat of a frame. The intake takes
 one symbol a cycle, so ``llr_ready`` is high at most every other cycle.
+The channel source may change or withdraw a beat that has not been taken.
 
 A decoded beat carries symbols 8k to 8k + 7 of a position, symbol 8k in bits
 [3:0], so a position leaves in 32 beats. ``dec_first`` is high on the first
@@ -80,9 +81,11 @@ Address   Name              Access Reset      Content
 ========= ================= ====== ========== ==================================================
 0x000     ID                RO     0x4C445043 constant
 0x004     CONTROL           RW     0x00000008 [7:0] frame length in positions, 0 is taken as 1
-0x008     STATUS            RO     0x00000000 [0] busy, [1] hunting, [15:8] frame length in use
+0x008     STATUS            RO     0x00000000 [0] busy, [1] hunting, [15:8] length of the frame that the
+                                              intake is loading or loaded last, 0 after a decoder reset,
+                                              1 for a frame started with CONTROL 0
 0x00C     FRAME_COUNT       RO     0          frames completed
-0x010     POSITION_COUNT    RO     0          data positions output
+0x010     POSITION_COUNT    RO     0          data positions whose last decoded beat has been taken
 0x014     SYNDROME_LAST     RO     0          failed checks of the last completed frame
 0x018     SYNDROME_TOTAL    RO     0          failed checks of all frames, wrapping
 0x01C     DISCARD_COUNT     RO     0          channel beats discarded while hunting
@@ -94,19 +97,24 @@ is outside the table and gets the ERROR response. In both releases 0x024 and
 every higher address get the ERROR response.
 
 Unused bits read as zero. A frame is completed when its terminating position
-leaves the window. Failed checks count the rows of a frame's data positions
+leaves the window, at the end of the step that follows the one deciding the
+frame's last data position. Failed checks count the rows of a frame's data positions
 whose check equation fails on the final decisions. FAILED_FRAMES counts the
 completed frames whose failed-check count is not zero. It is updated at the
 same ``clk`` edge that loads SYNDROME_LAST and FRAME_COUNT, so a snapshot
 never shows one of the three updated without the others. Busy is set while the
 window, the intake or the output holds any data. Hunting is set while the
-intake discards beats until ``llr_first``.
+intake discards beats until ``llr_first``. At the end of a frame it is set
+when the window takes the terminating position.
 
 STATUS and the counters are kept on ``clk``, and a decoder reset clears the
 counters, FAILED_FRAMES included. The AHB-Lite slave reads copies
 in the ``hclk`` domain, which are refreshed together from one snapshot by a
-handshake that repeats without pause. A read therefore returns fields that
-were true together at one ``clk`` edge, a few cycles in the past.
+handshake that repeats without pause while both resets are deasserted. The
+handshake stops while either reset is asserted. A read therefore returns
+fields that were true together at one ``clk`` edge, at most 8 ``hclk``
+cycles plus 4 ``clk`` cycles before the edge that ends the read's data
+phase.
 
 3. Requests that meet
 =====================
@@ -132,7 +140,7 @@ register, port or resource.
    * - CONTROL write while the window is running
      - A frame takes the length that has reached the decoder when its first
        beat (with ``llr_first``) is taken. A new length reaches the decoder
-       within about 13 ``clk`` cycles plus three ``hclk`` cycles of the end of
+       within at most 13 ``clk`` cycles plus three ``hclk`` cycles of the end of
        the write's data phase, so a frame whose first beat is taken later
        uses it and every frame taken earlier keeps its own length.
    * - Two CONTROL writes in a row
@@ -143,29 +151,35 @@ register, port or resource.
        copy has crossed.
    * - Beat offered in the cycle that ``rst_n`` falls
      - The two synchronizer stages and the distribution register delay the
-       reset by three edges. A beat taken before the edge at which the
-       decoder enters reset is lost with the rest of the decoder's state.
-       From that edge on ``llr_ready`` is low.
+       reset by three edges. A transfer on either stream can still take
+       place at the third rising edge of ``clk`` after ``rst_n`` falls, and
+       a beat taken then is lost with the decoder's state. From that edge
+       ``llr_ready`` and ``dec_valid`` are low.
    * - Beat offered in the first cycle after ``rst_n`` rises
      - ``llr_ready`` stays low until the frame length has crossed from
-       CONTROL, at most 16 ``clk`` cycles, and then rises. The first beat
-       taken is discarded unless it carries ``llr_first``.
+       CONTROL, at most 16 ``clk`` cycles after ``rst_n`` rises, or after
+       ``hresetn`` rises if a fabric reset ends later, and then rises. The
+       first beat taken is discarded unless it carries ``llr_first``.
    * - Decoded beat pending when ``rst_n`` falls
-     - ``dec_valid`` falls on the edge at which the decoder enters reset, and
-       the beat is not offered again.
+     - ``dec_valid`` falls at the edge given above, and the beat is not
+       offered again.
    * - AHB-Lite access in the first cycle after ``hresetn`` rises
      - Accepted, since ``hresetn`` has no synchronizer.
    * - AHB-Lite access while ``rst_n`` is low
-     - Completes normally. The status copies show the cleared counters after
-       the next snapshot.
+     - Completes normally. The status copies keep the last snapshot taken
+       before the reset. The first snapshot after ``rst_n`` rises shows the
+       cleared counters.
    * - ``llr_first`` in the middle of a frame
      - Starts a new frame. The partly loaded position is dropped, the old
        frame is closed by its terminating position if it has a complete
        position, and the old frame's complete positions are decoded and
        output.
    * - ``llr_first`` while the intake inserts a terminating position
-     - The beat waits (``llr_ready`` low) until the insertion is done, then
-       starts the new frame.
+     - After a frame's last beat, or after an ``llr_first`` that ends a
+       frame, the intake can take up to two more beats. It holds them
+       through the insertion and then handles them as the next beats. Other
+       beats wait (``llr_ready`` low) until the insertion is done. A held or
+       waiting beat with ``llr_first`` then starts the new frame.
 
 4. Engine ports
 ===============

@@ -395,10 +395,12 @@ handshake that repeats a snapshot: the status counters from ``clk`` to
 two-flop synchronizer and then drives a distribution register, whose output
 resets the spine. A second register beside it feeds the engines, which
 register the reset once more at their input. ``llr_ready``
-and ``dec_valid`` are flops that this reset clears, so they fall on the same
-edge at which the logic behind them enters reset. A neighbour on ``clk`` never
-sees them change between edges. In mode ``shift`` (``test_mode`` = 1) the
-synchronizer is bypassed.
+and ``dec_valid`` are flops cleared by the synchronizer's output as well,
+one edge ahead of the spine. They are therefore low from the third rising
+edge of ``clk`` after ``rst_n`` falls, the last edge at which either stream
+can transfer, and the spine enters reset at the fourth. A neighbour on
+``clk`` never sees them change between edges. In mode ``shift``
+(``test_mode`` = 1) the synchronizer is bypassed.
 
 A decoder reset alone:
 
@@ -407,12 +409,15 @@ A decoder reset alone:
   every position ignores their old contents)
 * sets the intake to discard beats until ``llr_first``
 * keeps the pass-through bus running
-* leaves the AHB-Lite slave working, whose status registers show the cleared
-  counters after the next snapshot
+* leaves the AHB-Lite slave working. The status handshake stops while either
+  reset is asserted, so the status copies keep the last snapshot taken
+  before the reset, and the first snapshot after ``rst_n`` rises shows the
+  cleared counters
 
 After the reset ends, ``llr_ready`` stays low until the frame length has
 been copied from CONTROL into the decoder's domain, which takes at most 16
-``clk`` cycles. A frame therefore never starts with a stale length.
+``clk`` cycles after ``rst_n`` rises, or after ``hresetn`` rises if a fabric
+reset ends later. A frame therefore never starts with a stale length.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles. That covers the two
 synchronizer stages, the two registers on the way to an engine's logic and
@@ -427,7 +432,9 @@ an address phase in the first cycle after the reset ends. While it is low
 ``ahb_readyout`` is forced high without waiting for an edge. A fabric reset
 alone returns CONTROL to its reset value, which the decoder adopts at its next
 frame start, and clears the status copies until the next snapshot. It does
-not disturb decoding. ``hresetn`` must stay low for at least 2 ``hclk``
+not disturb decoding. It restarts both handshakes, but the decoder keeps
+the frame length that it holds until the next word crosses, so the intake
+goes on taking beats. ``hresetn`` must stay low for at least 2 ``hclk``
 cycles.
 
 7.4 Test

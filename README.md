@@ -69,7 +69,7 @@ figures, so those are estimates.
 | Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | the same engine | the same outline, **50.0% routed** (pending; 149 um2 less cell area) |
 | Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um | unchanged (`frozen` holds outline, pins and pin order) | unchanged |
 | SLVT share | at most 25% | engine 1.2%, tile top 3.1% | tile top 3.2% | engine 0.8% (E16), tile top 3.8% |
-| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps | every clock pin of both levels within its limit at every corner and mode (E15, T14); tile worst 41.4 ps at TT |
+| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps | **tile `hclk` port wire 124.8 ps at SS against 120 ps** to its first buffer (T15, pending); every other clock pin of both levels within its limit at every corner and mode (E16, T15) |
 | Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS | engine 0.57%, tile 1.81% (worst rail, sign-off) |
 | DRC, LVS, routing | clean | pass at both levels | pass | pass at both levels |
 | Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links | engine 1,250 (E16), tile 1,058 (T15), by class and stage in `runs/recovery.rst` |
@@ -99,6 +99,9 @@ hold-buffer and SLVT bounds in the baseline step of `make signoff`.
   nodes was studied and not taken (recovery record, section 7).
 * Hold buffers: engine 1,250 (run E16) against 1,200; the tile top's 1,058
   (run T15) meets its 1,500.
+* Clock-path transition: on run T15 the tile's `hclk` port wire reaches
+  its first buffer at 124.8 ps at SS against the SDC's 120 ps (90.9 ps on
+  run T11). The cause is not traced.
 * The engine's routed utilization is 50.0% against the specification's
   52% (the project's check allows 2 points), because the recovery keeps
   the outline while it removes cell area.
