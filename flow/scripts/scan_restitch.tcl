@@ -47,8 +47,12 @@ proc restitch_sink {net} {
     return "NULL"
 }
 
-# Buffers left without a load, from their output back towards the root
+# Buffers left without a load, from their output back towards the root.
+# They are removed through the resizer, which keeps its own list of driver
+# vertices. Destroyed in odb alone, they left stale entries in that list,
+# and the tile's next repair_design ended on signal 11.
 proc restitch_prune {net} {
+    set block [ord::get_db_block]
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set driver "NULL"
         set loads  0
@@ -63,8 +67,11 @@ proc restitch_prune {net} {
             return 0
         }
         set next [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
+        set name [$driver getName]
+        remove_buffers $name
+        if {[$block findInst $name] ne "NULL"} {
+            utl::error FLW 1430 "the resizer kept the unloaded scan buffer $name"
+        }
         set net $next
         incr ::restitch_pruned
     }
