@@ -50,7 +50,9 @@ proc restitch_sink {net} {
 # Buffers left without a load, from their output back towards the root.
 # They are removed through the resizer, which keeps its own list of driver
 # vertices. Destroyed in odb alone, they left stale entries in that list,
-# and the tile's next repair_design ended on signal 11.
+# and the tile's next repair_design ended on signal 11. The resizer stops
+# on the rewired nets (EST-0104) unless their parasitics are estimated
+# again first.
 proc restitch_prune {net} {
     set block [ord::get_db_block]
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -68,6 +70,7 @@ proc restitch_prune {net} {
         }
         set next [[$driver findITerm A] getNet]
         set name [$driver getName]
+        estimate_parasitics -placement
         remove_buffers $name
         if {[$block findInst $name] ne "NULL"} {
             utl::error FLW 1430 "the resizer kept the unloaded scan buffer $name"
