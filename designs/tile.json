@@ -70,9 +70,9 @@
       "+test=truncate",
       "+test=decoder_reset +seed=1",
       "+test=decoder_reset +seed=2",
-      "+test=fabric_reset +seed=1",
+      "+test=fabric_reset +seed=1 +then=fabric_traffic",
       "+test=reset_sweep +seed=1",
-      "+test=reset_sweep +seed=2 +hclk_ps=1987"
+      "+test=reset_sweep +seed=2 +hclk_ps=1987 +then=reset_entry"
     ]
   },
   "spec": "doc/spec.rst",

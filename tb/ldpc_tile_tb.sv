@@ -25,6 +25,10 @@ module ldpc_tile_tb;
   localparam int META_FIELDS     = 8;
   localparam int FRAMES_TRACKED  = 64;
   localparam int HUNT_REPEATS    = 12;
+  // STEP_CYCLES is a window step at the longest list, STEADY_CYCLES one of
+  // the tile as built
+  localparam int LIST_LENGTH     = 6;
+  localparam int STEADY_CYCLES   = 64 * LIST_LENGTH;
 
   // ---------------------------------------------------------------------------
   // Register map
@@ -121,6 +125,8 @@ module ldpc_tile_tb;
   // Run settings
   // ---------------------------------------------------------------------------
   string       test_name = "";
+  // +then= names a test that runs after the first in the same run
+  string       then_name = "";
   int          seed = 1;
   real         period_ns = 0.8888;
   int          hclk_ps = 2000;
@@ -167,7 +173,8 @@ module ldpc_tile_tb;
     if (error_count == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+      $display("BENCH FAIL: %0d errors in run %s%s", error_count, test_name,
+               then_name == "" ? "" : {" then ", then_name});
     $finish;
   endtask
 
@@ -413,6 +420,8 @@ module ldpc_tile_tb;
   // ---------------------------------------------------------------------------
   // Decoded stream
   // ---------------------------------------------------------------------------
+  // An expect entry is an index into dec_mem, or -1 for a beat whose data
+  // no case gives, which must still come without dec_first.
   int          expect_list [EXPECT_DEPTH];
   longint      beat_cycle [EXPECT_DEPTH];
   int          expect_write = 0;
@@ -431,6 +440,13 @@ module ldpc_tile_tb;
   task automatic expect_beats(input int slot, input int first, input int count);
     for (int beat = first; beat < first + count; beat++) begin
       expect_list[expect_write] = case_dec_base[slot] + beat;
+      expect_write++;
+    end
+  endtask
+
+  task automatic expect_unknown(input int count);
+    repeat (count) begin
+      expect_list[expect_write] = -1;
       expect_write++;
     end
   endtask
@@ -483,13 +499,15 @@ module ldpc_tile_tb;
     cycle++;
     last_rise_time = $realtime;
 
-    // Two synchronizer stages and the distribution register put the flops in
-    // reset by the fourth rising edge after rst_n falls, and by the second
-    // with test_mode bypassing the synchronizer. They can leave it three edges
-    // after rst_n rises; only two are checked, in case a synchronizer stage
-    // runs on the falling edge.
+    // The two synchronizer stages and the distribution register delay the
+    // reset by three edges, and llr_ready and dec_valid are low from the third
+    // rising edge after rst_n falls, or from the first with test_mode
+    // bypassing the synchronizer. fall_edges counts the edges before this one,
+    // and the outputs seen here are those of the cycle this edge ends. The
+    // flops can leave reset three edges after rst_n rises; only two are
+    // checked, in case a synchronizer stage runs on the falling edge.
     if (!rst_n) begin
-      if (fall_edges >= (test_mode ? 2 : 4)) begin
+      if (fall_edges >= (test_mode ? 1 : 3)) begin
         judged = 1'b1;
         if (llr_ready || dec_valid)
           fail($sformatf("llr_ready %b dec_valid %b while the decoder is in reset", llr_ready, dec_valid));
@@ -553,6 +571,12 @@ module ldpc_tile_tb;
       if (dec_valid && dec_ready) begin
         if (expect_read >= expect_write) begin
           fail($sformatf("unexpected decoded beat %b %h", dec_first, dec_data));
+        end else if (expect_list[expect_read] < 0) begin
+          if (dec_first !== 1'b0 || $isunknown(dec_data))
+            fail($sformatf("decoded beat %0d is %b %h, expected no frame start and known data", expect_read,
+                           dec_first, dec_data));
+          beat_cycle[expect_read] = cycle;
+          expect_read++;
         end else begin
           expected_beat = dec_mem[expect_list[expect_read]];
           if (dec_first !== expected_beat[32] || dec_data !== expected_beat[31:0])
@@ -595,6 +619,56 @@ module ldpc_tile_tb;
   always @(posedge hclk) begin : readyout_check
     if (!hresetn && ahb_readyout !== 1'b1)
       fail("ahb_readyout not high during the fabric reset");
+  end
+
+  // channel beats taken while hresetn is low, and the longest wait between
+  logic        fabric_watch = 1'b0;
+  int          fabric_cycles = 0;
+  int          fabric_beats = 0;
+  int          fabric_wait = 0;
+  int          fabric_wait_max = 0;
+
+  always @(posedge clk) begin : fabric_traffic_monitor
+    if (fabric_watch && !hresetn) begin
+      fabric_cycles++;
+      if (llr_valid && llr_ready) begin
+        fabric_beats++;
+        fabric_wait = 0;
+      end else begin
+        fabric_wait++;
+        if (fabric_wait > fabric_wait_max)
+          fabric_wait_max = fabric_wait;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decoder reset entry monitor
+  // ---------------------------------------------------------------------------
+  // Edge 1 is the first rising edge of clk after rst_n falls. A transfer can
+  // still take place at edge 3, and none from edge 4 on.
+  logic        entry_watch = 1'b0;
+  int          entry_edges = 0;
+  int          entry_llr_edge = 0;
+  int          entry_dec_edge = 0;
+
+  always @(posedge clk) begin : entry_monitor
+    if (entry_watch && !rst_n) begin
+      entry_edges++;
+      if (llr_valid && llr_ready)
+        entry_llr_edge = entry_edges;
+      if (dec_valid && dec_ready)
+        entry_dec_edge = entry_edges;
+      if (entry_edges >= 4) begin
+        if (llr_valid && llr_ready)
+          fail($sformatf("channel beat taken at edge %0d after rst_n fell", entry_edges));
+        if (dec_valid && dec_ready)
+          fail($sformatf("decoded beat taken at edge %0d after rst_n fell", entry_edges));
+        if (llr_ready || dec_valid)
+          fail($sformatf("llr_ready %b dec_valid %b after edge %0d, with rst_n low", llr_ready, dec_valid,
+                         entry_edges - 1));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1178,6 +1252,37 @@ module ldpc_tile_tb;
       fail($sformatf("ID is 0x%08h", xfer_rdata[1]));
     wait (release_done);
     settle(8);
+  endtask
+
+  // Both resets from the end of one test, with the stimulus settings back at
+  // their initial values, then the start-up as from time zero
+  task automatic restart();
+    llr_gap_percent = 0;
+    llr_pause_permille = 0;
+    llr_pause_max = 1;
+    llr_pause = 0;
+    dec_stall_percent = 0;
+    dec_spell_max = 1;
+    dec_long_permille = 0;
+    dec_long_max = 1;
+    dec_spell = 0;
+    dec_hold_low = 1'b0;
+    ahb_other_percent = 0;
+    test_mode = 1'b0;
+
+    avoid_clk_edges();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    decoder_resets++;
+    control_model = CONTROL_RESET;
+    send_flush_to = send_write;
+    send_flush_request++;
+    expect_flush_to = expect_write;
+    expect_flush_request++;
+    last_frame_entry = -1;
+    clear_counters();
+    start_up();
+    snapshots_from = cycle + CROSSING_CYCLES;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1818,8 +1923,232 @@ module ldpc_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: decoder reset entry in steady traffic
+  // ---------------------------------------------------------------------------
+  // rst_n falls so that the chosen output, seen rising at a steady interval
+  // within limit cycles, would rise again at edge 3, or at edge 2 with aligned
+  // low. Without such a pattern it falls in the next cycle.
+  task automatic entry_reset(input logic decoded, input logic aligned, input int limit, input real phase,
+                             input string what);
+    longint last_rise;
+    int     period;
+    int     wait_edges;
+    int     low_cycles;
+    logic   level;
+    logic   previous;
+    last_rise = -1;
+    period = 0;
+    previous = 1'b1;
+    for (int waited = 0; waited < limit && period == 0; waited++) begin
+      @(posedge clk);
+      #0.1;
+      level = decoded ? dec_valid : llr_ready;
+      if (level && !previous) begin
+        if (last_rise >= 0)
+          period = int'(cycle - last_rise);
+        last_rise = cycle;
+      end
+      previous = level;
+    end
+    wait_edges = 1;
+    if (period > 0) begin
+      wait_edges = period - (aligned ? 3 : 2);
+      while (wait_edges < 1)
+        wait_edges += period;
+    end
+    repeat (wait_edges)
+      @(posedge clk);
+    #(phase * period_ns);
+
+    entry_edges = 0;
+    entry_llr_edge = 0;
+    entry_dec_edge = 0;
+    entry_watch = 1'b1;
+    low_cycles = 8 + pick(13);
+    decoder_reset(low_cycles * period_ns);
+    entry_watch = 1'b0;
+    if (period > 0)
+      $display("rst_n low for %0d cycles from %0.2f of the period, %s, %s due to rise at edge %0d: last channel beat at edge %0d, last decoded beat at edge %0d",
+               low_cycles, phase, what, decoded ? "dec_valid" : "llr_ready", aligned ? 3 : 2, entry_llr_edge,
+               entry_dec_edge);
+    else
+      $display("rst_n low for %0d cycles from %0.2f of the period, %s: last channel beat at edge %0d, last decoded beat at edge %0d",
+               low_cycles, phase, what, entry_llr_edge, entry_dec_edge);
+  endtask
+
+  task automatic test_reset_entry();
+    real  phases [7] = '{0.05, 0.3, 0.55, 0.95, 0.3, 0.95, 0.3};
+    logic decoded [7] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
+    int   single;
+    int   base;
+    load_case("single", single);
+
+    // frames of one position, a decoded beat held by dec_ready
+    for (int index = 0; index < 2; index++) begin
+      program_length(1);
+      dec_hold_low = 1'b1;
+      repeat (6)
+        send_beats(single, 0, case_llr_count[single]);
+      for (int waited = 0; waited < 16 * STEP_CYCLES && !dec_valid; waited++)
+        @(posedge clk);
+      if (!dec_valid)
+        fail("no decoded beat offered while dec_ready is held low");
+      settle(pick(8));
+      entry_reset(1'b1, 1'b1, 0, index == 0 ? 0.3 : 0.95, "decoded beat held");
+      dec_hold_low = 1'b0;
+
+      program_length(case_length[single]);
+      send_beats(single, 0, case_llr_count[single]);
+      expect_beats(single, 0, case_dec_count[single]);
+      wait_sent(8 * STEP_CYCLES);
+      wait_all_output(16 * STEP_CYCLES);
+    end
+
+    // Frames of two positions back to back, reset during the second frame's
+    // output once the first has been decoded. The last reset lets a channel
+    // beat be taken at edge 3.
+    foreach (phases[index]) begin
+      base = expect_write;
+      repeat (4) begin
+        send_beats(single, 0, case_llr_count[single]);
+        expect_beats(single, 0, case_dec_count[single]);
+      end
+      wait_output(base + case_dec_count[single] + 4 + pick(8), 16 * STEP_CYCLES, "second frame output");
+      entry_reset(decoded[index], index < $size(phases) - 1, 2 * STEP_CYCLES, phases[index],
+                  "frames of two positions");
+    end
+
+    play_case(single);
+    wait_sent(8 * STEP_CYCLES);
+    wait_all_output(16 * STEP_CYCLES);
+    check_drained();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: fabric reset in steady traffic
+  // ---------------------------------------------------------------------------
+  // No case holds a frame of 40 positions. The frame is built from the first
+  // workload frame followed by its later positions over again. A position's
+  // decisions depend on the frame's positions up to three after it, so the
+  // first length - 3 positions must match the model's frame and the rest are
+  // checked for their beat count and spacing.
+  localparam int TRAFFIC_POSITIONS = 40;
+  localparam int LONG_PULSE        = 500;
+
+  // hresetn falls and rises at falling edges of hclk, so it is low for
+  // exactly the given number of hclk cycles
+  task automatic fabric_pulse(input int cycles, input string what);
+    xfer_count = 0;
+    xfer_add(1'b1, 1'b0, 12'h004, SIZE_WORD, '0, 0, 0);
+    fabric_cycles = 0;
+    fabric_beats = 0;
+    fabric_wait = 0;
+    fabric_wait_max = 0;
+    fabric_watch = 1'b1;
+    @(negedge hclk);
+    fabric_reset(cycles);
+    fabric_watch = 1'b0;
+    if (xfer_error[0] || xfer_rdata[0] !== CONTROL_RESET)
+      fail($sformatf("CONTROL is 0x%08h after the fabric reset %s", xfer_rdata[0], what));
+    $display("hresetn low for %0d hclk cycles %s: %0d channel beats in %0d clk cycles, longest wait %0d cycles",
+             cycles, what, fabric_beats, fabric_cycles, fabric_wait_max);
+    if (fabric_beats == 0 || fabric_wait_max >= STEADY_CYCLES)
+      fail($sformatf("%0d channel beats taken while hresetn was low %s, the longest wait %0d cycles", fabric_beats,
+                     what, fabric_wait_max));
+  endtask
+
+  task automatic test_fabric_traffic();
+    int     workload;
+    int     length;
+    int     reset_length;
+    int     start;
+    int     entry;
+    int     base;
+    int     second;
+    longint spacing;
+    longint spacing_min;
+    longint spacing_max;
+    load_case("workload", workload);
+    length = case_length[workload];
+    reset_length = int'(CONTROL_RESET);
+    start = case_llr_start[workload][0];
+    program_length(TRAFFIC_POSITIONS);
+
+    // the long frame, then one of the reset length and its positions to discard
+    entry = send_write;
+    base = expect_write;
+    send_beats(workload, start, length * LLR_BEATS);
+    for (int position = length; position < TRAFFIC_POSITIONS; position++)
+      send_beats(workload, start + (1 + (position - length) % (length - 1)) * LLR_BEATS, LLR_BEATS);
+    expect_beats(workload, case_dec_start[workload][0], (length - 3) * DEC_BEATS);
+    expect_unknown((TRAFFIC_POSITIONS - length + 3) * DEC_BEATS);
+    second = send_write;
+    send_beats(workload, start, length * LLR_BEATS);
+    expect_beats(workload, case_dec_start[workload][0], (reset_length - 3) * DEC_BEATS);
+    expect_unknown(3 * DEC_BEATS);
+
+    // pulses while positions 10 and 20 load
+    wait_taken(entry + 10 * LLR_BEATS + 16, 20 * STEP_CYCLES, "position 10 loading");
+    fabric_pulse(2, "while position 10 loads");
+    wait_taken(entry + 20 * LLR_BEATS + 16, 20 * STEP_CYCLES, "position 20 loading");
+    fabric_pulse(LONG_PULSE, "while position 20 loads");
+
+    // window steps of the long frame
+    wait_output(base + TRAFFIC_POSITIONS * DEC_BEATS, 60 * STEP_CYCLES, "long frame");
+    spacing_min = -1;
+    spacing_max = -1;
+    for (int position = 1; position < TRAFFIC_POSITIONS; position++) begin
+      spacing = beat_cycle[base + position * DEC_BEATS] - beat_cycle[base + (position - 1) * DEC_BEATS];
+      if (spacing_min < 0 || spacing < spacing_min)
+        spacing_min = spacing;
+      if (spacing > spacing_max)
+        spacing_max = spacing;
+      if (spacing != STEADY_CYCLES)
+        fail($sformatf("position %0d decoded %0d cycles after position %0d, not %0d", position, spacing,
+                       position - 1, STEADY_CYCLES));
+    end
+    $display("positions of the %0d-position frame decoded %0d to %0d cycles apart", TRAFFIC_POSITIONS,
+             spacing_min, spacing_max);
+
+    // the next frame takes the reset length without a CONTROL write
+    wait_taken(second + 16, 4 * STEP_CYCLES, "next frame started");
+    wait_status(32'h0000_FF00, 32'h0000_0800, 50, "reset length in use after the fabric reset");
+    wait_sent(20 * STEP_CYCLES);
+    wait_all_output(20 * STEP_CYCLES);
+    wait_status(32'h1, 32'h0, 200, "busy to clear");
+    for (int poll = 0; poll < 20; poll++) begin
+      read_registers();
+      if (register_value[REG_FRAME_COUNT] == 2 &&
+          register_value[REG_POSITION_COUNT] == TRAFFIC_POSITIONS + reset_length &&
+          register_value[REG_DISCARD_COUNT] == (length - reset_length) * LLR_BEATS)
+        break;
+      repeat (8) @(posedge hclk);
+    end
+    expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL");
+    expect_register(REG_FRAME_COUNT, 2, "FRAME_COUNT");
+    expect_register(REG_POSITION_COUNT, TRAFFIC_POSITIONS + reset_length, "POSITION_COUNT");
+    expect_register(REG_DISCARD_COUNT, (length - reset_length) * LLR_BEATS, "DISCARD_COUNT");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
+  function automatic int watchdog_of(input string name);
+    case (name)
+      "workload":       return 60000;
+      "stalls":         return 150000;
+      "drain":          return 80000;
+      "ahb":            return 60000;
+      "truncate":       return 90000;
+      "decoder_reset":  return 80000;
+      "fabric_reset":   return 60000;
+      "reset_sweep":    return 100000;
+      "reset_entry":    return 50000;
+      "fabric_traffic": return 40000;
+      default:          return 0;
+    endcase
+  endfunction
+
   initial begin : main
     $assertoff;
     for (int entry = 0; entry < LLR_DEPTH; entry++)
@@ -1829,6 +2158,7 @@ module ldpc_tile_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    void'($value$plusargs("then=%s", then_name));
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1844,20 +2174,13 @@ module ldpc_tile_tb;
     $display("test %s seed %0d clk %0.4f ns hclk %0d ps phase %0d ps", test_name, seed, period_ns, hclk_ps,
              hclk_phase_ps);
 
-    case (test_name)
-      "workload":       watchdog_cycles = 60000;
-      "stalls":         watchdog_cycles = 150000;
-      "drain":          watchdog_cycles = 80000;
-      "ahb":            watchdog_cycles = 60000;
-      "truncate":       watchdog_cycles = 90000;
-      "decoder_reset":  watchdog_cycles = 80000;
-      "fabric_reset":   watchdog_cycles = 60000;
-      "reset_sweep":    watchdog_cycles = 100000;
-      default: begin
-        fail({"unknown test ", test_name});
-        finish_run();
-      end
-    endcase
+    watchdog_cycles = watchdog_of(test_name);
+    if (then_name != "")
+      watchdog_cycles += watchdog_of(then_name);
+    if (watchdog_of(test_name) == 0 || (then_name != "" && watchdog_of(then_name) == 0)) begin
+      fail({"unknown test ", test_name, " ", then_name});
+      finish_run();
+    end
 
     fork
       run_clk();
@@ -1870,22 +2193,30 @@ module ldpc_tile_tb;
     join_none
 
     start_up();
-    case (test_name)
-      "workload":      test_workload();
-      "stalls":        test_stalls();
-      "drain":         test_drain();
-      "ahb":           test_ahb();
-      "truncate":      test_truncate();
-      "decoder_reset": test_decoder_reset();
-      "fabric_reset":  test_fabric_reset();
-      "reset_sweep":   test_reset_sweep();
-      default:         ;
-    endcase
+    for (int part = 0; part < (then_name == "" ? 1 : 2); part++) begin
+      if (part > 0) begin
+        $display("then test %s", then_name);
+        restart();
+      end
+      case (part == 0 ? test_name : then_name)
+        "workload":       test_workload();
+        "stalls":         test_stalls();
+        "drain":          test_drain();
+        "ahb":            test_ahb();
+        "truncate":       test_truncate();
+        "decoder_reset":  test_decoder_reset();
+        "fabric_reset":   test_fabric_reset();
+        "reset_sweep":    test_reset_sweep();
+        "reset_entry":    test_reset_entry();
+        "fabric_traffic": test_fabric_traffic();
+        default:          ;
+      endcase
 
-    // no stray beats after the last expected one
-    settle(2 * STEP_CYCLES);
-    if (expect_read != expect_write)
-      fail($sformatf("%0d decoded beats still missing at the end", expect_write - expect_read));
+      // no stray beats after the last expected one
+      settle(2 * STEP_CYCLES);
+      if (expect_read != expect_write)
+        fail($sformatf("%0d decoded beats still missing at the end", expect_write - expect_read));
+    end
     finish_run();
   end
 
