@@ -32,8 +32,9 @@ was found while the schedule was being written.
      - serious
      - Superseded for ``clk`` by R18. ``ahb_readyout`` is forced high while
        ``hresetn`` is low.
-     - bench runs ``test=decoder_reset`` and ``test=fabric_reset``, and the
-       four-state reset simulation (``make reset-sim``)
+     - bench runs ``test=decoder_reset``, ``test=fabric_reset`` and
+       ``reset_entry``, and the four-state reset simulation (``make
+       reset-sim``)
    * - R2
      - ``hresetn`` released just after an edge and a NONSEQ write in the next
        cycle. A synchronizer holds the slave in reset, and the write is lost
@@ -163,9 +164,10 @@ was found while the schedule was being written.
        source's setup window, and the source can lose its place.
      - serious
      - ``rst_n`` is synchronized on both edges, and ``llr_ready`` and
-       ``dec_valid`` fall on the edge at which the logic enters reset.
-     - bench assertion that both change only after rising edges, run
-       ``test=decoder_reset``
+       ``dec_valid`` are low from the third rising edge after ``rst_n``
+       falls, the edge before the spine enters reset.
+     - bench assertion that both change only after rising edges, runs
+       ``test=decoder_reset`` and ``reset_entry``
    * - R19
      - One beat of the next frame arrives after a frame ends and the source
        then waits for output. Neither step condition holds, so the window

@@ -283,7 +283,8 @@ no test checks it.
 
 The four-state reset simulation (``make reset-sim``) runs the tile RTL in
 Icarus with every flop unknown, holds ``rst_n`` for 8 ``clk`` cycles and
-``hresetn`` for 2 ``hclk`` cycles, and then drives random traffic::
+``hresetn`` for 2 ``hclk`` cycles, and then drives random traffic. Its
+decoder outputs are checked from the third ``clk`` edge (section 9)::
 
     decoder checks 604, fabric checks 269, readyout checks in reset 4
     beats taken 258, AHB-Lite transfers 82, ERROR responses 20
@@ -432,8 +433,82 @@ No drawn mutant fell in the new logic. Known weaknesses of these checks:
   bench shows that each read is one whole snapshot, with OKAY and no wait
   state. The proof does not reach the copy.
 
-9. Not yet run
-==============
+9. Reset entry and fabric reset in traffic
+==========================================
+
+Two faults of the spine's reset logic were found after the recovery's
+second build. At the decoder reset's entry, ``llr_ready`` and
+``dec_valid`` cleared at the fourth rising edge of ``clk`` after ``rst_n``
+fell, one edge after the spine's reset was asserted, so a beat could be
+taken at that edge by an intake already in reset. A fabric reset alone
+cleared the decoder's copy of the frame length and its valid flag, which
+the intake reads on every beat, so ``llr_ready`` stayed low for the whole
+reset and about 12 ``clk`` cycles after it. The bench accepted both,
+since its reset check started at the fourth edge and no test ran a fabric
+reset in steady traffic.
+
+The RTL now clears the two port flops (and ``dec_first``) from the
+synchronizer's output as well, and the length and its flag take the
+decoder reset alone (commit ``2bf6e46``). The bench has two new tests.
+The sign-off's design check allows at most twelve bench runs, so each new
+test runs after an existing one in the same run (``+then=``), after both
+resets and the start-up again.
+
+=================================================== ================== =============================================
+Run                                                 New test           Checks
+=================================================== ================== =============================================
+``+test=reset_sweep +seed=2 +hclk_ps=1987``         ``reset_entry``    ``rst_n`` falls at 0.05 to 0.95 of the
+``+then=reset_entry``                                                  period from steady traffic (CONTROL 2 with
+                                                                       a beat offered every cycle, CONTROL 1 with a
+                                                                       decoded beat held by ``dec_ready``), placed
+                                                                       where either output would rise at edge 3;
+                                                                       no transfer from edge 4 on, both outputs
+                                                                       low from edge 3, and the next frame
+                                                                       decoded as the model's
+``+test=fabric_reset +seed=1``                      ``fabric_traffic`` ``hresetn`` low for 2 and for 500 ``hclk``
+``+then=fabric_traffic``                                               cycles while a 40-position frame loads at
+                                                                       full rate; beats taken during each pulse,
+                                                                       no wait of 384 cycles, all 39 gaps between
+                                                                       positions exactly 384 cycles, and the next
+                                                                       frame takes length 8 without a CONTROL
+                                                                       write
+=================================================== ================== =============================================
+
+The bench's own reset check now starts at the third edge after ``rst_n``
+falls, and at the first in mode ``shift``, where the synchronizer is
+bypassed. The reset simulation checks from the third edge as well. On the
+RTL before the mend, the bench failed the new tests with::
+
+    BENCH FAIL at 11592.116 ns: channel beat taken at edge 4 after rst_n fell
+    BENCH FAIL at 14309.789 ns: decoded beat taken at edge 4 after rst_n fell
+    BENCH FAIL at 7901.279 ns: 2 channel beats taken while hresetn was low while position 20 loads, the longest wait 1121 cycles
+    BENCH FAIL at 16139.351 ns: position 17 decoded 1392 cycles after position 16, not 384
+
+and passed 11 of 16 bench items (both decoder-reset runs and the first
+reset sweep failed the tightened check as well). The reset simulation
+failed with ``dec_valid is x`` and ``dec_first is x`` after edge 3. With
+the mend, ``signoff run signoff/tile.toml --only design,bench -j 4``
+passes 16 of 16 bench items, with unchanged figures
+(``bench_coded_bits_per_kcycle=2667``, ``bench_cycles=17703``). With the
+patched RTL the long pulse takes 370 beats, with a longest wait of 129
+cycles.
+
+Weaknesses of the new tests:
+
+* No case holds 40 positions. The long frame is built from the first
+  workload frame's 12 positions, then its positions 1 to 11 again, and
+  only positions 0 to 8 of the long frame and 0 to 4 of the length-8 frame
+  are compared bit-exactly with the model. The rest are checked for their
+  count, no frame start and known data. This rests on a position's
+  decisions depending only on positions up to three after it.
+* The 2-cycle pulse alone does not show the stall. The 500-cycle pulse
+  does.
+* The two chained runs are longer than before, and gatesim and mutants
+  repeat every run, so the tile's function lane takes longer in CI and in
+  sign-off.
+
+10. Not yet run
+===============
 
 Toggle coverage is not measured, since both levels are judged on lines
 and branches.
