@@ -55,6 +55,8 @@ E15    engine  6     129.6 x 172.8      routed    +3.4      0         +8.1     0
 T14    tile    6     350.568 x 357.48   routed    -36.9     -40.5     +8.6     0        0           25,527   4,065
 E16    engine  6     129.6 x 172.8      routed    +35.4     0         +4.7     0        0     50.0% 40,547   6,522
 T15    tile    6     350.568 x 357.48   routed    -3.4      -3.4      +10.6    0        0           25,493   4,063
+E17    engine  6     129.6 x 172.8      routed    +35.4     0         +4.7     0        0     50.0% 40,547   6,522
+T16    tile    6     350.568 x 357.48   routed    +19.5     0         +6.6     0        0           25,732   4,087
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -95,7 +97,9 @@ T13 are tile trials of the area and power recovery on run E14's engine:
 run T12 with the engine views' input transition limit, run T13 with the
 tile's hold levers as well. Runs E15 and T14 are the recovery's first full
 build, and runs E16 and T15 its second; none of them is signed off
-(recovery.rst, sections 5, 8 and 9).
+(recovery.rst, sections 5, 8 and 9). Runs E17 and T16 are the build of the
+spine's reset mend on the recovery's flow (reset_mend.rst). Run E17 equals
+run E16, and neither E17 nor T16 is signed off.
 
 Run records:
 
@@ -114,3 +118,4 @@ Run records:
 * tile_eco.rst covers the release 1.1 ECO, runs T10a to T10f and T10, and
   release_1_1.rst its release
 * baseline.rst covers runs E14 and T11 and their baseline tables
+* reset_mend.rst covers runs E17 and T16, the build of the reset mend

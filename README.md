@@ -20,10 +20,12 @@ folder, engine run E14 and tile run T11, is the starting point of the area
 and power recovery (`runs/baseline.rst`). Main now also holds the
 recovery's first changes to the flow: joined clock trees in the engine,
 delay cells for hold at the tile, a transition limit on the engine's
-inputs, and a routed repair stage that finishes clean. Their builds,
-engine runs E15 and E16 and tile runs T14 and T15, are not signed off:
-the power goals of both levels and the tile's setup goal are missed
-(`runs/recovery.rst`).
+inputs, and a routed repair stage that finishes clean. Its RTL also holds
+a mend of the spine's reset logic: `llr_ready` and `dec_valid` are low from
+the third `clk` edge after `rst_n` falls, and a fabric reset no longer
+stops the channel input. Main's last build, engine run E17 and tile run
+T16, is not signed off: the power goals of both levels and the tile's
+setup goal are missed (`runs/reset_mend.rst`, `runs/recovery.rst`).
 
 ## Releases
 
@@ -35,49 +37,48 @@ below. Main is built the same way.
 | Release 1.0 | 237366a | engine E13, tile T9 | `make signoff` on commit 237366a | engine and tile SIGNOFF PASS (`runs/release.rst`) |
 | Release 1.1 | c68866d | engine E13, tile T10 (ECO on T9) | `make signoff` on commit 63e6717, which builds release 1.0 and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 (`runs/release_1_1.rst`) |
 | Recovery baseline | 4e2fb51 | engine E14, tile T11 | `make signoff` on commit 4e2fb51 | engine and tile SIGNOFF PASS; flat timing and bus plan miss on four scan inputs (`runs/baseline.rst`) |
-| Main, not a release | main (runs made on 71c328f and 15890fe) | engine E16, tile T15 (first build E15, T14) | `make signoff` | not signed off: both levels miss their power goals and the tile its setup goal; listed in `signoff/pending` (`runs/recovery.rst`) |
+| Main, not a release | main (runs E17 and T16 made on 2db13f3) | engine E17 (equal to E16), tile T16 | `make signoff` | not signed off: both levels miss their power goals and the tile its setup goal; listed in `signoff/pending` (`runs/reset_mend.rst`) |
 
 The release 1.1 ECO's RTL, bench and model patches, its sign-off
-configuration and its stage scripts are kept at commit 63e6717 in
-`eco/tile_eco/`, `signoff/tile_eco.toml`, `designs/tile_eco.json`,
-`flow/tile_eco.mk`, `flow/tile_eco_checks.mk` and `flow/tile_eco/`, with
-the ECO's run record in `runs/tile_eco.rst`. Main holds the patched RTL,
-bench, model and vectors in its sources, and builds the tile from them in
-full.
+configuration, make fragments and stage scripts are kept in
+`eco/release_1_1/` under the paths that they have at commit 63e6717, where
+they run (`make signoff` there). Neither the build nor CI reads them on
+main. The ECO's run record is `runs/tile_eco.rst`. Main holds the patched
+RTL, bench, model and vectors in its sources, and builds the tile from them
+in full.
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of both
 releases and of main's build. Release 1.0 is engine run E13 and tile run
-T9, release 1.1 the same engine with tile run T10, and main engine run E16
-with tile run T15 (flat timing, the bus plan, size and the final checks of
-the build of engine run E15 with tile run T14), each from its whole
-sign-off run
-(`runs/release.rst`, `runs/release_1_1.rst`, `runs/recovery.rst`). The
+T9, release 1.1 the same engine with tile run T10, and main engine run E17
+with tile run T16 (the bus plan from the build of runs E15 and T14), each
+from its whole sign-off run
+(`runs/release.rst`, `runs/release_1_1.rst`, `runs/reset_mend.rst`). The
 recovery baseline, runs E14 and T11, is given in `runs/baseline.rst`. Paths through the SRAM macros rest on their
 typical-only timing views, and power and IR drop on the SRAMs' stated
 figures, so those are estimates.
 
-| Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) | Main, not a release (E16, T15; flat E15, T14) |
+| Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) | Main, not a release (E17, T16) |
 |---|---|---|---|---|
-| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine | setup +21.8 ps, hold +4.7 ps, both modes (E16; E15 +15.5 ps and +8.1 ps) |
-| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes | setup +8.0 ps and hold +9.4 ps in both modes (T15; the project's goal is +25 ps); T14 missed by 30.0 ps on a scan input |
-| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +216.2 ps, hold +12.3 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +178.2 ps, hold +12.9 ps; **116 of 117 flat items pass**: scan input 1 misses setup by 83.9 ps in mode func at SS (pending) |
-| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | met: input +127.0 ps and output +220.3 ps of setup at SS, hold +17.4 ps and +42.8 ps at FF | met: input +112.1 ps and output +237.3 ps of setup at SS, hold +35.8 ps and +40.5 ps at FF |
+| Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine | setup +21.8 ps, hold +4.7 ps, both modes (E17, equal to E16) |
+| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes | setup +18.2 ps and hold +8.5 ps in both modes (T16; the project's goal is +25 ps, T15 +8.0 ps) |
+| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +216.2 ps, hold +12.3 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +157.5 ps, hold +11.8 ps; **116 of 117 flat items pass**: scan input 1 misses setup by 44.7 ps in mode func at SS (pending) |
+| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | met: input +127.0 ps and output +220.3 ps of setup at SS, hold +17.4 ps and +42.8 ps at FF | met: input +40.6 ps and output +251.6 ps of setup at SS, hold +43.3 ps and +33.0 ps at FF |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | 2,667 | 2,667 |
-| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | 195,590 (28,754 top, 492 added by the ECO) | 188,151 (4 x 40,656 engine E15 + 25,527 top T14) |
+| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | 195,590 (28,754 top, 492 added by the ECO) | 187,920 (4 x 40,547 engine E17 + 25,732 top T16) |
 | Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | the same engine | the same outline, **50.0% routed** (pending; 149 um2 less cell area) |
 | Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um | unchanged (`frozen` holds outline, pins and pin order) | unchanged |
-| SLVT share | at most 25% | engine 1.2%, tile top 3.1% | tile top 3.2% | engine 0.8% (E16), tile top 3.8% |
-| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps | **tile `hclk` port wire 124.8 ps at SS against 120 ps** to its first buffer (T15, pending); every other clock pin of both levels within its limit at every corner and mode (E16, T15) |
-| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS | engine 0.57%, tile 1.81% (worst rail, sign-off) |
+| SLVT share | at most 25% | engine 1.2%, tile top 3.1% | tile top 3.2% | engine 0.8%, tile top 4.1% |
+| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps | **tile `hclk` port wire 154.8 ps at SS and 125.3 ps at TT against 120 ps** at its two tap buffers (T16, pending; 124.8 ps on T15); every other clock pin of both levels within its limit at every corner and mode (E17, T16) |
+| Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS | engine 0.56% VDD, 0.55% VSS; tile 1.59% VDD, 1.81% VSS |
 | DRC, LVS, routing | clean | pass at both levels | pass | pass at both levels |
-| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links | engine 1,250 (E16), tile 1,058 (T15), by class and stage in `runs/recovery.rst` |
-| Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | tile 225.4 mW (estimate) | engine 50.0 mW, tile 219.6 mW (estimates; top's own logic 19.4 mW) |
-| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | all pass, with the FAILED_FRAMES checks | all pass at both levels |
+| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links | engine 1,250, tile 1,172, by class and stage in `runs/reset_mend.rst` and `runs/recovery.rst` |
+| Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | tile 225.4 mW (estimate) | engine 50.0 mW, tile 219.7 mW (estimates; top's own logic 19.5 mW) |
+| Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | all pass, with the FAILED_FRAMES checks | all pass at both levels, with the reset entry and fabric reset tests |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | 100% of lines and branches | 100% of lines and branches at both levels |
 | Mutants | 85% all, 70% control | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 | tile 29 of 30 and 16 of 20 | tile 29 of 30 and 16 of 20; engine 30 of 30 and 18 of 20 |
-| Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs, and no control output is unknown after reset | pass; 20 chains with 97 more flops flush, reset simulation of the patched RTL passes | pass at both levels |
+| Reset and scan | no unknown control output after reset; chains flush | pass; the engine's 4 and the tile's 20 chains flush on the routed runs, and no control output is unknown after reset | pass; 20 chains with 97 more flops flush, reset simulation of the patched RTL passes | pass at both levels; reset simulation checked from the third `clk` edge |
 | FAILED_FRAMES counter | | (absent) | bits 0 to 5 seen by the bench | proved for all 32 bits (SBY, smtbmc with z3) |
 | ECO targets | no released cell moved; cells added at most twice the estimate of about 300 | | 0 moved or removed; 492 added (at most 600); 16 port buffers swapped to SLVT in place | |
 
@@ -88,27 +89,27 @@ goals stand in `signoff/engine.toml` and `signoff/tile.toml`, and the
 hold-buffer and SLVT bounds in the baseline step of `make signoff`.
 
 * Scan inputs into the engines in mode func: the tile's own sign-off reads
-  +8.0 ps on run T15 against its +25 ps goal (-30.0 ps on run T14), and
-  flat timing misses by 45.1 ps (runs E16 and T15; 83.9 ps on runs E15 and
-  T14). The engine's input
+  +18.2 ps on run T16 against its +25 ps goal (+8.0 ps on run T15), and
+  flat timing misses by 44.7 ps (runs E17 and T16). The engine's input
   ports now pass two hold delay cells, which raised the view's setup
   constraint on a scan input from -88 to +106 ps. The engine's input hold
   budget is the next step.
-* Power without the macros: engine 18.97 mW (run E16) against 18.2 mW, tile
-  top 19.44 mW (run T15) against 18.4 mW. Clock gating of the elementary
-  nodes was studied and not taken (recovery record, section 7).
-* Hold buffers: engine 1,250 (run E16) against 1,200; the tile top's 1,058
-  (run T15) meets its 1,500.
-* Clock-path transition: on run T15 the tile's `hclk` port wire reaches
-  its first buffer at 124.8 ps at SS against the SDC's 120 ps (90.9 ps on
-  run T11). The cause is not traced.
+* Power without the macros: engine 18.97 mW (runs E16 and E17) against
+  18.2 mW, tile top 19.49 mW (run T16) against 18.4 mW. Clock gating of the
+  elementary nodes was studied and not taken (recovery record, section 7).
+* Hold buffers: engine 1,250 (runs E16 and E17) against 1,200; the tile
+  top's 1,172 (run T16) meets its 1,500.
+* Clock-path transition: on run T16 the tile's `hclk` port drives its two
+  tap buffers directly, whose inputs read 154.8 ps at SS and 125.3 ps at
+  TT against the SDC's 120 ps (124.8 ps at SS on run T15, where a
+  long-wire buffer stood on the port wire). The fix is not made yet.
 * The engine's routed utilization is 50.0% against the specification's
   52% (the project's check allows 2 points), because the recovery keeps
   the outline while it removes cell area.
 * The committed views and `runs/signoff.csv` stay those of runs E14 and
   T11 and of the releases until a build passes sign-off at both levels.
-* The bus plan and the tile's baseline tables of the second build (runs
-  E16 and T15) had not finished when these notes were written.
+* The bus plan of runs E17 and T16 had not finished when these notes were
+  written; the committed bus plan tables are those of runs E14 and T11.
 * The routed-database repair stage clears the planted miss of
   `make eco-demo` on run E14 in one cleanup round, and sign-off's routing
   and drc pass on the copy (S2, Repair stage on the routed engine,
