@@ -154,6 +154,23 @@ The final checks fail on two items:
   its input read 124.8 ps. Every other clock pin of both levels is within
   its limit.
 
+The bus plan passes 143 of 149 items. Every link and the pass-through bus
+meet their budgets, and its figures agree with the flat timing run (108
+figures, largest difference 0.0 ps). Six scan inputs miss setup in mode
+func at SS::
+
+    FAIL  scan 1 in                                    worst -44.7 ps (func SS setup)
+    FAIL  scan 3 in                                    worst -42.8 ps (func SS setup)
+    FAIL  scan 5 in                                    worst -26.7 ps (func SS setup)
+    FAIL  scan 7 in                                    worst -20.3 ps (func SS setup)
+    FAIL  scan 13 in                                   worst -12.1 ps (func SS setup)
+    FAIL  scan 18 in                                   worst -5.2 ps (func SS setup)
+
+Five of them enter the engines. Scan input 18 enters the spine's chain
+18 at ``u_coupling.g_link[1].u_v2c_couple.out_data[0]`` through two HB4
+hold cells (104.6 ps and 131.2 ps at SS), which the tile's repair put in
+for hold at FF. Runs E15 and T14 missed on seven engine scan inputs.
+
 Both scan flushes pass (the engine's four chains, and the tile's 20 chains
 through the flattened netlists of runs T16 and E17). The reset simulation
 passes with its check from the third edge, and the counter proof passes.
@@ -161,6 +178,5 @@ passes with its check from the third edge, and the counter proof passes.
 6. Not run
 ==========
 
-The bus plan of this build had not finished when this record was written.
 The release steps (``--record``, ``make release``) were not run, and the
 committed views and ``runs/signoff.csv`` stay those of runs E14 and T11.

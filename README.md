@@ -52,8 +52,7 @@ in full.
 The table compares the specification's targets with the figures of both
 releases and of main's build. Release 1.0 is engine run E13 and tile run
 T9, release 1.1 the same engine with tile run T10, and main engine run E17
-with tile run T16 (the bus plan from the build of runs E15 and T14), each
-from its whole sign-off run
+with tile run T16, each from its whole sign-off run
 (`runs/release.rst`, `runs/release_1_1.rst`, `runs/reset_mend.rst`). The
 recovery baseline, runs E14 and T11, is given in `runs/baseline.rst`. Paths through the SRAM macros rest on their
 typical-only timing views, and power and IR drop on the SRAMs' stated
@@ -108,8 +107,10 @@ hold-buffer and SLVT bounds in the baseline step of `make signoff`.
   the outline while it removes cell area.
 * The committed views and `runs/signoff.csv` stay those of runs E14 and
   T11 and of the releases until a build passes sign-off at both levels.
-* The bus plan of runs E17 and T16 had not finished when these notes were
-  written; the committed bus plan tables are those of runs E14 and T11.
+* The bus plan passes 143 of 149 items on runs E17 and T16: five engine
+  scan inputs and the spine's scan input 18 (-5.2 ps, through two hold
+  cells) miss setup in mode func at SS. The committed bus plan tables are
+  those of runs E14 and T11.
 * The routed-database repair stage clears the planted miss of
   `make eco-demo` on run E14 in one cleanup round, and sign-off's routing
   and drc pass on the copy (S2, Repair stage on the routed engine,
