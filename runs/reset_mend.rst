@@ -60,6 +60,19 @@ The engine's clock-tree stage lists the reordering script among its
 inputs, so a new ``make signoff`` builds the engine again from that stage;
 its reordering removes no buffer, so the result is the same.
 
+A second ``make signoff``, of commit 8d6526a in another clone with an
+empty build folder, picked up commit 2db13f3 before the tile's sign-off
+and built both levels from the start in one pass. Its engine and tile are
+equal to runs E17 and T16 byte for byte: the final databases and netlists
+have the same SHA-256 sums (engine netlist ``51bd4ae2ed682793...``, tile
+netlist ``2d2c975e0402e9bf...``), and its tile's clock-tree stage removed
+the same 12 buffers.
+Its sign-off runs give the same verdicts and figures at both levels
+(engine ``SIGNOFF OPEN`` on rebuilt, goals and record; tile ``SIGNOFF
+OPEN`` on rebuilt, levels, goals and record; setup, hold, power and area
+equal to the figures below), and its final checks fail on the same two
+items.
+
 3. Engine, run E17
 ==================
 

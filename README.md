@@ -37,7 +37,7 @@ below. Main is built the same way.
 | Release 1.0 | 237366a | engine E13, tile T9 | `make signoff` on commit 237366a | engine and tile SIGNOFF PASS (`runs/release.rst`) |
 | Release 1.1 | c68866d | engine E13, tile T10 (ECO on T9) | `make signoff` on commit 63e6717, which builds release 1.0 and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 (`runs/release_1_1.rst`) |
 | Recovery baseline | 4e2fb51 | engine E14, tile T11 | `make signoff` on commit 4e2fb51 | engine and tile SIGNOFF PASS; flat timing and bus plan miss on four scan inputs (`runs/baseline.rst`) |
-| Main, not a release | main (runs E17 and T16 made on 2db13f3) | engine E17 (equal to E16), tile T16 | `make signoff` | not signed off: both levels miss their power goals and the tile its setup goal; listed in `signoff/pending` (`runs/reset_mend.rst`) |
+| Main, not a release | main (runs E17 and T16 made on 2db13f3; a clean rebuild of 8d6526a with the bench of 2db13f3 gave the same databases) | engine E17 (equal to E16), tile T16 | `make signoff` | not signed off: both levels miss their power goals and the tile its setup goal; listed in `signoff/pending` (`runs/reset_mend.rst`) |
 
 The release 1.1 ECO's RTL, bench and model patches, its sign-off
 configuration, make fragments and stage scripts are kept in
