@@ -134,6 +134,7 @@ hold-buffer and SLVT bounds in the baseline step of `make signoff`.
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, floorplan, integration notes and review table |
 | `runs/` | the table of runs, run records and layout pictures |
+| `eco/release_1_1/` | release 1.1's ECO patches, configuration and stage scripts, which run at commit 63e6717 and are read by neither the build nor CI |
 
 ## Tools
 
