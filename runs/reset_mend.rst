@@ -70,8 +70,9 @@ the same 12 buffers.
 Its sign-off runs give the same verdicts and figures at both levels
 (engine ``SIGNOFF OPEN`` on rebuilt, goals and record; tile ``SIGNOFF
 OPEN`` on rebuilt, levels, goals and record; setup, hold, power and area
-equal to the figures below), and its final checks fail on the same two
-items.
+equal to the figures below), its final checks fail on the same two items,
+and its flat timing passes the same 116 of 117 items (``scan_in[1]`` at
+-44.7 ps).
 
 3. Engine, run E17
 ==================
