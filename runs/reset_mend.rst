@@ -71,8 +71,11 @@ Its sign-off runs give the same verdicts and figures at both levels
 (engine ``SIGNOFF OPEN`` on rebuilt, goals and record; tile ``SIGNOFF
 OPEN`` on rebuilt, levels, goals and record; setup, hold, power and area
 equal to the figures below), its final checks fail on the same two items,
-and its flat timing passes the same 116 of 117 items (``scan_in[1]`` at
--44.7 ps).
+its flat timing passes the same 116 of 117 items (``scan_in[1]`` at
+-44.7 ps) and its bus plan the same 143 of 149, and its scan flushes,
+reset simulation and counter proof pass. That ``make signoff`` exited
+with 2 after 3 hours 40 minutes on a machine shared with the first build's
+tile steps and two CI runs.
 
 3. Engine, run E17
 ==================
