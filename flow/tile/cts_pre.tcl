@@ -8,8 +8,9 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set ::trunk_buffer BUFx16f_ASAP7_75t_L
-set ::tap_buffer   BUFx12f_ASAP7_75t_L
+set ::trunk_buffer  BUFx16f_ASAP7_75t_L
+set ::tap_buffer    BUFx12f_ASAP7_75t_L
+set ::hclk_repeater BUFx4f_ASAP7_75t_L
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 
@@ -99,14 +100,36 @@ if {[llength [$clk_net getITerms]] != 1} {
 }
 
 # ------------------------------------------------------------------ fabric clock
-# hclk keeps no trunk. Its registers and its clock gate get a tap each in
-# the register region, balanced to each other after the tree.
-set hclk_net [[$block findBTerm hclk] getNet]
+# Its registers and its clock gate get a tap each in the register region,
+# balanced to each other after the tree.
+set hclk_port [$block findBTerm hclk]
+set hclk_net  [$hclk_port getNet]
 lassign [split_sinks $hclk_net] hclk_engines hclk_gates hclk_registers
 lassign [centroid $hclk_registers] x y
 set hclk_tap [add_buffer hclk_registers $::tap_buffer $x $y $hclk_registers]
 lassign [centroid $hclk_gates] x y
 set hclk_gate_tap [add_buffer hclk_gates $::tap_buffer $x $y $hclk_gates]
+
+# The port wire crosses the west channel, which has no rows, so a repeater
+# on the spine's first row level with the port takes that wire alone, and
+# the resizer keeps off the port net. Without it the port drove the spine
+# wires to both taps as well, 155 ps at SS against the 120 ps limit.
+set spine_west 0.0
+foreach pin $engine_pins {
+    set box [[$pin getInst] getBBox]
+    set east [expr {[$box xMax] / double($dbu)}]
+    if {$east < $centre_x} {
+        set spine_west [expr {max($spine_west, $east)}]
+    }
+}
+set box [$hclk_port getBBox]
+set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+set hclk_repeater [add_buffer hclk_spine $::hclk_repeater $spine_west $y \
+    [list [input_of $hclk_tap] [input_of $hclk_gate_tap]]]
+$hclk_net setDoNotTouch 1
+if {[llength [$hclk_net getITerms]] != 1} {
+    utl::error FLW 1156 "hclk port drives [llength [$hclk_net getITerms]] pins besides its repeater"
+}
 
 global_connect
 
