@@ -278,13 +278,17 @@ finding below names the run or test that shows its fix.
      - No SDC limited clock-path transition.
      - moderate
      - 80 ps in every SDC for ``clk``, and 120 ps for ``hclk``, whose
-       pin drives 134 um of wire across the cell-free west channel. The
-       tree's drivers are sized and split until the estimate reads 64 ps.
+       pin drives 134 um of wire across the cell-free west channel to a
+       repeater that the clock-tree stage places on the spine's first
+       row. The tree's drivers are sized and split until the estimate
+       reads 64 ps.
      - ``make clock-slew`` at SS, FF and TT in both modes, in
        ``make final-checks``; ``make clock-slew-bad``. On the release runs
        E13 and T9 every pin passes, the worst being 68.2 ps in the engine
        and the tile's ``hclk`` port wire at 104.6 ps against its 120 ps,
-       both at SS (release record, section 3)
+       both at SS (release record, section 3). On runs E17 and T17 every
+       pin passes, the worst being the ``hclk`` repeater's input at
+       81.5 ps at SS (run T17 record, section 4)
    * - P9
      - Mutant survivors (tile 1, 7, 23, 91, 101, 103, 105, 110; engine 16,
        93, 101) were listed as hard to observe.

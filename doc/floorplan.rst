@@ -217,11 +217,13 @@ which run inside the northern engines, lie east of the bus on the north
 edge. The south runs sit half a pitch (0.096 um) off the north runs, so
 that no north pin of one tile meets a south pin of the tile above. The AHB-Lite ports and ``hresetn``
 are centred on the west channel, alternating M4 and M6. ``hclk`` lies on
-M6 at the south end of that run, two empty slots beyond the last output,
-and its wire through the channel is routed at three times the width on M4
-and M6 and five times the spacing, because the channel holds no buffer and the wire's coupling to
-the AHB-Lite wires beside it broke the clock-path transition limit on run
-T5.
+M6 at the south end of that run, two empty slots beyond the last output.
+The channel has no rows, so its wire reaches the first buffer only at the
+spine's first row, where the clock-tree stage places a BUFx4f repeater
+level with the pin as the wire's only load. The wire is routed at three
+times the width on M4 and M6 and five times the spacing, because its
+coupling to the AHB-Lite wires beside it broke the clock-path transition
+limit on run T5.
 
 3. Placed flops
 ---------------

@@ -217,7 +217,9 @@ constraints limit the transition on every clock path to 80 ps for ``clk``
 and 120 ps for ``hclk``. The ``hclk`` pin feeds a wire of about 134 um
 across the west channel, which holds no cells, to its first buffer in the
 spine (section 2.2 gives its routing rule). On run T9 the transition at
-that buffer's input is 104.6 ps at SS. The clock arrival at the pins and at
+that buffer's input is 104.6 ps at SS. From run T17 on, that buffer is a
+BUFx4f placed level with the pin, the wire's only load, and its input
+reads 81.5 ps at SS. The clock arrival at the pins and at
 the reference register of each clock, the register nearest the mean
 arrival from which the port budgets count, is listed below. The latencies
 to the reference registers are those of run T9, as the headers of its

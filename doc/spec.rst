@@ -534,7 +534,8 @@ view, because every link hop launches on one tree and captures on the
 other. The trees do not scale alike from SS to FF, so the spine's taps
 come out a few ps early at FF, which the link hops' hold repair covers and
 flat timing at FF checks. ``hclk`` has its own small tree in the register
-region.
+region. A repeater on the spine's first row, level with the ``hclk`` pin,
+takes the pin's wire across the west channel alone and drives that tree.
 
 Inside the engine, one register tree carries the clock from the pin to
 every ungated register, with no dummy loads. The tree builder gives the

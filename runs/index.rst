@@ -57,6 +57,7 @@ E16    engine  6     129.6 x 172.8      routed    +35.4     0         +4.7     0
 T15    tile    6     350.568 x 357.48   routed    -3.4      -3.4      +10.6    0        0           25,493   4,063
 E17    engine  6     129.6 x 172.8      routed    +35.4     0         +4.7     0        0     50.0% 40,547   6,522
 T16    tile    6     350.568 x 357.48   routed    +19.5     0         +6.6     0        0           25,732   4,087
+T17    tile    6     350.568 x 357.48   routed    +19.5     0         +6.6     0        0           25,734   4,088
 ====== ======= ===== ================== ========= ========= ========= ======== ======== ===== ===== ======== ================
 
 Run E6 stopped in the clock-tree stage when hold repair reached the buffer
@@ -99,7 +100,9 @@ tile's hold levers as well. Runs E15 and T14 are the recovery's first full
 build, and runs E16 and T15 its second; none of them is signed off
 (recovery.rst, sections 5, 8 and 9). Runs E17 and T16 are the build of the
 spine's reset mend on the recovery's flow (reset_mend.rst). Run E17 equals
-run E16, and neither E17 nor T16 is signed off.
+run E16, and neither E17 nor T16 is signed off. Run T17 is run T16 built
+again from its clock-tree stage with a repeater on the ``hclk`` pin's wire
+(hclk_repeater.rst). It is not signed off either.
 
 Run records:
 
@@ -119,3 +122,4 @@ Run records:
   release_1_1.rst its release
 * baseline.rst covers runs E14 and T11 and their baseline tables
 * reset_mend.rst covers runs E17 and T16, the build of the reset mend
+* hclk_repeater.rst covers run T17, the repeater on the ``hclk`` wire

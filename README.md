@@ -23,9 +23,11 @@ delay cells for hold at the tile, a transition limit on the engine's
 inputs, and a routed repair stage that finishes clean. Its RTL also holds
 a mend of the spine's reset logic: `llr_ready` and `dec_valid` are low from
 the third `clk` edge after `rst_n` falls, and a fabric reset no longer
-stops the channel input. Main's last build, engine run E17 and tile run
-T16, is not signed off: the power goals of both levels and the tile's
-setup goal are missed (`runs/reset_mend.rst`, `runs/recovery.rst`).
+stops the channel input, and the tile's clock-tree stage places a repeater
+on the `hclk` pin's wire. Main's last build, engine run E17 and tile run
+T17, is not signed off: the power goals of both levels and the tile's
+setup goal are missed (`runs/hclk_repeater.rst`, `runs/reset_mend.rst`,
+`runs/recovery.rst`).
 
 ## Releases
 
@@ -37,7 +39,7 @@ below. Main is built the same way.
 | Release 1.0 | 237366a | engine E13, tile T9 | `make signoff` on commit 237366a | engine and tile SIGNOFF PASS (`runs/release.rst`) |
 | Release 1.1 | c68866d | engine E13, tile T10 (ECO on T9) | `make signoff` on commit 63e6717, which builds release 1.0 and then the ECO on its routed tile | tile ECO SIGNOFF PASS (`tile_eco`), engine as in 1.0 (`runs/release_1_1.rst`) |
 | Recovery baseline | 4e2fb51 | engine E14, tile T11 | `make signoff` on commit 4e2fb51 | engine and tile SIGNOFF PASS; flat timing and bus plan miss on four scan inputs (`runs/baseline.rst`) |
-| Main, not a release | main (runs E17 and T16 made on 2db13f3; a clean rebuild of 8d6526a with the bench of 2db13f3 gave the same databases) | engine E17 (equal to E16), tile T16 | `make signoff` | not signed off: both levels miss their power goals and the tile its setup goal; listed in `signoff/pending` (`runs/reset_mend.rst`) |
+| Main, not a release | main (run E17 made on 2db13f3, where a clean rebuild gave the same database; tile run T17 made on 27978da from its clock-tree stage) | engine E17 (equal to E16), tile T17 | `make signoff` | not signed off: both levels miss their power goals and the tile its setup goal; listed in `signoff/pending` (`runs/hclk_repeater.rst`) |
 
 The release 1.1 ECO's RTL, bench and model patches, its sign-off
 configuration, make fragments and stage scripts are kept in
@@ -52,27 +54,27 @@ in full.
 The table compares the specification's targets with the figures of both
 releases and of main's build. Release 1.0 is engine run E13 and tile run
 T9, release 1.1 the same engine with tile run T10, and main engine run E17
-with tile run T16, each from its whole sign-off run
-(`runs/release.rst`, `runs/release_1_1.rst`, `runs/reset_mend.rst`). The
+with tile run T17, each from its whole sign-off run
+(`runs/release.rst`, `runs/release_1_1.rst`, `runs/hclk_repeater.rst`). The
 recovery baseline, runs E14 and T11, is given in `runs/baseline.rst`. Paths through the SRAM macros rest on their
 typical-only timing views, and power and IR drop on the SRAMs' stated
 figures, so those are estimates.
 
-| Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) | Main, not a release (E17, T16) |
+| Target | Specification | Release 1.0 (E13, T9) | Release 1.1 (E13, T10) | Main, not a release (E17, T17) |
 |---|---|---|---|---|
 | Decoder clock, engine | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.0 ps, hold +1.8 ps, both modes, extracted; port-register clock spread 27.3 ps against 44.4 ps | the same engine | setup +21.8 ps, hold +4.7 ps, both modes (E17, equal to E16) |
-| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes | setup +18.2 ps and hold +8.5 ps in both modes (T16; the project's goal is +25 ps, T15 +8.0 ps) |
-| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +216.2 ps, hold +12.3 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +157.5 ps, hold +11.8 ps; **116 of 117 flat items pass**: scan input 1 misses setup by 44.7 ps in mode func at SS (pending) |
-| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | met: input +127.0 ps and output +220.3 ps of setup at SS, hold +17.4 ps and +42.8 ps at FF | met: input +40.6 ps and output +251.6 ps of setup at SS, hold +43.3 ps and +33.0 ps at FF |
+| Decoder clock, tile | as above | setup +34.6 ps and hold +8.9 ps in both modes, timing the engines by their views | setup +34.7 ps and hold +8.3 ps in both modes | setup +17.2 ps and hold +8.1 ps in both modes (T17; the project's goal is +25 ps, T16 +18.2 ps) |
+| Links, flat | each link in four cycles at SS and FF | every hop meets its cycle in both modes; worst hop setup +216.5 ps, hold +12.5 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +216.2 ps, hold +12.3 ps (117 of 117 flat items pass) | every hop meets its cycle in both modes; worst hop setup +157.8 ps, hold +12.6 ps; **116 of 117 flat items pass**: scan input 1 misses setup by 44.7 ps in mode func at SS (pending) |
+| Pass-through bus, flat | 400 ps budgets on both edges | met: input +132.1 ps and output +216.4 ps of setup at SS, hold +17.3 ps and +43.1 ps at FF | met: input +127.0 ps and output +220.3 ps of setup at SS, hold +17.4 ps and +42.8 ps at FF | met: input +43.3 ps and output +243.8 ps of setup at SS, hold +43.1 ps and +32.9 ps at FF |
 | Throughput | at least 2,000 coded bits per kcycle | 2,667 (tile bench, `test=workload`) | 2,667 | 2,667 |
-| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | 195,590 (28,754 top, 492 added by the ECO) | 187,920 (4 x 40,547 engine E17 + 25,732 top T16) |
+| Size | about 120,000 cells, L from 6 to 8; planned size corrected to the measured one | L = 6; 195,098 routed (4 x 41,709 engine + 28,262 top) against the estimate of 120,000 and the corrected plan of about 200,000 | 195,590 (28,754 top, 492 added by the ECO) | 187,922 (4 x 40,547 engine E17 + 25,734 top T17) |
 | Engine outline | about 1.3:1 at 52% | 129.6 x 172.8 um (1.33:1), 50.7% routed | the same engine | the same outline, **50.0% routed** (pending; 149 um2 less cell area) |
 | Tile outline | near square, channels at most 10 um | 350.568 x 357.48 um with an 87.048 um spine, channels 7.512 um | unchanged (`frozen` holds outline, pins and pin order) | unchanged |
 | SLVT share | at most 25% | engine 1.2%, tile top 3.1% | tile top 3.2% | engine 0.8%, tile top 4.1% |
-| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps | **tile `hclk` port wire 154.8 ps at SS and 125.3 ps at TT against 120 ps** at its two tap buffers (T16, pending; 124.8 ps on T15); every other clock pin of both levels within its limit at every corner and mode (E17, T16) |
+| Clock-path transition | the project's SDC: 80 ps, 120 ps on `hclk` | engine 68.2 ps at SS; tile `hclk` port wire 104.6 ps at SS, every other pin within 80 ps; every corner and mode measured | tile `hclk` port wire 91.2 ps at SS, every other pin within 80 ps | engine 65.6 ps at SS; tile `hclk` port wire 81.5 ps at SS at its repeater (154.8 ps at the taps on T16), every `clk` pin within 80 ps; every corner and mode measured (E17, T17) |
 | Static IR drop | 3% per rail (1% engine, 2% tile) | engine 0.94% VDD, 0.97% VSS; tile 1.62% VDD, 1.85% VSS | tile 1.62% VDD, 1.85% VSS | engine 0.56% VDD, 0.55% VSS; tile 1.59% VDD, 1.81% VSS |
 | DRC, LVS, routing | clean | pass at both levels | pass | pass at both levels |
-| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links | engine 1,250, tile 1,172, by class and stage in `runs/reset_mend.rst` and `runs/recovery.rst` |
+| Hold buffers | | engine 1,868 (6,392 on E7), tile 4,668 (8,531 on T3) | 98 added by the ECO, 65 of them on its scan links | engine 1,250, tile 1,173, by class and stage in `runs/hclk_repeater.rst`, `runs/reset_mend.rst` and `runs/recovery.rst` |
 | Power on the workload | | engine 51.2 mW, tile 225.3 mW (estimates) | tile 225.4 mW (estimate) | engine 50.0 mW, tile 219.7 mW (estimates; top's own logic 19.5 mW) |
 | Testbench | all runs pass on RTL and netlists | all pass at both levels, gate level from four starts | all pass, with the FAILED_FRAMES checks | all pass at both levels, with the reset entry and fabric reset tests |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | 100% of lines and branches | 100% of lines and branches at both levels |
@@ -83,33 +85,30 @@ figures, so those are estimates.
 
 ## Open items
 
-The area and power recovery is in progress (`runs/recovery.rst`). Its
+The area and power recovery is not finished (`runs/recovery.rst`). Its
 goals stand in `signoff/engine.toml` and `signoff/tile.toml`, and the
 hold-buffer and SLVT bounds in the baseline step of `make signoff`.
 
 * Scan inputs into the engines in mode func: the tile's own sign-off reads
-  +18.2 ps on run T16 against its +25 ps goal (+8.0 ps on run T15), and
-  flat timing misses by 44.7 ps (runs E17 and T16). The engine's input
+  +17.2 ps on run T17 against its +25 ps goal (+18.2 ps on run T16), and
+  flat timing misses by 44.7 ps (runs E17 and T17). The engine's input
   ports now pass two hold delay cells, which raised the view's setup
   constraint on a scan input from -88 to +106 ps. The engine's input hold
   budget is the next step.
 * Power without the macros: engine 18.97 mW (runs E16 and E17) against
-  18.2 mW, tile top 19.49 mW (run T16) against 18.4 mW. Clock gating of the
+  18.2 mW, tile top 19.49 mW (run T17) against 18.4 mW. Clock gating of the
   elementary nodes was studied and not taken (recovery record, section 7).
 * Hold buffers: engine 1,250 (runs E16 and E17) against 1,200; the tile
-  top's 1,172 (run T16) meets its 1,500.
-* Clock-path transition: on run T16 the tile's `hclk` port drives its two
-  tap buffers directly, whose inputs read 154.8 ps at SS and 125.3 ps at
-  TT against the SDC's 120 ps (124.8 ps at SS on run T15, where a
-  long-wire buffer stood on the port wire). The fix is not made yet.
+  top's 1,173 (run T17) meets its 1,500.
 * The engine's routed utilization is 50.0% against the specification's
   52% (the project's check allows 2 points), because the recovery keeps
   the outline while it removes cell area.
 * The committed views and `runs/signoff.csv` stay those of runs E14 and
   T11 and of the releases until a build passes sign-off at both levels.
-* The bus plan passes 143 of 149 items on runs E17 and T16: five engine
-  scan inputs and the spine's scan input 18 (-5.2 ps, through two hold
-  cells) miss setup in mode func at SS. The committed bus plan tables are
+* The bus plan passes 142 of 149 items on runs E17 and T17: six engine
+  scan inputs and the spine's scan input 18 (-3.7 ps, through two hold
+  cells) miss setup in mode func at SS. Scan input 9 (-1.0 ps) passed on
+  run T16 by 2.2 ps and misses since the top level was routed again. The committed bus plan tables are
   those of runs E14 and T11.
 * The routed-database repair stage clears the planted miss of
   `make eco-demo` on run E14 in one cleanup round, and sign-off's routing
