@@ -379,8 +379,10 @@ all, 41,321 scan flops are on a chain.
 ``make views`` writes the views of both levels from their final databases
 into build/views/engine and build/views/tile. The inputs are make
 variables (``VIEWS_ENGINE_DB`` and ``VIEWS_TILE_DB``, by default the final
-database of each level's build). The text views of engine run E14 and
-tile run T11 are committed in views/, and those of the releases at their
+database of each level's build). The engine's text views committed in
+views/ were written at release 1.0 (runs E12 and E13), and run E14's
+equal them within the tolerances of the sign-off's ``rebuilt`` check. The
+tile's are run T11's. The views of the releases are at their
 commits (237366a for release 1.0, c68866d for release 1.1). The files are listed below, where
 CORNER is slow (SS), fast (FF) or typical (TT).
 

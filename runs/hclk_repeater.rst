@@ -153,5 +153,7 @@ tile-routed-image``, copied from ``runs/tile_routed.png``).
 
 No ``make signoff`` from an empty build folder was run on this commit.
 The engine's stages were kept from the build of run E17, whose inputs
-this change leaves alone. The committed bus plan tables and hand-off
-views stay those of runs E14 and T11.
+this change leaves alone. The committed bus plan tables stay those of
+runs E14 and T11. The committed hand-off views stay those of release 1.0
+for the engine, within whose tolerances run E14 lies, and of run T11 for
+the tile.

@@ -196,4 +196,6 @@ passes with its check from the third edge, and the counter proof passes.
 ==========
 
 The release steps (``--record``, ``make release``) were not run, and the
-committed views and ``runs/signoff.csv`` stay those of runs E14 and T11.
+committed views and ``runs/signoff.csv`` stay as they were: the engine's
+are release 1.0's, within whose tolerances run E14 lies, and the tile's
+are run T11's.

@@ -103,8 +103,10 @@ hold-buffer and SLVT bounds in the baseline step of `make signoff`.
 * The engine's routed utilization is 50.0% against the specification's
   52% (the project's check allows 2 points), because the recovery keeps
   the outline while it removes cell area.
-* The committed views and `runs/signoff.csv` stay those of runs E14 and
-  T11 and of the releases until a build passes sign-off at both levels.
+* The committed engine views and the engine's rows of `runs/signoff.csv`
+  are still release 1.0's (runs E12 and E13), and run E14 lies within
+  their tolerances. The tile's views and rows are run T11's. Both stay so
+  until a build passes sign-off at both levels.
 * The bus plan passes 142 of 149 items on runs E17 and T17: six engine
   scan inputs and the spine's scan input 18 (-3.7 ps, through two hold
   cells) miss setup in mode func at SS. Scan input 9 (-1.0 ps) passed on
