@@ -10,9 +10,10 @@ export TMPDIR ?= /tmp
 all: help
 
 help:
-	@echo "make ci        checks run on every landing"
-	@echo "make vectors   regenerate tests/cases from the reference model"
-	@echo "make bench     run the tile testbench on the RTL"
-	@echo "make signoff   rebuild every level to GDS and run the sign-off"
+	@echo "make ci           checks run on every landing"
+	@echo "make vectors      regenerate tests/cases from the reference model"
+	@echo "make bench        run the tile testbench on the RTL"
+	@echo "make drain-bench  run the drain timing bench on the RTL"
+	@echo "make signoff      rebuild every level to GDS and run the sign-off"
 
 include $(sort $(wildcard flow/*.mk))

@@ -45,6 +45,8 @@ ci:
 	    scan-flush-bad    'make --no-print-directory scan-flush-bad' \
 	    reset-sim         'make --no-print-directory reset-sim' \
 	    reset-sim-bad     'make --no-print-directory reset-sim-bad' \
+	    drain-bench       'make --no-print-directory drain-bench' \
+	    drain-bench-bad   'make --no-print-directory drain-bench-bad' \
 	    tile-synth        'make --no-print-directory tile-synth ENGINE_DB=build/engine/placed.odb' \
 	    tile-early        'make --no-print-directory tile-early' \
 	    > $(CI_LOGS)/layout.out 2>&1 & layout=$$!; \

@@ -29,6 +29,18 @@ gds  = "build/engine/final.gds"
 lib  = { slow = "build/tile/views/ldpc_engine_slow.lib", fast = "build/tile/views/ldpc_engine_fast.lib", typical = "build/tile/views/ldpc_engine_typical.lib" }
 
 # ---------------------------------------------------------------------------
+# Drain timing bench
+# ---------------------------------------------------------------------------
+# The tile bench of designs/tile.json has its twelve runs, so the window's
+# step timing at a frame's end is judged by a second bench of the same top.
+# It counts in coverage and mutants. make drain-bench runs it alone.
+[[extra_bench]]
+top       = "ldpc_drain_tb"
+files     = ["tb/ldpc_drain_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=silence", "+test=late_frame", "+test=late_after_wait"]
+
+# ---------------------------------------------------------------------------
 # Inputs the logic does not read
 # ---------------------------------------------------------------------------
 # CONTROL is the only writable register and holds bits 7:0. ahb_trans[1]
