@@ -176,7 +176,7 @@ was found while the schedule was being written.
      - The window drains whenever its newest position is terminating or
        empty, in groups of four empty steps that leave a partly loaded bank
        alone.
-     - bench run ``test=drain``
+     - bench run ``test=drain``, drain timing bench
    * - R20
      - After a frame's terminating position, empty positions hold stale
        words. Their check-to-variable lists reach the terminating position,

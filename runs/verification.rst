@@ -47,7 +47,8 @@ draw change it, and keeps frames whose decisions differ (section 5).
 ============
 
 The tile testbench has twelve runs, and the engine is tested where it
-stands in the tile (``u_engine0`` to ``u_engine3``). Both levels passed
+stands in the tile (``u_engine0`` to ``u_engine3``). A second bench of the
+tile judges the window's step timing at the end of a frame (section 10). Both levels passed
 ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
 -j 4`` at commit ``74bea62`` (``--out build/signoff/p9_tile`` and
 ``p9_engine``). The tile's lines follow.
@@ -507,7 +508,75 @@ Weaknesses of the new tests:
   repeat every run, so the tile's function lane takes longer in CI and in
   sign-off.
 
-10. Not yet run
+10. Drain timing bench
+======================
+
+The window's stepping at the end of a frame moves only the time at which
+decoded beats leave, never their values, since decoded data depend only on
+the frame's channel beats. The tile bench judges values and allows each
+wait a generous limit. A window that starts its drains after about one
+slot instead of eight therefore passes all twelve runs (``signoff run
+signoff/tile.toml --only bench`` on a patched copy of commit ``4ed15ec``,
+16 of 16 items, 17,630 cycles in the workload run against 17,703). That
+window is kept as scripts/drain_bench/drain_wait.patch, whose wait counter
+counts every cycle that is not a counted slot end.
+
+A second bench of the tile, tb/ldpc_drain_tb.sv, judges the stepping rule
+of the specification (sections 5.5, 6.1 and 6.2) at the ports. It plays
+the ``threshold`` case (frames of six positions) at full rate with
+``dec_ready`` high, checks every decoded beat and ``dec_first`` against the
+model's vectors, and measures the cycles between the first beats of
+consecutive positions. A position's decisions leave once the step in which
+it is oldest ends, so these gaps are the gaps between step ends. Its runs
+are listed below, with position p of frame f named f.p.
+
+========================== ========================================== ==========================
+Run                        Stimulus                                   Gaps checked (cycles)
+========================== ========================================== ==========================
+``test=silence``           one frame, then no input                   384 between positions,
+                                                                      432 before 0.4 (the
+                                                                      8-slot wait after the
+                                                                      step that takes the
+                                                                      terminating position)
+``test=late_frame``        two frames; the last beat of 1.0 is held   386 to 426 on a slot
+                           until 2 cycles after the first decoded     boundary before 0.4, and
+                           beat of 0.3, so that 1.0 loads inside      768 from 0.5 to 1.0 (no
+                           the wait                                   empty steps)
+``test=late_after_wait``   as above, with the beat held 96 cycles     432 before 0.4, and 2,304
+                           after that decoded beat                    from 0.5 to 1.0 (one group
+                                                                      of four empty steps)
+========================== ========================================== ==========================
+
+The sign-off's ``bench`` check runs only the bench of designs/tile.json,
+which already has the twelve runs that the design check allows. The drain
+bench is therefore an ``[[extra_bench]]`` of signoff/tile.toml, where it
+counts in ``coverage`` and ``mutants``, and ``make drain-bench`` runs it
+alone with Verilator. It was not run on a netlist. ``make drain-bench``
+on commit ``4ed15ec`` passed, and ``make drain-bench-bad``, which applies
+the patch to a copy of the RTL, failed every run::
+
+    BENCH FAIL at cycle 5133: first beat of position 0.4 after 0.3 came 384 cycles later, expected 432
+    BENCH FAIL at cycle 9357: first beat of position 0.4 after 0.3 came 384 cycles later, expected 386 to 426 on a slot boundary
+    BENCH FAIL at cycle 9357: first beat of position 1.0 after 0.5 came 2304 cycles later, expected 768
+
+The three runs take about 0.6 s of simulation together and the Verilator
+build about 20 s. Both steps run in CI. In CI's tile lane on a clean clone
+of commit ``4ed15ec``, ``coverage`` passed with 945 of 945 lines and 333 of
+333 branches, and ``mutants`` caught 29 of 30 and 16 of 20 with the
+survivors 23, 91, 101, 103 and 109 of section 5. The tile bench's runs
+caught every mutant that was caught, so the drain bench added no catch in
+that draw.
+
+The specification gives neither the intake's latency from a position's
+last channel beat to its loaded flag nor the delay from a step's end to its
+first decoded beat. Only their sum shows at the ports. Copies of the bench
+that release the held beat 0, 12, 13 and 20 cycles after the first beat of
+0.3 read 414, 426, 432 and 432 cycles before 0.4, with empty steps only at
+20 cycles (commit ``4ed15ec``). ``test=late_frame`` therefore has ten
+cycles of margin against a longer pipeline. The bench measures only the first beat of each position, and it
+does not vary ``dec_ready``.
+
+11. Not yet run
 ===============
 
 Toggle coverage is not measured, since both levels are judged on lines
